@@ -1,0 +1,477 @@
+Sylvanite-SB specification
+==========================
+
+Sylvanite-SB is the stream buffer of one DSP cluster. It stages streaming loads for the
+cluster's eight cores in 256 line slots of 64 bytes, fetched from the shared L2 with
+read-shared requests. The L2 directory lists the buffer as a sharer of every line it
+holds, so a remote write reaches us as an invalidation snoop. We drop every copy of the
+line, squash its elements still on their way to a core, fetch the line again and
+acknowledge within 5 cycles.
+
+The block is ``sylvanite_sb``, flat, in ASAP7 at 900 MHz (1.111 ns), with eight
+``fakeram_256x64`` data banks and four ``fakeregfile_64x64`` tag macros. What is seen at
+the ports and registers is in the interface note (Sylvanite-SB interface). This document is
+the plan behind it: units, pipelines, line and tag organization, clocks, floorplan and the
+sizes and margins that follow.
+
+Units
+-----
+
+=================== ================================================= ================== ============
+unit                contents                                          instance           cells (est.)
+=================== ================================================= ================== ============
+stream ports (x8)   request count, consume pointer, the state of its  ``gen_port[p]``    8 x 1,500
+                    32 slots, bank request, crossbar slice, response
+                    register, squash and replay, retirement
+descriptor table    ``NUM_DESC`` entries of base, stride, count, port ``u_desc_table``   16 x 1,300
+                    and state, each with its own prefetch address
+                    generator, and the per-port stream order
+data banks          8 ``fakeram_256x64`` behind single-port wrappers, ``u_banks``        6,000
+                    one arbiter and write buffer per bank, fill
+                    rotator, fill completion tracker
+snoop tag bank      4 ``fakeregfile_64x64`` (one per way) behind      ``u_tags``         4,000
+                    two-port wrappers, snoop queue, 4-way compare,
+                    way allocation bits, registered hits, refetch
+                    queues
+L2 request and fill credit counter, allocator, refetch-over-prefetch  ``u_l2``           3,000
+                    arbiter, request register, fill beat registers
+AXI4-Lite registers register block on ``axil_clk``                   ``u_regs``         2,000
+clock and reset     ``axil_clk`` gate, reset synchronizers, scan      ``u_clock_reset``  100
+                    ports
+=================== ================================================= ================== ============
+
+SRAMs, clock gates and synchronizers sit behind wrappers (``sb_data_sram``,
+``sb_tag_sram``, ``sb_clock_gate``, ``sb_reset_sync``). Each unit is a module tree of its
+own, so cells keep their unit's name in reports.
+
+Streams and descriptors
+-----------------------
+
+A descriptor holds a stream: base (40-bit byte address, 8-byte aligned), signed stride in
+bytes (a multiple of 8, not 0), count of elements (24 bits) and core port. Element ``i`` is
+the word at ``base + i * stride``. Software starts a descriptor with a write of CTRL.
+
+The streams of one port run one at a time in start order. The table keeps, for each port,
+the descriptor that is prefetching, the descriptor being consumed, and the most recently
+started one. Each descriptor keeps the index of the next descriptor started on its port.
+When a port's prefetching descriptor has requested its last line, prefetch moves on to the
+next descriptor of that port. When the port delivers the last element of a stream, the
+consuming descriptor goes idle and consumption moves on. Because starts arrive one at a time
+over AXI4-Lite, no two starts meet.
+
+Prefetch address generator
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the prefetching descriptor of each port runs its generator. It walks the stream one
+element per cycle with a 37-bit adder (element address in 8-byte units) and a 24-bit
+down-counter, and gathers the elements of one line into a line record:
+
+======== ===== ===============================================================
+field    bits  meaning
+======== ===== ===============================================================
+line     34    line address
+first    3     word of the line's first element
+last     3     number of the line's elements minus 1 (0 to 7)
+step     3     word step within the line, stride bits 5:3 (used when last > 0)
+rotate   1     the stride is 64 bytes or more in size, so every element is a line
+ends     1     the line holds the stream's last element
+======== ===== ===============================================================
+
+For strides under 64 bytes in size, consecutive elements lie in the same or in adjacent
+lines, so a line is complete when the next element falls in another line. For 64 bytes or
+more, every element is its own line. A finished record moves into a holding register and is
+offered to the allocator, while the generator gathers the next line. The generator stalls
+only when the holding register is still full. At unit stride it makes a line every 8
+cycles, which is one port's full consumption rate, and at 64 bytes or more one line a
+cycle.
+
+Lines, banks and tags
+---------------------
+
+Slots and the ring
+~~~~~~~~~~~~~~~~~~
+
+Slot ``s`` (8 bits) belongs to port ``s[7:5]``. Each port uses its 32 slots as a ring in
+stream order, with a tail (next slot to allocate) and a head (oldest slot not yet retired).
+The port's consume pointer walks from the head. Each slot holds:
+
+=========== ===== ===========================================================
+field       bits  meaning
+=========== ===== ===========================================================
+state       2     FREE, PENDING (request in flight or fill not yet in the
+                  banks), QUEUED (refetch waiting), VALID (readable)
+stale       1     a snoop hit the slot while PENDING
+set, way    8     the tag entry that holds the line
+first, last 6     from the line record
+step        3     from the line record
+rotate      1     from the line record
+ends        1     from the line record
+=========== ===== ===========================================================
+
+Slot transitions:
+
+========================== ========================= ==============================================
+event                      from                      to
+========================== ========================= ==============================================
+allocation                 FREE                      PENDING, request sent
+fill written into banks    PENDING, not stale        VALID
+fill written into banks    PENDING, stale            QUEUED, stale cleared, refetch released
+snoop hit                  VALID                     QUEUED, refetch queued, squash in the port
+snoop hit                  PENDING, not stale        stale set, refetch queued to wait for the fill
+snoop hit                  PENDING and stale, QUEUED unchanged
+refetch sent               QUEUED                    PENDING
+retirement                 VALID                     FREE
+========================== ========================= ==============================================
+
+Events that meet one slot in the same cycle:
+
+=================================== ================================================
+events                              result
+=================================== ================================================
+hit and the line's last element     the element is squashed, so the slot is not
+moving from M to O                  retired: QUEUED, refetch queued ready
+hit and fill written, not stale     QUEUED, refetch queued ready (the data is old)
+hit and fill written, stale         QUEUED, the waiting refetch released, no new one
+hit and refetch sent                PENDING and stale, a waiting refetch queued
+=================================== ================================================
+
+A slot has at most one request in flight. Its PENDING state lasts until the fill's eight
+words are all in the banks, so a snoop that arrives while the words still wait in the write
+buffers also marks the slot stale.
+
+Bank mapping
+~~~~~~~~~~~~
+
+Word ``w`` of slot ``s`` lives in bank ``(w + s[7:5] + r * s[2:0]) mod 8``, row ``s``, where
+``r`` is the slot's rotate bit. The port term spreads the eight ports over the banks. The
+slot term spreads a large-stride stream, whose elements each sit at the same word of
+successive lines, over the banks.
+
+The rotation is left out for strides under 64 bytes, because there it would move the bank by
+two at every line crossing. Without it, a stream at unit stride steps exactly one bank per
+element, across line crossings too, and a stream at 64 bytes or more also steps exactly one
+bank per element, since the slot advances by one and 32 is a multiple of 8. Ports that step
+one bank a cycle each and start on distinct banks never meet. Ports that start on the same
+bank meet once, one waits a cycle, and they never meet again. So eight ports with no fills
+and unit or large positive strides each take one element per cycle. A negative unit stride
+steps one bank back per element and meets forward streams repeatedly. Strides of 16 to 56
+bytes step several banks at once and can meet other streams. Neither case has a throughput
+guarantee.
+
+Fill beat 0 carries words 0 to 3 and beat 1 words 4 to 7. Each beat goes through a 256-bit
+rotator to four distinct banks.
+
+Bank schedule
+~~~~~~~~~~~~~
+
+The sustained workload is four elements per cycle with one line fill every two cycles,
+which is the whole bandwidth of the eight banks: every bank must do a read or a write in
+every cycle. Each bank therefore has a write buffer of four words (row, data and the line's
+fill number). In each cycle the bank's arbiter grants one of the reading ports, round robin.
+The bank writes the oldest buffered word when no port reads it, or when the buffer holds
+three words or more, in which case the read waits a cycle. A bank receives at most one fill
+word every two cycles, so with three words the buffer still has room for the next one.
+
+The fill completion tracker lists the lines whose beat 1 has arrived, in order. The oldest
+one is complete when no bank buffer holds one of its words. Its slot then becomes VALID, or
+QUEUED if stale.
+
+Tags
+~~~~
+
+The tag bank is 64 sets by 4 ways, one macro per way. The set index is line address bits
+5:0 (byte bits 11:6) XOR the bit-reversed line address bits 11:6 (byte bits 17:12), so that
+streams on 4 KB strides spread over every set. Each macro word holds the tag (byte address
+bits 39:12, 28 bits) in bits 27:0 and the slot in bits 35:28. The upper bits are written 0.
+The macros' write port serves allocation only, and their read port serves snoops only.
+
+The allocation state of each way, one bit, is kept in 256 flops beside the compare, not in
+the macros, because ``rst_n`` must clear it at once and allocation must read it while the
+read port serves snoops. The rest of a line's state is kept per slot in the port columns
+(see above), where bank arbitration and retirement use it. This departs from the
+requirements' listing of tag, slot and state per way in the macros: the macros hold tag and
+slot, and the state is in flops.
+
+Allocation
+~~~~~~~~~~
+
+The allocator in the L2 unit takes one line record a cycle from the ports' prefetching
+descriptors, round robin, when all of these hold:
+
+- the port's ring has a free slot
+- a credit is held
+- no refetch is waiting
+- the line's set has a free way, and, unless the port's ring is empty, at least two free
+  ways
+
+It takes the lowest free way, writes the tag and slot into that way's macro, sets the way's
+allocation bit, writes the line record into the slot at the ring's tail with state PENDING,
+sends the request and spends a credit.
+
+A prefetch that finds its set full waits and is offered again. The last free way of a set
+is kept for a port whose ring is empty, that is, for the line that its core needs next.
+Look-ahead lines can therefore never fill a set and block another port's next line, which
+would otherwise hang two cores that wait on each other. Sets fill when more than three
+streams' look-ahead lines share a set, for example eight streams on one 256 KB stride, or
+four or more streams on 4 KB strides whose bases agree in byte bits 17:12. Throughput is lost
+only when the rings can no longer hold enough look-ahead to cover the L2's latency.
+
+Retirement
+~~~~~~~~~~
+
+A slot is retired at the edge that loads its last element, unsquashed, into the port's
+response register. From that edge on no snoop can squash the element, because its
+acknowledge would come after the element's cycle. The slot becomes FREE, the head advances, and the way's allocation
+bit is cleared one edge later.
+
+Pipelines and latency
+---------------------
+
+Edge 0 is the edge that accepts the request or snoop, and cycle ``k`` is the cycle that
+begins at edge ``k``.
+
+Core request to element
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=========== ====================================================================
+edge, cycle action
+=========== ====================================================================
+e0          request accepted, port's request count incremented
+cycle 0     consume pointer gives slot, word and bank of the next element
+e1          bank request register (stage Q) loaded
+cycle 1     slot VALID check, bank arbitration, bank address and enable
+e2          bank macro reads (stage M)
+cycle 2     crossbar: the port selects its bank's 64 bits
+e3          response register (stage O)
+cycle 3     element at the port, sampled by the core at e4
+=========== ====================================================================
+
+The uncontended latency is 4 edges against a bound of 5. A port sends one bank request a
+cycle. A request that loses arbitration, or whose slot is not VALID, stays in Q and tries
+again in the next cycle.
+
+Snoop to acknowledge
+~~~~~~~~~~~~~~~~~~~~
+
+=========== ====================================================================
+edge, cycle action
+=========== ====================================================================
+e0          snoop enters the snoop queue (four entries)
+e1          queue head moves to stage S1
+cycle 1     set index to the tag macros' read port
+e2          tag macros read (stage S2)
+cycle 2     4-way compare with the allocation bits
+e3          hits registered (stage S3): hit ways, their slots, line address
+cycle 3     act: VALID cleared, stale set, refetch queued, squash marked
+e4          acknowledge register
+cycle 4     acknowledge at the port, sampled by the L2 at e5
+=========== ====================================================================
+
+The uncontended latency is 5 edges against a bound of 5. A registered hit clears the
+line's VALID state at e4, in time for cycle 4's bank arbitration, as the requirements ask.
+
+Tag writes racing a snoop
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A snoop reads the tag macros at e2 and acts in cycle 3. An allocation can write a tag at e2
+(which the read does not see) or at e3 (after the hits are registered). The tag bank keeps
+the last allocation write (set, way, tag, slot) for one cycle. In cycle 2 a way that this
+write touched is compared with the written tag, and in cycle 3 the registered hit of a way
+that it touched is evaluated again with the written tag. Retirement writes no tag. It frees
+the slot, so a hit that acts on a FREE slot does nothing. A hit that acts in the cycle in
+which the slot's last element moves to the response register squashes that element, so
+the slot is not retired then. Allocation takes only ways whose bit
+is clear, so a way freed by retirement at e3 cannot be written again before e4.
+
+Every copy is handled. A line held by two ports hits two ways, and both are dropped.
+
+Refetch
+~~~~~~~
+
+Each way has a refetch queue of four entries (slot, line address, waiting). A hit queues an
+entry for its way: ready if the slot was VALID, waiting if it was PENDING and not yet stale.
+The fill completion of a stale slot makes its waiting entry ready. A ready entry is sent
+before any prefetch, one request a cycle, when a credit is held. The slot goes PENDING again.
+The order between refetches is free. The snoop queue moves a snoop into S1 only when every
+refetch queue has at least three free entries, since up to three snoops can be in S1 to S3.
+
+Squash and replay
+~~~~~~~~~~~~~~~~~
+
+In cycle 3 of a snoop every port compares each hit slot with the slot of its element in M
+(granted in cycle 2, delivered in cycle 4) and of its element in Q if that is granted in
+cycle 3 (delivered in cycle 5). The oldest of these that belongs to a hit line, and every
+element of that port after it, carries squash. The port enters squash mode, sends no
+further bank request and lets the squashed elements drain. Once none is in flight, it moves
+its consume pointer back to the first squashed element, leaves squash mode and replays from
+there, waiting until that slot is VALID again. An element delivered in cycle 3 or earlier
+was sent before the acknowledge and is not squashed.
+
+The port keeps two pointers, each a ring index, the element's index in its line and the
+word: the issue pointer (next element for Q) and the commit pointer (next element to be
+delivered unsquashed). The rollback copies the commit pointer into the issue pointer. A
+squashed response still answers its request, and the core asks again.
+
+Request and response
+~~~~~~~~~~~~~~~~~~~~
+
+The port counts accepted requests that have not been sent to a bank, at most four, and
+drives ``req_ready`` from a register that is high while fewer than four wait after this
+cycle's changes. An element is loaded into Q when the count is above zero, Q is empty or
+granted in this cycle, and the issue pointer's slot is not FREE (its line record is
+written). Loading Q takes one from the count. Q asks its bank only while the slot is VALID
+and the port is not in squash mode. Every element that leaves stage O answers one request.
+
+L2 request and fill
+-------------------
+
+The credit counter holds 0 to 63 credits, starts at 0 after reset, counts ``l2_credit``
+pulses (through an input register) and spends one per request. The request register sends
+one request a cycle at most, a refetch first. The fill beat registers take ``l2_fill_*``
+at the pin, and the next edge writes the beat's four words into the bank write buffers.
+
+Clocks, resets and modes
+------------------------
+
+============ ========================================= ======== =================================
+clock        source                                    period   domain
+============ ========================================= ======== =================================
+``clk``      port, west edge                           1.111 ns everything but the register block
+``axil_clk`` clock gate on ``clk``                     2.222 ns AXI4-Lite register block
+``clk``      same port, in ``shift``                   10 ns    every scan flop
+============ ========================================= ======== =================================
+
+``axil_clk_en`` is registered on ``clk`` (``axil_phase``). The gate's enable is the
+inverse of ``axil_phase``, which equals ``axil_clk_en`` in every cycle because the enable
+alternates. The register is there so that the port has a register next to it and the
+enable's input budget of 780 ps does not have to reach a clock gate. ``axil_phase`` is high
+in the ``clk`` cycle that begins at an ``axil_clk`` edge. The SDC declares ``axil_clk`` as a
+divide-by-2 generated clock on the gate's output, and the testbench asserts that the enable
+alternates. The gate's test enable is ``test_mode``. There are no asynchronous clocks.
+
+The register block passes a write to the descriptor table in a register that it holds for
+one ``axil_clk`` period. The table takes the write at the ``clk`` edge that ends a cycle in
+which ``axil_phase`` is high, which is the first ``clk`` edge after the ``axil_clk`` edge
+that launched it, so the write is taken exactly once, as a single-cycle ``clk`` path. Reads
+of core-domain registers are a combinational path from ``axil_clk`` registers through the
+table's read multiplexer back to ``axil_clk`` registers.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``axil_rst_n`` each pass through a two-flop synchronizer clocked in their own
+domain, for assertion and release alike, and every flop of the domain takes the
+synchronized reset at its data input. So no flop changes between clock edges, and every
+path from a reset into other flops is timed. An asynchronous assertion would clear the
+register block's write register inside the setup window of descriptor flops that are not in
+reset. The register block reads the core domain's synchronized reset to refuse core-domain
+accesses. ``l2_link_ready`` is a register that is low while the core domain is in reset.
+
+The macros have no reset. Nothing reads a bank row or a tag word whose slot or way was not
+written since the reset, because the slot states and allocation bits are cleared.
+
+Modes
+~~~~~
+
+``func`` holds ``test_mode`` and ``scan_en`` low. ``shift`` holds both high: every clock
+gate is open (``scan_en`` on the test enable of every gate but the ``axil_clk`` gate, which
+takes ``test_mode``), and ``clk`` runs at 100 MHz. Scan is full: 16 chains, balanced within
+one flop, stitched by placement by our own script. The scan ports stand in the RTL with
+outputs tied low.
+
+Register clock gates are inserted by synthesis on every register group with an enable. The
+data and tag wrappers gate each macro's clock with its enable.
+
+Sizes and margins
+-----------------
+
+- Bank bandwidth: 8 banks x 1 access = 8 words a cycle. Fills at one line every two cycles
+  take 4, leaving 4 for reads, which is the sustained 4.0 elements per cycle.
+- Write buffer: a bank gets at most one word every two cycles and writes at least one word
+  whenever it holds three, so four entries never overflow.
+- Generator rate: one line every 8 cycles at unit stride matches one port at one element a
+  cycle. Eight ports at 0.5 need one line every 2 cycles together, against a possible one a
+  cycle.
+- Credits: at one request every two cycles and an L2 round trip of ``L`` cycles,
+  ``L / 2`` credits keep the fill channel busy. The counter holds 63.
+- Snoop acknowledge: 5 edges, no margin against the bound. Element latency: 4 edges, one
+  cycle of margin.
+- Tag word: 28 tag bits and 8 slot bits of 64.
+- Pins: 544 south (core ports), 311 L2 and 53 snoop north, 108 AXI4-Lite and 37 clock,
+  reset and test west.
+
+Verification
+------------
+
+Testbench runs and figures (the testbench defines its steady-state windows, each at least
+4,000 cycles):
+
+- ``stream_elements_per_cycle``: sustained workload (``+test=workload``), at least 4.0
+- ``port_elements_per_cycle``: no fills, unit and 64-byte stride, slowest port, at least 1.0
+- ``element_latency_cycles`` and ``snoop_ack_cycles``: latency run, at most 5
+
+Unit interfaces
+---------------
+
+The top level, ``rtl/sylvanite_sb.sv``, wires the units together. Every event below is
+presented for one cycle, and every receiver applies it at the edge that ends that cycle.
+A unit reads the state of another unit as it stands at the start of the cycle, so whoever
+makes a decision from that state must allow for events that it presented in the previous
+cycle and that were applied at that edge.
+
+============================== ============= ================================================
+signal                         from, to      meaning
+============================== ============= ================================================
+``axil_phase``                 clock, table  ``axil_clk_en`` registered on ``clk``; high in the
+                                             cycle that begins at an ``axil_clk`` edge
+``core_reset``, ``axil_reset`` clock, all    synchronized resets, active high, synchronous
+``reg_wr_*``                   regs, table   write that passed the register block's own
+                                             checks (address, strobes, core reset), held one
+                                             ``axil_clk`` period; the table takes it at the
+                                             edge that ends a cycle in which ``axil_phase`` is
+                                             high, unless it refuses it
+``reg_wr_refused``             table, regs   registered at that edge: the table refused the
+                                             write (active descriptor, bad START); held until
+                                             the next write, read for ``bresp``
+``reg_rd_addr``, ``_data``     regs, table   combinational read of core-domain registers
+``desc_active``                table, regs   registered active bit of each descriptor
+``pf_*``                       table, L2     each port's offered line record (holding
+                               unit          register of its prefetching descriptor)
+``pf_ack``                     L2 unit,      the record of port p was allocated in this cycle
+                               table
+``ring_free``, ``ring_empty``, port, L2 unit ring has a free slot, ring holds no allocated
+``ring_tail``                                slot, index of the next slot to allocate
+``alloc_*``                    L2 unit,      allocation of slot ``alloc_slot`` (port
+                               ports, tags   ``alloc_slot[7:5]``, ring index
+                                             ``alloc_slot[4:0]``) with its line record and
+                                             tag entry; the tags write the macro and set the
+                                             allocation bit, the port writes the slot as
+                                             PENDING and advances its tail
+``alloc_query_set``,           L2 unit, tags combinational: allocation bits of a set, inverted
+``way_free``
+``refetch_ready``, ``_slot``,  tags, L2 unit a ready refetch entry
+``_line``
+``refetch_take``               L2 unit,      the refetch was sent in this cycle: the tags drop
+                               tags, ports   the entry, the port sets the slot PENDING
+``hit_valid``, ``hit_slot``    tags, ports   cycle 3 of a snoop: the ways that hit, after the
+                                             re-evaluation, and their slots
+``hit_outcome``                ports, tags   combinational answer of the owning port for each
+                                             hit way: 0 none, 1 refetch now (slot was VALID),
+                                             2 refetch when the fill is in (slot was PENDING
+                                             and not stale)
+``retire_*``                   port, tags    registered: a slot of this port was retired at
+                                             the previous edge; the tags clear the way's bit
+``port_bank_req``,             port, banks   stage Q: one-hot bank and row (slot) requested in
+``port_row``                                 cycle 1
+``port_grant``                 banks, port   combinational grant in cycle 1
+``bank_rdata``                 banks, ports  the eight macros' outputs in cycle 2
+``fill_*``                     L2 unit,      fill beat registers at the pins
+                               banks
+``fill_rotate``                ports, banks  combinational rotate bit of ``fill_slot``, from
+                                             the owning port
+``complete_*``                 banks, ports, a line's eight words are in the banks
+                               tags, table
+``stream_done``                port, table   the last element of the port's current stream
+                                             was delivered unsquashed
+``ev_*``                       units, table  one-cycle event pulses for the counters
+============================== ============= ================================================
