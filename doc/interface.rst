@@ -310,8 +310,8 @@ This table gives the outcome wherever two requests can meet on one address or re
        again in the next cycle. Order between ports is free. Each port keeps its own order.
    * - fill write against a read of one bank
      - The read is served first. The fill word waits in the bank's write buffer, which
-       holds four words. When it holds three or more, the write is served first and the read
-       waits a cycle. A line becomes readable only after all eight of its words are in the
+       holds four words. When it is full, the write is served first and the read waits a
+       cycle. A line becomes readable only after all eight of its words are in the
        bank.
    * - a line held twice
      - Two ports may prefetch the same line. Each copy has its own slot and way, its own

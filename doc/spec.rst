@@ -168,13 +168,17 @@ The sustained workload is four elements per cycle with one line fill every two c
 which is the whole bandwidth of the eight banks: every bank must do a read or a write in
 every cycle. Each bank therefore has a write buffer of four words (row, data and the line's
 fill number). In each cycle the bank's arbiter grants one of the reading ports, round robin.
-The bank writes the oldest buffered word when no port reads it, or when the buffer holds
-three words or more, in which case the read waits a cycle. A bank receives at most one fill
-word every two cycles, so with three words the buffer still has room for the next one.
+The bank writes the oldest buffered word when no port reads it, or first when the buffer
+is full, in which case the read waits a cycle. A bank receives at most one fill word every
+two cycles, so a word that arrives at a full buffer takes the place of the word written in
+that cycle.
 
-The fill completion tracker lists the lines whose beat 1 has arrived, in order. The oldest
-one is complete when no bank buffer holds one of its words. Its slot then becomes VALID, or
-QUEUED if stale.
+The fill completion tracker lists the lines whose beat 1 has arrived, in order, up to
+eight. A line's fill number is its entry in the tracker, and every buffered word carries
+it. The oldest line is complete when no bank buffer holds one of its words. The tracker
+registers that decision, so ``complete_valid`` comes one edge after the line's last word
+is written, and the slot then becomes VALID, or QUEUED if stale. A word can wait in its
+buffer for as long as ports read its bank in every cycle, until the buffer fills.
 
 Tags
 ~~~~
@@ -387,8 +391,8 @@ Sizes and margins
 
 - Bank bandwidth: 8 banks x 1 access = 8 words a cycle. Fills at one line every two cycles
   take 4, leaving 4 for reads, which is the sustained 4.0 elements per cycle.
-- Write buffer: a bank gets at most one word every two cycles and writes at least one word
-  whenever it holds three, so four entries never overflow.
+- Write buffer: a bank gets at most one word every two cycles and writes one word in every
+  cycle in which it is full, so four entries never overflow.
 - Generator rate: one line every 8 cycles at unit stride matches one port at one element a
   cycle. Eight ports at 0.5 need one line every 2 cycles together, against a possible one a
   cycle.
