@@ -1,0 +1,220 @@
+// L2 request and fill unit: pin registers, credits, allocator and request register.
+module sb_l2_link (
+  input  logic             clk,
+  input  logic             core_reset,
+
+  // L2 PINS
+  output logic             l2_link_ready,
+  output logic             l2_req_valid,
+  output logic [33:0]      l2_req_addr,
+  output logic [7:0]       l2_req_slot,
+  input  logic             l2_credit,
+  input  logic             l2_fill_valid,
+  input  logic             l2_fill_beat,
+  input  logic [7:0]       l2_fill_slot,
+  input  logic [255:0]     l2_fill_data,
+
+  // LINE RECORDS
+  input  logic [7:0]       pf_valid,
+  input  logic [7:0][33:0] pf_line,
+  input  logic [7:0][2:0]  pf_first,
+  input  logic [7:0][2:0]  pf_last,
+  input  logic [7:0][2:0]  pf_step,
+  input  logic [7:0]       pf_rotate,
+  input  logic [7:0]       pf_ends,
+  output logic [7:0]       pf_ack,
+
+  // RINGS AND WAYS
+  input  logic [7:0]       ring_free,
+  input  logic [7:0]       ring_empty,
+  input  logic [7:0][4:0]  ring_tail,
+  output logic [5:0]       alloc_query_set,
+  input  logic [3:0]       way_free,
+
+  // ALLOCATION EVENT
+  output logic             alloc_valid,
+  output logic [7:0]       alloc_slot,
+  output logic [5:0]       alloc_set,
+  output logic [1:0]       alloc_way,
+  output logic [27:0]      alloc_tag,
+  output logic [2:0]       alloc_first,
+  output logic [2:0]       alloc_last,
+  output logic [2:0]       alloc_step,
+  output logic             alloc_rotate,
+  output logic             alloc_ends,
+
+  // REFETCH
+  input  logic             refetch_ready,
+  input  logic [7:0]       refetch_slot,
+  input  logic [33:0]      refetch_line,
+  output logic             refetch_take,
+
+  // FILL BEAT
+  output logic             fill_valid,
+  output logic             fill_beat,
+  output logic [7:0]       fill_slot,
+  output logic [255:0]     fill_data,
+
+  // STATUS AND EVENTS
+  output logic [5:0]       credits,
+  output logic             l2_idle,
+  output logic             ev_refetch
+);
+
+  localparam int PORTS            = 8;
+  localparam int WAYS             = 4;
+  localparam int OUTSTANDING_BITS = 9;  // up to 256 slots in flight
+
+  // LINK READY
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      l2_link_ready <= 1'b0;
+    end
+    else begin
+      l2_link_ready <= 1'b1;
+    end
+  end
+
+  // FILL BEAT REGISTERS
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      fill_valid <= 1'b0;
+    end
+    else begin
+      fill_valid <= l2_fill_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (l2_fill_valid) begin
+      fill_beat <= l2_fill_beat;
+      fill_slot <= l2_fill_slot;
+      fill_data <= l2_fill_data;
+    end
+  end
+
+  // CREDITS
+  // The counter spends a credit for the request in the request register, one edge
+  // after the decision, to keep its carry chain off the decision path. The decision
+  // therefore counts that request as spent already.
+  logic credit_in;
+  logic credit_held;
+  logic send;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      credit_in <= 1'b0;
+      credits <= '0;
+    end
+    else begin
+      credit_in <= l2_credit;
+      if (credit_in && !l2_req_valid) begin
+        credits <= credits + 1'b1;
+      end
+      else if (l2_req_valid && !credit_in) begin
+        credits <= credits - 1'b1;
+      end
+    end
+  end
+
+  assign credit_held = l2_req_valid ? credits > 6'd1 : credits != '0;
+
+  // ALLOCATOR
+  logic        offer;
+  logic        grant;
+  logic [33:0] grant_line;
+  logic [7:0]  grant_slot;
+
+  sb_l2_alloc #(
+    .PORTS (PORTS),
+    .WAYS  (WAYS)
+  ) u_alloc (
+    .clk             (clk),
+    .core_reset      (core_reset),
+    .pf_valid        (pf_valid),
+    .pf_line         (pf_line),
+    .pf_first        (pf_first),
+    .pf_last         (pf_last),
+    .pf_step         (pf_step),
+    .pf_rotate       (pf_rotate),
+    .pf_ends         (pf_ends),
+    .pf_ack          (pf_ack),
+    .ring_free       (ring_free),
+    .ring_empty      (ring_empty),
+    .ring_tail       (ring_tail),
+    .alloc_query_set (alloc_query_set),
+    .way_free        (way_free),
+    .credit_held     (credit_held),
+    .refetch_ready   (refetch_ready),
+    .offer           (offer),
+    .grant           (grant),
+    .grant_line      (grant_line),
+    .grant_slot      (grant_slot),
+    .alloc_valid     (alloc_valid),
+    .alloc_slot      (alloc_slot),
+    .alloc_set       (alloc_set),
+    .alloc_way       (alloc_way),
+    .alloc_tag       (alloc_tag),
+    .alloc_first     (alloc_first),
+    .alloc_last      (alloc_last),
+    .alloc_step      (alloc_step),
+    .alloc_rotate    (alloc_rotate),
+    .alloc_ends      (alloc_ends)
+  );
+
+  // REQUEST REGISTER
+  // A ready refetch goes first and holds back every allocation.
+  assign refetch_take = refetch_ready && credit_held;
+  assign send = refetch_take || grant;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      l2_req_valid <= 1'b0;
+      ev_refetch <= 1'b0;
+    end
+    else begin
+      l2_req_valid <= send;
+      ev_refetch <= refetch_take;
+    end
+  end
+
+  // Address and slot load whenever a request may go, so that neither decision
+  // reaches their clock gate.
+  always_ff @(posedge clk) begin
+    if (refetch_ready) begin
+      l2_req_addr <= refetch_line;
+      l2_req_slot <= refetch_slot;
+    end
+    else if (offer) begin
+      l2_req_addr <= grant_line;
+      l2_req_slot <= grant_slot;
+    end
+  end
+
+  // OUTSTANDING REQUESTS
+  logic [OUTSTANDING_BITS-1:0] outstanding;
+  logic                        fill_done;
+
+  assign fill_done = fill_valid && fill_beat;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      outstanding <= '0;
+    end
+    else if (l2_req_valid && !fill_done) begin
+      outstanding <= outstanding + 1'b1;
+    end
+    else if (fill_done && !l2_req_valid) begin
+      outstanding <= outstanding - 1'b1;
+    end
+  end
+
+  assign l2_idle = outstanding == '0 && !l2_req_valid;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      assert (!(grant && refetch_take));
+    end
+  end
+
+endmodule
