@@ -93,6 +93,9 @@ The L2 grants credits as pulses on ``l2_credit``, only while ``l2_link_ready`` i
 returns one credit for each request when it no longer needs the request's storage. At most
 63 credits may be outstanding. The buffer sends one request per credit.
 
+The L2 answers a request that it samples after presenting a snoop with data no older than
+that snoop's write.
+
 Each request is answered by exactly one fill of two beats on consecutive edges, beat 0
 first, both naming the request's slot. Fills may return in any order, and a line's beat 0
 may follow the previous line's beat 1 on the next edge, so at most one line arrives every
@@ -116,8 +119,9 @@ Every accepted snoop is acknowledged exactly once, in acceptance order. When the
 acknowledge is seen, the buffer holds no copy of the line that a later response could
 deliver: every copy has been dropped, and every element of the line that reaches a core in
 or after the acknowledge's cycle carries squash. Without contention the acknowledge comes 5
-edges after the accepting edge. ``snp_ready`` is low while the snoop queue is full, while
-the refetch queues are too full to take another hit, and while the core domain is in reset.
+edges after the accepting edge. ``snp_ready`` is low while the snoop queue is full, which
+it becomes while the refetch queues are too full to take another hit, and while the core
+domain is in reset.
 
 AXI4-Lite (west edge)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -146,7 +150,9 @@ port                dir width description
 ``axil_rresp``      out 2     0 OKAY, 2 SLVERR
 =================== === ===== ===========================================================
 
-The register block takes one write and one read at a time. It raises ``awready`` and
+The register block takes one write and one read at a time. A write reaches the descriptor
+table two ``axil_clk`` edges after its handshake and ``bvalid`` follows one edge later. A
+read answers two edges after its handshake. It raises ``awready`` and
 ``wready`` together, in the same cycle, once both ``awvalid`` and ``wvalid`` are high and no
 write response is waiting. The write takes effect before ``bvalid`` is raised. ``arready``
 is raised when no read response is waiting. Addresses are word aligned, and bits 1:0 are
@@ -175,8 +181,9 @@ offset name           type description
 0x01C  ``FILLS``      RW0  lines written into the banks
 ====== ============== ==== ===================================================================
 
-RW0 counters count up by one per event, wrap at 2^32, and are cleared by any write. The
-core-domain reset clears them.
+RW0 counters count up by one per event, wrap at 2^32, and are cleared by any write. A
+write that meets an event in the same cycle clears the counter, and the event is not
+counted. The core-domain reset clears them, and every descriptor register, to 0.
 
 Descriptor registers
 ~~~~~~~~~~~~~~~~~~~~
@@ -189,8 +196,8 @@ offset name        type description
 0x08   ``STRIDE``  RW   [31:3] signed byte stride between elements; [2:0] read 0
 0x0C   ``COUNT``   RW   [23:0] number of elements
 0x10   ``CTRL``    RW   [2:0] core port; [31] START, write 1 to start (reads 0)
-0x14   ``STATE``   RO   [0] active, [1] all lines requested, [2] queued behind an earlier
-                        stream of its port
+0x14   ``STATE``   RO   [0] active, [1] all lines requested (0 once idle), [2] queued: active
+                        while an earlier stream of its port is still active
 ====== =========== ==== ======================================================================
 
 Element ``i`` of a stream (0 <= i < ``COUNT``) is the 8-byte word at ``BASE + i * STRIDE``,
@@ -219,7 +226,8 @@ refused START                               SLVERR (no effect)
 read of an unmapped address                       SLVERR, data 0
 core-domain register while ``rst_n`` is     SLVERR SLVERR, data 0
 in effect (every register but ID, CONFIG
-and STATUS)
+and STATUS), also for a write that the
+table took just before the reset
 =========================================== ===== ==================================================
 
 Clocks and resets

@@ -167,11 +167,15 @@ Bank schedule
 The sustained workload is four elements per cycle with one line fill every two cycles,
 which is the whole bandwidth of the eight banks: every bank must do a read or a write in
 every cycle. Each bank therefore has a write buffer of four words (row, data and the line's
-fill number). In each cycle the bank's arbiter grants one of the reading ports, round robin.
+fill number). In each cycle the bank's arbiter grants one of the reading ports. A port that
+was granted in the previous cycle goes first, round robin among such ports, and the others
+follow, round robin. Ports that read one bank further in every cycle then keep their
+places, and a port that starts waits for a free bank instead of pushing a running port
+back, which would push the next port back in turn.
 The bank writes the oldest buffered word when no port reads it, or first when the buffer
-is full, in which case the read waits a cycle. A bank receives at most one fill word every
-two cycles, so a word that arrives at a full buffer takes the place of the word written in
-that cycle.
+is full, in which case the read waits a cycle. A bank receives one word of each line, at
+most one a cycle, so a word that arrives at a full buffer takes the place of the word
+written in that cycle.
 
 The fill completion tracker lists the lines whose beat 1 has arrived, in order, up to
 eight. A line's fill number is its entry in the tracker, and every buffered word carries
@@ -212,6 +216,14 @@ It takes the lowest free way, writes the tag and slot into that way's macro, set
 allocation bit, writes the line record into the slot at the ring's tail with state PENDING,
 sends the request and spends a credit.
 
+The allocator works in registered steps: it picks a port in one cycle, checks that port's
+set through ``alloc_query_set`` in the next, and presents the allocation from registers in
+the cycle after. A port is left out of the pick while it is the candidate or its allocation
+is presented, so one port is allocated at most once every three cycles, and all ports
+together once a cycle. A single port then gets at most a line every three cycles, which is
+more than one port at unit stride needs and more than the L2's one line every two cycles
+can feed to a port at a large stride.
+
 A prefetch that finds its set full waits and is offered again. The last free way of a set
 is kept for a port whose ring is empty, that is, for the line that its core needs next.
 Look-ahead lines can therefore never fill a set and block another port's next line, which
@@ -225,8 +237,12 @@ Retirement
 
 A slot is retired at the edge that loads its last element, unsquashed, into the port's
 response register. From that edge on no snoop can squash the element, because its
-acknowledge would come after the element's cycle. The slot becomes FREE, the head advances, and the way's allocation
-bit is cleared one edge later.
+acknowledge would come after the element's cycle. The slot becomes FREE, the head
+advances, and the way's allocation bit is cleared one edge later.
+
+A slot retired at edge R is offered for allocation again from cycle R + 1, so it cannot
+hold a new line before edge R + 2. Its way keeps its allocation bit until R + 1, and a hit
+that acts in cycle R + 1 must find the slot FREE and not holding another line.
 
 Pipelines and latency
 ---------------------
@@ -280,8 +296,9 @@ Tag writes racing a snoop
 A snoop reads the tag macros at e2 and acts in cycle 3. An allocation can write a tag at e2
 (which the read does not see) or at e3 (after the hits are registered). The tag bank keeps
 the last allocation write (set, way, tag, slot) for one cycle. In cycle 2 a way that this
-write touched is compared with the written tag, and in cycle 3 the registered hit of a way
-that it touched is evaluated again with the written tag. Retirement writes no tag. It frees
+write touched is compared with the written tag. The write at e3 is presented in cycle 2, so
+its way is judged by the written tag as the hit is registered, which is the same as
+evaluating that hit again in cycle 3. Retirement writes no tag. It frees
 the slot, so a hit that acts on a FREE slot does nothing. A hit that acts in the cycle in
 which the slot's last element moves to the response register squashes that element, so
 the slot is not retired then. Allocation takes only ways whose bit
@@ -297,7 +314,9 @@ entry for its way: ready if the slot was VALID, waiting if it was PENDING and no
 The fill completion of a stale slot makes its waiting entry ready. A ready entry is sent
 before any prefetch, one request a cycle, when a credit is held. The slot goes PENDING again.
 The order between refetches is free. The snoop queue moves a snoop into S1 only when every
-refetch queue has at least three free entries, since up to three snoops can be in S1 to S3.
+refetch queue has at least three free entries beyond the one that a hit now in S3 can still
+take, since up to three snoops can then be in S1 to S3. So ``snp_ready`` falls only through
+a full snoop queue. A refetch waiting for its fill does not hold back allocation.
 
 Squash and replay
 ~~~~~~~~~~~~~~~~~
@@ -313,16 +332,19 @@ was sent before the acknowledge and is not squashed.
 
 The port keeps two pointers, each a ring index, the element's index in its line and the
 word: the issue pointer (next element for Q) and the commit pointer (next element to be
-delivered unsquashed). The rollback copies the commit pointer into the issue pointer. A
-squashed response still answers its request, and the core asks again.
+delivered unsquashed). The rollback happens at the edge that ends the first squash-mode
+cycle in which M holds no element. It empties Q, returns Q's element to the request count,
+and copies the commit pointer into the issue pointer. A squashed response still answers
+its request, carries whatever its bank read returned, and the core asks again.
 
 Request and response
 ~~~~~~~~~~~~~~~~~~~~
 
 The port counts accepted requests that have not been sent to a bank, at most four, and
 drives ``req_ready`` from a register that is high while fewer than four wait after this
-cycle's changes. An element is loaded into Q when the count is above zero, Q is empty or
-granted in this cycle, and the issue pointer's slot is not FREE (its line record is
+cycle's changes. The count can briefly hold five when a squash returns the element in Q,
+and ``req_ready`` stays low until it is below four. An element is loaded into Q when the
+count is above zero, Q is empty or granted in this cycle, and the issue pointer's slot is not FREE (its line record is
 written). Loading Q takes one from the count. Q asks its bank only while the slot is VALID
 and the port is not in squash mode. Every element that leaves stage O answers one request.
 
@@ -330,7 +352,10 @@ L2 request and fill
 -------------------
 
 The credit counter holds 0 to 63 credits, starts at 0 after reset, counts ``l2_credit``
-pulses (through an input register) and spends one per request. The request register sends
+pulses (through an input register) and spends one per request. CONFIG counts a credit as
+held until the edge after its request is on the pins. The L2 is idle (STATUS bit 2) when
+the request register is empty and no request is outstanding. The event pulses that feed
+the counters are registered, so a counter sees its event one cycle later. The request register sends
 one request a cycle at most, a refetch first. The fill beat registers take ``l2_fill_*``
 at the pin, and the next edge writes the beat's four words into the bank write buffers.
 
@@ -391,8 +416,8 @@ Sizes and margins
 
 - Bank bandwidth: 8 banks x 1 access = 8 words a cycle. Fills at one line every two cycles
   take 4, leaving 4 for reads, which is the sustained 4.0 elements per cycle.
-- Write buffer: a bank gets at most one word every two cycles and writes one word in every
-  cycle in which it is full, so four entries never overflow.
+- Write buffer: a bank gets one word per line, at most one a cycle, and writes one word in
+  every cycle in which it is full, so four entries never overflow.
 - Generator rate: one line every 8 cycles at unit stride matches one port at one element a
   cycle. Eight ports at 0.5 need one line every 2 cycles together, against a possible one a
   cycle.

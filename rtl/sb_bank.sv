@@ -11,6 +11,7 @@ module sb_bank #(
 
   // READS
   input  logic [PORTS-1:0]               read_req,
+  input  logic [PORTS-1:0]               streaming,
   input  logic [PORTS-1:0][ROW_BITS-1:0] port_row,
   output logic [PORTS-1:0]               grant,
   output logic [WORD_BITS-1:0]           rdata,
@@ -56,6 +57,11 @@ module sb_bank #(
   assign write = entry_valid[head] && (write_first || !any_read);
 
   // ROUND-ROBIN ARBITER
+  // A port that was granted in the last cycle goes first. Ports that read one bank further
+  // in every cycle then keep their places, and a port that starts waits for a free bank
+  // instead of pushing a running port back, which would push the next one back in turn.
+  logic [PORTS-1:0] stream_req;
+  logic [PORTS-1:0] candidates;
   logic [PORTS-1:0] priority_mask;  // ports at or after the pointer
   logic [PORTS-1:0] masked_req;
   logic [PORTS-1:0] pick;
@@ -73,8 +79,10 @@ module sb_bank #(
     return result;
   endfunction
 
-  assign masked_req = read_req & priority_mask;
-  assign pick = (|masked_req) ? lowest_one(masked_req) : lowest_one(read_req);
+  assign stream_req = read_req & streaming;
+  assign candidates = (|stream_req) ? stream_req : read_req;
+  assign masked_req = candidates & priority_mask;
+  assign pick = (|masked_req) ? lowest_one(masked_req) : lowest_one(candidates);
   assign grant = read ? pick : '0;
 
   always_comb begin

@@ -88,6 +88,16 @@ module sb_bank_array (
   // BANKS
   logic [BANKS-1:0][PORTS-1:0] bank_req;
   logic [BANKS-1:0][PORTS-1:0] bank_grant;
+  logic [PORTS-1:0]            streaming;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      streaming <= '0;
+    end
+    else begin
+      streaming <= port_grant;
+    end
+  end
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -108,6 +118,7 @@ module sb_bank_array (
       .core_reset   (core_reset),
       .scan_en      (scan_en),
       .read_req     (bank_req[b]),
+      .streaming    (streaming),
       .port_row     (port_row),
       .grant        (bank_grant[b]),
       .rdata        (bank_rdata[b]),
