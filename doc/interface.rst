@@ -91,7 +91,9 @@ port               dir width description
 The request channel is credit based and has no ready. The buffer starts with no credit.
 The L2 grants credits as pulses on ``l2_credit``, only while ``l2_link_ready`` is high, and
 returns one credit for each request when it no longer needs the request's storage. At most
-63 credits may be outstanding. The buffer sends one request per credit.
+63 credits may be outstanding. The buffer sends one request per credit. To sustain one line
+every two cycles the L2 must grant enough credits to cover its round trip and its own
+queueing: at least 48 for a latency of up to 40 cycles (specification, Sizes and margins).
 
 The L2 answers a request that it samples after presenting a snoop with data no older than
 that snoop's write.

@@ -421,8 +421,14 @@ Sizes and margins
 - Generator rate: one line every 8 cycles at unit stride matches one port at one element a
   cycle. Eight ports at 0.5 need one line every 2 cycles together, against a possible one a
   cycle.
-- Credits: at one request every two cycles and an L2 round trip of ``L`` cycles,
-  ``L / 2`` credits keep the fill channel busy. The counter holds 63.
+- Credits: at one request every two cycles and a round trip of ``T`` cycles, ``T / 2``
+  credits are in flight on average. The round trip is the L2's latency (up to 40 cycles in
+  the testbench), two beats, and about 6 cycles of our own from a credit pulse to the next
+  request on the pins, so ``T / 2`` is about 24. That is not enough. The L2's fill output
+  runs at exactly the rate of the requests, so ready requests queue there and hold credits
+  while the latency pipe runs dry. With latencies drawn from 16 to 40 cycles the workload
+  gave 3.94 elements per cycle on 32 credits and 4.0 on 48 and 63, so the L2 must grant at
+  least 48. The counter holds 63.
 - Snoop acknowledge: 5 edges, no margin against the bound. Element latency: 4 edges, one
   cycle of margin.
 - Tag word: 28 tag bits and 8 slot bits of 64.

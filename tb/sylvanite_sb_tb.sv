@@ -1,0 +1,1255 @@
+`define WAIT_FOR(COND, LIMIT, WHAT) \
+  begin \
+    longint wait_until_; \
+    wait_until_ = cycle + (LIMIT); \
+    while (!(COND)) begin \
+      if (cycle >= wait_until_) give_up($sformatf("timed out after %0d cycles waiting for %s", (LIMIT), WHAT)); \
+      @(negedge clk); \
+    end \
+  end
+
+module sylvanite_sb_tb;
+  import sb_tb_pkg::*;
+
+  // PINS
+  logic         clk;
+  logic         rst_n;
+  logic         axil_rst_n;
+  logic         test_mode;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  logic         core_req_valid  [NUM_PORTS];
+  logic         core_req_ready  [NUM_PORTS];
+  logic         core_rsp_valid  [NUM_PORTS];
+  logic [63:0]  core_rsp_data   [NUM_PORTS];
+  logic         core_rsp_squash [NUM_PORTS];
+
+  logic         l2_link_ready;
+  logic         l2_req_valid;
+  logic [33:0]  l2_req_addr;
+  logic [7:0]   l2_req_slot;
+  logic         l2_credit;
+  logic         l2_fill_valid;
+  logic         l2_fill_beat;
+  logic [7:0]   l2_fill_slot;
+  logic [255:0] l2_fill_data;
+
+  logic         snp_valid;
+  logic         snp_ready;
+  logic [33:0]  snp_addr;
+  logic [7:0]   snp_id;
+  logic         snp_ack_valid;
+  logic [7:0]   snp_ack_id;
+
+  logic         axil_clk_en;
+  logic         axil_awvalid;
+  logic         axil_awready;
+  logic [11:0]  axil_awaddr;
+  logic         axil_wvalid;
+  logic         axil_wready;
+  logic [31:0]  axil_wdata;
+  logic [3:0]   axil_wstrb;
+  logic         axil_bvalid;
+  logic         axil_bready;
+  logic [1:0]   axil_bresp;
+  logic         axil_arvalid;
+  logic         axil_arready;
+  logic [11:0]  axil_araddr;
+  logic         axil_rvalid;
+  logic         axil_rready;
+  logic [31:0]  axil_rdata;
+  logic [1:0]   axil_rresp;
+
+  // DESIGN
+  sylvanite_sb dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .axil_rst_n       (axil_rst_n),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .core0_req_valid  (core_req_valid[0]),
+    .core0_req_ready  (core_req_ready[0]),
+    .core0_rsp_valid  (core_rsp_valid[0]),
+    .core0_rsp_data   (core_rsp_data[0]),
+    .core0_rsp_squash (core_rsp_squash[0]),
+    .core1_req_valid  (core_req_valid[1]),
+    .core1_req_ready  (core_req_ready[1]),
+    .core1_rsp_valid  (core_rsp_valid[1]),
+    .core1_rsp_data   (core_rsp_data[1]),
+    .core1_rsp_squash (core_rsp_squash[1]),
+    .core2_req_valid  (core_req_valid[2]),
+    .core2_req_ready  (core_req_ready[2]),
+    .core2_rsp_valid  (core_rsp_valid[2]),
+    .core2_rsp_data   (core_rsp_data[2]),
+    .core2_rsp_squash (core_rsp_squash[2]),
+    .core3_req_valid  (core_req_valid[3]),
+    .core3_req_ready  (core_req_ready[3]),
+    .core3_rsp_valid  (core_rsp_valid[3]),
+    .core3_rsp_data   (core_rsp_data[3]),
+    .core3_rsp_squash (core_rsp_squash[3]),
+    .core4_req_valid  (core_req_valid[4]),
+    .core4_req_ready  (core_req_ready[4]),
+    .core4_rsp_valid  (core_rsp_valid[4]),
+    .core4_rsp_data   (core_rsp_data[4]),
+    .core4_rsp_squash (core_rsp_squash[4]),
+    .core5_req_valid  (core_req_valid[5]),
+    .core5_req_ready  (core_req_ready[5]),
+    .core5_rsp_valid  (core_rsp_valid[5]),
+    .core5_rsp_data   (core_rsp_data[5]),
+    .core5_rsp_squash (core_rsp_squash[5]),
+    .core6_req_valid  (core_req_valid[6]),
+    .core6_req_ready  (core_req_ready[6]),
+    .core6_rsp_valid  (core_rsp_valid[6]),
+    .core6_rsp_data   (core_rsp_data[6]),
+    .core6_rsp_squash (core_rsp_squash[6]),
+    .core7_req_valid  (core_req_valid[7]),
+    .core7_req_ready  (core_req_ready[7]),
+    .core7_rsp_valid  (core_rsp_valid[7]),
+    .core7_rsp_data   (core_rsp_data[7]),
+    .core7_rsp_squash (core_rsp_squash[7]),
+    .l2_link_ready    (l2_link_ready),
+    .l2_req_valid     (l2_req_valid),
+    .l2_req_addr      (l2_req_addr),
+    .l2_req_slot      (l2_req_slot),
+    .l2_credit        (l2_credit),
+    .l2_fill_valid    (l2_fill_valid),
+    .l2_fill_beat     (l2_fill_beat),
+    .l2_fill_slot     (l2_fill_slot),
+    .l2_fill_data     (l2_fill_data),
+    .snp_valid        (snp_valid),
+    .snp_ready        (snp_ready),
+    .snp_addr         (snp_addr),
+    .snp_id           (snp_id),
+    .snp_ack_valid    (snp_ack_valid),
+    .snp_ack_id       (snp_ack_id),
+    .axil_clk_en      (axil_clk_en),
+    .axil_awvalid     (axil_awvalid),
+    .axil_awready     (axil_awready),
+    .axil_awaddr      (axil_awaddr),
+    .axil_wvalid      (axil_wvalid),
+    .axil_wready      (axil_wready),
+    .axil_wdata       (axil_wdata),
+    .axil_wstrb       (axil_wstrb),
+    .axil_bvalid      (axil_bvalid),
+    .axil_bready      (axil_bready),
+    .axil_bresp       (axil_bresp),
+    .axil_arvalid     (axil_arvalid),
+    .axil_arready     (axil_arready),
+    .axil_araddr      (axil_araddr),
+    .axil_rvalid      (axil_rvalid),
+    .axil_rready      (axil_rready),
+    .axil_rdata       (axil_rdata),
+    .axil_rresp       (axil_rresp)
+  );
+
+  // MODELS
+  sb_tb_l2 u_l2 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .link_ready (l2_link_ready),
+    .req_valid  (l2_req_valid),
+    .req_addr   (l2_req_addr),
+    .req_slot   (l2_req_slot),
+    .credit     (l2_credit),
+    .fill_valid (l2_fill_valid),
+    .fill_beat  (l2_fill_beat),
+    .fill_slot  (l2_fill_slot),
+    .fill_data  (l2_fill_data)
+  );
+
+  sb_tb_snoop u_snoop (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .snp_valid (snp_valid),
+    .snp_ready (snp_ready),
+    .snp_addr  (snp_addr),
+    .snp_id    (snp_id),
+    .ack_valid (snp_ack_valid),
+    .ack_id    (snp_ack_id)
+  );
+
+  sb_tb_axil u_axil (
+    .clk        (clk),
+    .axil_rst_n (axil_rst_n),
+    .clk_en     (axil_clk_en),
+    .awvalid    (axil_awvalid),
+    .awready    (axil_awready),
+    .awaddr     (axil_awaddr),
+    .wvalid     (axil_wvalid),
+    .wready     (axil_wready),
+    .wdata      (axil_wdata),
+    .wstrb      (axil_wstrb),
+    .bvalid     (axil_bvalid),
+    .bready     (axil_bready),
+    .bresp      (axil_bresp),
+    .arvalid    (axil_arvalid),
+    .arready    (axil_arready),
+    .araddr     (axil_araddr),
+    .rvalid     (axil_rvalid),
+    .rready     (axil_rready),
+    .rdata      (axil_rdata),
+    .rresp      (axil_rresp)
+  );
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : gen_core
+    sb_tb_core #(.PORT(p)) u_core (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .req_valid  (core_req_valid[p]),
+      .req_ready  (core_req_ready[p]),
+      .rsp_valid  (core_rsp_valid[p]),
+      .rsp_data   (core_rsp_data[p]),
+      .rsp_squash (core_rsp_squash[p])
+    );
+  end
+
+  // CLOCK
+  real     period_ns;
+  realtime half_high;
+  realtime half_low;
+  realtime edge_ns;     // time of the latest rising edge
+
+  initial begin
+    clk = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
+    half_high = $floor(period_ns * 500.0) / 1000.0;
+    half_low  = period_ns - half_high;
+    forever begin
+      #(half_low) clk = 1;
+      #(half_high) clk = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    sb_tb_scoreboard::step();
+    cycle++;
+    edge_ns = $realtime;
+  end
+
+  // The bus clock enable is high in every second cycle and changes with the falling edge.
+  always @(negedge clk) axil_clk_en = !axil_clk_en;
+
+  logic enable_before;
+  bit   enable_known;
+
+  always @(posedge clk) begin
+    if (enable_known)
+      assert (axil_clk_en != enable_before)
+        else $error("axil_clk_en did not alternate at cycle %0d", cycle);
+    enable_before = axil_clk_en;
+    enable_known  = 1;
+  end
+
+  // OUTPUTS HELD WHILE A RESET IS SURELY IN EFFECT
+  bit core_reset_held;
+  bit axil_reset_held;
+
+  always @(negedge clk) begin
+    #(STEP_DELAY);
+    if (core_reset_held) begin
+      for (int p = 0; p < NUM_PORTS; p++)
+        if (core_req_ready[p] !== 1'b0 || core_rsp_valid[p] !== 1'b0)
+          fail($sformatf("port %0d in core reset: expected req_ready 0 and rsp_valid 0, seen %b and %b",
+                         p, core_req_ready[p], core_rsp_valid[p]));
+      if ({snp_ready, snp_ack_valid, l2_req_valid, l2_link_ready} !== 4'b0000)
+        fail($sformatf("core reset: expected snp_ready, snp_ack_valid, l2_req_valid, l2_link_ready 0000, seen %b",
+                       {snp_ready, snp_ack_valid, l2_req_valid, l2_link_ready}));
+    end
+    if (axil_reset_held &&
+        {axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid} !== 5'b00000)
+      fail($sformatf("register-block reset: expected awready, wready, arready, bvalid, rvalid 00000, seen %b",
+                     {axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid}));
+  end
+
+  // WATCHDOG
+  longint watchdog;
+
+  always @(posedge clk)
+    if (watchdog > 0 && cycle >= watchdog) give_up("watchdog: the run did not finish in time");
+
+  // RUN END
+  function automatic void summary();
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d failures", errors);
+    $finish;
+  endfunction
+
+  function automatic void give_up(string text);
+    fail(text);
+    summary();
+  endfunction
+
+  // HELPERS
+  int unsigned test_random;
+
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data, logic [1:0] expected = RESP_OKAY,
+                           logic [3:0] strobes = 4'hf);
+    logic [1:0] resp;
+    bit         dropped;
+    u_axil.write(addr, data, strobes, resp, dropped);
+    if (dropped)
+      fail($sformatf("axil: write of %h to %h was dropped", data, addr));
+    else if (resp !== expected)
+      fail($sformatf("axil: write of %h to %h with strobes %h: expected bresp %0d, seen %0d",
+                     data, addr, strobes, expected, resp));
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, input logic [1:0] expected, output logic [31:0] data);
+    logic [1:0] resp;
+    bit         dropped;
+    u_axil.read(addr, data, resp, dropped);
+    if (dropped)
+      fail($sformatf("axil: read of %h was dropped", addr));
+    else if (resp !== expected)
+      fail($sformatf("axil: read of %h: expected rresp %0d, seen %0d (data %h)", addr, expected, resp, data));
+  endtask
+
+  task automatic reg_expect(logic [11:0] addr, logic [31:0] value, logic [31:0] mask = 32'hffff_ffff,
+                            logic [1:0] expected = RESP_OKAY);
+    logic [31:0] data;
+    reg_read(addr, expected, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("axil: read of %h: expected %h (mask %h), seen %h", addr, value, mask, data));
+  endtask
+
+  task automatic desc_idle(int desc);
+    `WAIT_FOR(!sb_tb_scoreboard::desc_running[desc] &&
+              cycle - sb_tb_scoreboard::desc_done_cycle[desc] > 16, 20000,
+              $sformatf("descriptor %0d to finish", desc))
+  endtask
+
+  task automatic desc_program(int desc, logic [39:0] base, longint stride, int count);
+    desc_idle(desc);
+    reg_write(desc_reg(desc, DESC_BASE_LO), {base[31:3], 3'b000});
+    reg_write(desc_reg(desc, DESC_BASE_HI), {24'd0, base[39:32]});
+    reg_write(desc_reg(desc, DESC_STRIDE), 32'(stride));
+    reg_write(desc_reg(desc, DESC_COUNT), 32'(count));
+  endtask
+
+  // The scoreboard learns the stream before the start, because the core may have asked ahead.
+  task automatic desc_start(int desc, int port, logic [39:0] base, longint stride, int count);
+    sb_tb_scoreboard::add_stream(port, desc, base, stride, count);
+    core_ahead[port] = 0;
+    reg_write(desc_reg(desc, DESC_CTRL), CTRL_START | 32'(port));
+  endtask
+
+  task automatic stream(int desc, int port, logic [39:0] base, longint stride, int count);
+    desc_program(desc, base, stride, count);
+    desc_start(desc, port, base, stride, count);
+  endtask
+
+  function automatic logic [33:0] line_of(logic [39:0] base, longint stride, int index);
+    logic [63:0] addr;
+    addr = 64'(base) + 64'(longint'(index) * stride);
+    return addr[39:6];
+  endfunction
+
+  // A store by another agent, seen by the buffer as a snoop when the directory lists it.
+  function automatic void remote_write(logic [33:0] line, longint not_before);
+    line_version[line] = version_of(line) + 1;
+    if (u_l2.sharer.exists(line)) u_snoop.send(line, line_version[line], 1, not_before);
+  endfunction
+
+  function automatic void spurious_snoop(logic [33:0] line, longint not_before);
+    u_snoop.send(line, 0, 0, not_before);
+  endfunction
+
+  function automatic void cores(core_mode_t mode);
+    for (int p = 0; p < NUM_PORTS; p++) core_set(p, mode);
+  endfunction
+
+  function automatic longint delivered_total();
+    longint total = 0;
+    for (int p = 0; p < NUM_PORTS; p++) total += sb_tb_scoreboard::delivered[p];
+    return total;
+  endfunction
+
+  task automatic settle(int limit);
+    `WAIT_FOR(u_snoop.quiet() && u_l2.only_held(), limit, "snoops and fills to settle")
+  endtask
+
+  task automatic power_on_reset();
+    rst_n      = 0;
+    axil_rst_n = 0;
+    cycles(16);
+    rst_n      = 1;
+    axil_rst_n = 1;
+    `WAIT_FOR(u_l2.link_seen && u_l2.to_grant == 0, 100, "the link and the credit grant")
+    cycles(4);
+  endtask
+
+  task automatic finish_run();
+    longint squashes;
+
+    u_snoop.random_period = 0;
+    `WAIT_FOR(sb_tb_scoreboard::all_done(), 20000, "every stream to complete")
+    `WAIT_FOR(u_snoop.quiet(), 500, "every snoop to be acknowledged")
+    `WAIT_FOR(u_l2.idle(), 2000, "the L2 to go idle")
+    cycles(16);
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (core_outstanding[p] != 0)
+        fail($sformatf("port %0d: %0d requests never answered", p, core_outstanding[p]));
+    reg_expect(REG_ACTIVE, 32'h0);
+    reg_expect(REG_STATUS, 32'h7);
+    reg_expect(REG_CONFIG, {8'd0, 8'(u_l2.credit_budget), 8'd8, 8'd16});
+    squashes = 0;
+    for (int p = 0; p < NUM_PORTS; p++) squashes += sb_tb_scoreboard::squashed[p];
+    note($sformatf("run end: %0d elements, %0d squashed responses, %0d snoops acknowledged (worst %0d cycles), %0d fills since the last reset, worst element latency %0d cycles",
+                   delivered_total(), squashes, u_snoop.acked, u_snoop.worst_ack, u_l2.fills,
+                   sb_tb_scoreboard::worst_latency));
+    summary();
+  endtask
+
+  // WORKLOAD
+  // The cores start together at cycle S, once the rings are full, and each gains one
+  // request token in every second cycle from S on, with up to 16 saved. The window is the
+  // 16,384 cycles from edge T0 = S + 1,024. Its 8,192 tokens a port stand for that port's
+  // elements N(T0) to N(T0 + 16,384) - 1, N(t) being the number of tokens issued before
+  // cycle t. The figure counts those elements that reach their cores by cycle
+  // T0 + 16,384 + 64 and divides by 16,384. It is 4.0 when the design keeps up with the
+  // offered load and less when requests go unmade or elements come late, and it does not
+  // depend on where single elements fall at the window's edges. The window is long because
+  // a shortfall comes in rare episodes, a few thousand cycles apart, in which one port runs
+  // out of lines. The run reports the figure and leaves its 4.0 bar to the sign-off goal.
+  localparam longint WINDOW = 16384;
+
+  task automatic measure_window(input longint start, input longint length, output realtime t0_ns,
+                                output realtime t1_ns, output real offered_rate, output real plain_rate);
+    longint t0;
+    longint first;
+    longint last;
+    longint counted;
+    longint delivered_inside;
+    longint delivered_before [NUM_PORTS];
+
+    while ((cycle - start) % 2 != 0) @(negedge clk);
+    t0    = cycle;
+    t0_ns = edge_ns;
+    first = (t0 - start + 1) / 2;
+    last  = (t0 + length - start + 1) / 2;
+    for (int p = 0; p < NUM_PORTS; p++) delivered_before[p] = sb_tb_scoreboard::delivered[p];
+    sb_tb_scoreboard::window_from          = t0;
+    sb_tb_scoreboard::window_to            = t0 + length;
+    sb_tb_scoreboard::window_worst_latency = 0;
+
+    while (cycle < t0 + length) @(negedge clk);
+    t1_ns            = edge_ns;
+    delivered_inside = 0;
+    for (int p = 0; p < NUM_PORTS; p++)
+      delivered_inside += sb_tb_scoreboard::delivered[p] - delivered_before[p];
+
+    while (cycle < t0 + length + 64) @(negedge clk);
+    counted = 0;
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (sb_tb_scoreboard::delivered[p] > first)
+        counted += (sb_tb_scoreboard::delivered[p] < last ? sb_tb_scoreboard::delivered[p] : last) - first;
+    offered_rate = real'(counted) / real'(length);
+    plain_rate   = real'(delivered_inside) / real'(length);
+    note($sformatf("window cycles %0d to %0d: %0d of %0d offered elements in time, %0d delivered inside the window",
+                   t0, t0 + length, counted, longint'(NUM_PORTS) * (last - first), delivered_inside));
+  endtask
+
+  task automatic test_workload();
+    logic [33:0] line;
+    longint      start;
+    realtime     start_ns;
+    realtime     end_ns;
+    real         rate;
+    real         plain;
+    bit          shared;
+    longint      starved;
+
+    watchdog = 3 * WINDOW + 30000;
+    u_l2.set_latency(16, 40);
+
+    // Bases 4 KB apart. The full rings hold 192 lines, three in every set, so every set is
+    // full when the window opens and each allocation waits for a retirement in its set.
+    for (int p = 0; p < NUM_PORTS; p++)
+      stream(p, p, 40'h00_4000_0000 + 40'(p) * 40'h1000, 8, 1000 + int'(WINDOW / 2));
+
+    // Queued behind them, bases 256 KB plus eight lines apart, so each stream walks the
+    // sets a little behind the next and up to four streams want every set.
+    for (int p = 0; p < NUM_PORTS; p++)
+      stream(8 + p, p, 40'h00_8000_0000 + 40'(p) * 40'h4_0200, 8, 3000);
+    `WAIT_FOR(u_l2.idle() && cycle - u_l2.last_request > 64, 4000, "the rings to fill")
+
+    start = cycle;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      core_token_period[p] = 2;
+      core_token_cap[p]    = 16;
+    end
+    cores(CORE_TOKENS);
+    u_snoop.random_period = 128;
+
+    while (cycle < start + 1024) @(negedge clk);
+    starved = u_l2.starved_slots;
+    measure_window(start, WINDOW, start_ns, end_ns, rate, plain);
+    note($sformatf("workload: %0d free fill slots of the window found no request to serve",
+                   u_l2.starved_slots - starved));
+    note($sformatf("workload: worst request-to-element latency %0d cycles in the window, %0d over the run so far",
+                   sb_tb_scoreboard::window_worst_latency, sb_tb_scoreboard::worst_latency));
+    $display("FIGURE stream_elements_per_cycle %0.4f", rate);
+    if (rate < 4.0)
+      fail($sformatf("workload: %0.4f elements per cycle in the window, expected at least 4.0", rate));
+    $display("FIGURE workload_worst_latency_cycles %0d", sb_tb_scoreboard::window_worst_latency);
+    $display("FIGURE workload_start_ns %0.3f", start_ns);
+    $display("FIGURE workload_end_ns %0.3f", end_ns);
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (core_first_loss[p] >= 0)
+        note($sformatf("workload: port %0d fell 16 requests behind its core at cycle %0d, %0d offered requests dropped by the window's end",
+                       p, core_first_loss[p], core_tokens_lost[p]));
+
+    // Elements delivered per cycle over 4,096 cycles, once every port is 256 elements into
+    // its shared-set stream. Not held to 4.0, because full sets may cost look-ahead.
+    shared = 0;
+    while (!shared) begin
+      shared = 1;
+      for (int p = 0; p < NUM_PORTS; p++)
+        if (sb_tb_scoreboard::delivered[p] < 1000 + WINDOW / 2 + 256) shared = 0;
+      if (cycle > start + 2 * WINDOW + 8000) give_up("workload: the shared-set streams did not start");
+      @(negedge clk);
+    end
+    measure_window(start, 4096, start_ns, end_ns, rate, plain);
+    $display("FIGURE stream_elements_per_cycle_shared_sets %0.4f", plain);
+
+    // snoop hits under load for the rest of the run
+    for (int k = 0; !sb_tb_scoreboard::all_done(); k++) begin
+      cycles(64);
+      if (sb_tb_scoreboard::line_ahead(k % NUM_PORTS, 12, line)) remote_write(line, 0);
+    end
+    finish_run();
+  endtask
+
+  // RESIDENT LINES
+  // Every pass starts eight streams of 24 lines each, waits until all 192 lines are in the
+  // buffer and then lets every core ask in every cycle. A port's window in a pass runs from
+  // the cycle of its first element to the cycle of its last, both included. Passes repeat
+  // until every port's windows add up to 4,000 cycles. The figure is the slowest port's
+  // elements divided by its window cycles.
+  function automatic int start_word(int pass, int port);
+    case (pass)
+      0:       return port == 0 ? 7 : 3;
+      1:       return 0;
+      2:       return port;
+      3:       return 7 - port;
+      default: return random_range(test_random, 0, 7);
+    endcase
+  endfunction
+
+  task automatic test_nofill(bit big_stride);
+    localparam int LINES = 24;
+    longint      window   [NUM_PORTS];
+    longint      elements [NUM_PORTS];
+    int          words    [2][NUM_PORTS];
+    logic [39:0] base;
+    longint      stride;
+    longint      requests_before;
+    longint      fills_before;
+    longint      shortest;
+    string       late [NUM_PORTS];
+    int          count;
+    int          pass;
+    int          set;
+    real         slowest;
+    real         rate;
+
+    watchdog = big_stride ? 400000 : 100000;
+    u_l2.set_latency(16, 16);
+    stride = big_stride ? 64 : 8;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      window[p]   = 0;
+      elements[p] = 0;
+      words[0][p] = start_word(0, p);
+      late[p]     = "";
+    end
+
+    pass     = 0;
+    shortest = 0;
+    while (shortest < 4000) begin
+      set = (pass % 2) * 8;
+      requests_before = u_l2.requests;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        base  = 40'h01_0000_0000 + 40'(pass) * 40'h10_0000 + 40'(p * LINES * 64 + words[pass % 2][p] * 8);
+        count = big_stride ? LINES : LINES * 8 - words[pass % 2][p];
+        if (pass == 0) desc_program(set + p, base, stride, count);
+        desc_start(set + p, p, base, stride, count);
+      end
+
+      // the next pass is programmed while this one is prefetched
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        words[(pass + 1) % 2][p] = start_word(pass + 1, p);
+        base  = 40'h01_0000_0000 + 40'(pass + 1) * 40'h10_0000 + 40'(p * LINES * 64 + words[(pass + 1) % 2][p] * 8);
+        count = big_stride ? LINES : LINES * 8 - words[(pass + 1) % 2][p];
+        desc_program(8 - set + p, base, stride, count);
+      end
+      `WAIT_FOR(u_l2.requests - requests_before == NUM_PORTS * LINES && u_l2.idle(), 4000,
+                "every line of the pass to be fetched")
+      cycles(16);
+
+      fills_before = u_l2.fills;
+      sb_tb_scoreboard::clear_pass();
+      cores(CORE_EVERY);
+      `WAIT_FOR(sb_tb_scoreboard::all_done(), 2000, "the pass to be delivered")
+      cores(CORE_HOLD);
+      if (u_l2.fills != fills_before)
+        fail($sformatf("resident pass %0d: %0d fills during the window", pass, u_l2.fills - fills_before));
+
+      shortest = -1;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        window[p]   += sb_tb_scoreboard::pass_last[p] - sb_tb_scoreboard::pass_first[p] + 1;
+        elements[p] += sb_tb_scoreboard::pass_elements[p];
+        if (shortest < 0 || window[p] < shortest) shortest = window[p];
+        if (late[p] == "" && sb_tb_scoreboard::gap_seen[p] >= 0)
+          late[p] = $sformatf("port %0d, pass %0d, start word %0d: element %0d expected in cycle %0d, seen in cycle %0d",
+                              p, pass, words[pass % 2][p], sb_tb_scoreboard::gap_index[p],
+                              sb_tb_scoreboard::gap_due[p], sb_tb_scoreboard::gap_seen[p]);
+      end
+      pass++;
+    end
+
+    slowest = 2.0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      rate = real'(elements[p]) / real'(window[p]);
+      note($sformatf("resident lines: port %0d %0d elements in %0d window cycles over %0d passes, %0.4f per cycle",
+                     p, elements[p], window[p], pass, rate));
+      if (rate < slowest) slowest = rate;
+    end
+    if (big_stride)
+      $display("FIGURE port_elements_per_cycle_stride64 %0.4f", slowest);
+    else
+      $display("FIGURE port_elements_per_cycle %0.4f", slowest);
+    if (slowest < 1.0) begin
+      fail($sformatf("resident lines: expected at least 1.0 element per cycle on every port, slowest %0.4f", slowest));
+      for (int p = 0; p < NUM_PORTS; p++)
+        if (late[p] != "") fail({"resident lines: first late element of ", late[p]});
+    end
+    finish_run();
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    logic [33:0] line;
+    int          element_worst;
+    int          snoop_worst;
+
+    watchdog = 20000;
+    u_l2.set_latency(16, 16);
+    stream(0, 0, 40'h02_0000_0000, 8, 256);
+    `WAIT_FOR(u_l2.requests >= 32 && u_l2.idle(), 2000, "the stream to be fetched")
+    cycles(16);
+
+    // isolated requests on resident lines
+    sb_tb_scoreboard::worst_latency = 0;
+    core_gap[0] = 6;
+    core_set(0, CORE_SPACED);
+    `WAIT_FOR(sb_tb_scoreboard::delivered[0] >= 24, 1000, "24 isolated elements")
+    core_set(0, CORE_HOLD);
+    `WAIT_FOR(core_outstanding[0] == 0 && !core_raised[0], 100, "the last isolated element")
+    cycles(2);
+    element_worst = sb_tb_scoreboard::worst_latency;
+
+    // isolated snoops, misses and hits on resident lines
+    u_snoop.worst_ack = 0;
+    for (int k = 0; k < 8; k++) begin
+      if (k % 2 == 1 && sb_tb_scoreboard::line_ahead(0, 64 + 8 * k, line)) remote_write(line, 0);
+      else spurious_snoop(34'h3_8000_0000 + 34'(k * 977), 0);
+      settle(300);
+      cycles(8);
+    end
+    snoop_worst = u_snoop.worst_ack;
+
+    $display("FIGURE element_latency_cycles %0d", element_worst);
+    $display("FIGURE snoop_ack_cycles %0d", snoop_worst);
+    if (element_worst > 5 || element_worst < 1)
+      fail($sformatf("port 0: expected an element latency of 1 to 5 cycles, seen %0d", element_worst));
+    if (snoop_worst > 5 || snoop_worst < 1)
+      fail($sformatf("snp_ack: expected an acknowledge latency of 1 to 5 cycles, seen %0d", snoop_worst));
+
+    core_set(0, CORE_EVERY);
+    finish_run();
+  endtask
+
+  // SNOOP AT A LINE BOUNDARY
+  // With the ring full and the core asking in every cycle from cycle C, element d + k is
+  // due at C + 4 + k. The snoop is timed so that its acknowledge falls offset cycles after
+  // the last element of the target line is due, for offsets around zero.
+  task automatic boundary_phase(int port, logic [39:0] base, longint stride, int count);
+    logic [33:0] line;
+    longint      done;
+    longint      due;
+    int          target;
+
+    stream(port, port, base, stride, count);
+    for (int offset = -5; offset <= 4; offset++) begin
+      `WAIT_FOR(u_l2.idle() && cycle - u_l2.last_request > 24 && core_outstanding[port] == 0 &&
+                !core_raised[port], 2000, "the ring to fill")
+      done   = sb_tb_scoreboard::delivered[port];
+      target = stride == 8 ? int'((done / 8 + 3) * 8 + 7) : int'(done + 12);
+      if (target + 8 >= count) break;
+      line = line_of(base, stride, target);
+      due  = cycle + 4 + (target - done);
+      core_set(port, CORE_EVERY);
+      remote_write(line, due - 5 + offset);
+      `WAIT_FOR(sb_tb_scoreboard::delivered[port] > target + 8, 600, "the replay after the boundary snoop")
+      core_set(port, CORE_HOLD);
+    end
+    core_set(port, CORE_EVERY);
+    `WAIT_FOR(sb_tb_scoreboard::port_done(port), 6000, "the boundary stream to complete")
+    core_set(port, CORE_HOLD);
+  endtask
+
+  task automatic test_snoop_boundary();
+    watchdog = 40000;
+    u_l2.set_latency(16, 24);
+    boundary_phase(0, 40'h03_0000_0000, 8, 8 * 96);
+    boundary_phase(3, 40'h03_1000_0018, 64, 360);
+    finish_run();
+  endtask
+
+  // SNOOP AGAINST AN OUTSTANDING REQUEST
+  task automatic test_snoop_outstanding();
+    logic [39:0] base;
+    logic [33:0] first;
+    logic [33:0] line;
+    longint      release_at;
+
+    watchdog = 30000;
+    u_l2.set_latency(16, 24);
+    base  = 40'h04_0000_0000;
+    first = base[39:6];
+    u_l2.hold(first + 3, 1);
+    u_l2.hold(first + 5, 1);
+    u_l2.hold(first + 7, 2);
+    for (int m = 9; m <= 21; m++) u_l2.hold(first + 34'(m), 1);
+    stream(2, 2, base, 8, 8 * 48);
+    `WAIT_FOR(u_l2.requests >= 32 && u_l2.only_held(), 3000, "the ring to be requested")
+
+    // stale fill back at once, before a refetch's fill could be
+    line = first + 3;
+    remote_write(line, 0);
+    settle(100);
+    void'(u_l2.release_line(line, cycle + 1));
+    `WAIT_FOR(u_l2.requests_of(line) == 2 && u_l2.only_held() && u_snoop.quiet(), 400, "the refetch of line 3")
+
+    // stale fill back long after a refetch's fill would have been
+    line = first + 5;
+    remote_write(line, 0);
+    settle(100);
+    cycles(150);
+    void'(u_l2.release_line(line, cycle + 1));
+    `WAIT_FOR(u_l2.requests_of(line) == 2 && u_l2.only_held() && u_snoop.quiet(), 400, "the refetch of line 5")
+
+    // a second snoop while the refetch is in flight makes a third fetch
+    line = first + 7;
+    remote_write(line, 0);
+    settle(100);
+    void'(u_l2.release_line(line, cycle + 1));
+    `WAIT_FOR(u_l2.requests_of(line) == 2 && u_l2.waiting_held(line), 400, "the held refetch of line 7")
+    remote_write(line, 0);
+    settle(100);
+    void'(u_l2.release_line(line, cycle + 1));
+    `WAIT_FOR(u_l2.requests_of(line) == 3 && u_l2.only_held() && u_snoop.quiet(), 400, "the third fetch of line 7")
+
+    // snoops meeting a fill on its way into the banks
+    for (int k = 0; k <= 12; k++) begin
+      line       = first + 34'(9 + k);
+      release_at = cycle + 10;
+      void'(u_l2.release_line(line, release_at));
+      remote_write(line, release_at + k - 6);
+      `WAIT_FOR(u_l2.requests_of(line) == 2 && u_l2.only_held() && u_snoop.quiet(), 400,
+                $sformatf("the refetch of line %0d", 9 + k))
+    end
+
+    // a hit on a readable line
+    line = first + 25;
+    remote_write(line, 0);
+    `WAIT_FOR(u_l2.requests_of(line) == 2 && u_l2.only_held() && u_snoop.quiet(), 400, "the refetch of line 25")
+
+    core_set(2, CORE_EVERY);
+    finish_run();
+  endtask
+
+  // SNOOP AGAINST RETIREMENT, TWO COPIES AND REPEATS
+  task automatic test_snoop_rewrite();
+    logic [39:0] base;
+    logic [33:0] line;
+    longint      when;
+    bit          scheduled [40];
+
+    watchdog = 40000;
+    u_l2.set_latency(16, 24);
+
+    // Every line of this stream is in one set, so a retired way is given to the next line
+    // at once. Each line is rewritten between 0 and 11 cycles after its fill starts.
+    base = 40'h05_0000_01c0;
+    foreach (scheduled[i]) scheduled[i] = 0;
+    stream(4, 4, base, 40'h4_0000, 40);
+    core_set(4, CORE_EVERY);
+    while (!sb_tb_scoreboard::port_done(4)) begin
+      for (int i = 0; i < 40; i++)
+        if (!scheduled[i] && u_l2.fill_seen(line_of(base, 40'h4_0000, i), when)) begin
+          scheduled[i] = 1;
+          remote_write(line_of(base, 40'h4_0000, i), when + i % 12);
+        end
+      @(negedge clk);
+    end
+
+    // a line held by two ports
+    base = 40'h05_1000_0000;
+    stream(5, 5, base, 8, 8 * 24);
+    stream(6, 6, base, 8, 8 * 24);
+    `WAIT_FOR(u_l2.requests_of(base[39:6] + 23) == 2 && u_l2.idle(), 3000, "both rings to fill")
+    remote_write(base[39:6] + 2, 0);
+    remote_write(base[39:6] + 5, 0);
+    remote_write(base[39:6] + 9, 0);
+    settle(400);
+    `WAIT_FOR(u_l2.requests_of(base[39:6] + 9) == 4 && u_l2.idle(), 400, "the refetches of both copies")
+    core_set(5, CORE_EVERY);
+    core_random_pct[6] = 50;
+    core_set(6, CORE_RANDOM);
+    while (!sb_tb_scoreboard::port_done(5) || !sb_tb_scoreboard::port_done(6)) begin
+      cycles(40);
+      if (sb_tb_scoreboard::line_ahead(5, 12, line)) remote_write(line, 0);
+    end
+
+    // repeated snoops on one line, first readable, then with its refetch held back
+    base = 40'h05_2000_0000;
+    line = base[39:6] + 3;
+    stream(7, 7, base, 8, 8 * 16);
+    `WAIT_FOR(u_l2.requests_of(base[39:6] + 15) == 1 && u_l2.idle(), 2000, "the ring to fill")
+    u_l2.hold(line, 1);
+    for (int k = 0; k < 4; k++) remote_write(line, 0);
+    spurious_snoop(line, 0);
+    spurious_snoop(line, 0);
+    `WAIT_FOR(u_l2.waiting_held(line) && u_snoop.quiet(), 400, "the held refetch")
+    remote_write(line, 0);
+    spurious_snoop(line, 0);
+    remote_write(line, 0);
+    settle(100);
+    void'(u_l2.release_line(line, cycle + 1));
+    `WAIT_FOR(u_l2.idle() && u_snoop.quiet(), 400, "the last refetch")
+    core_set(7, CORE_EVERY);
+    finish_run();
+  endtask
+
+  // CORE-DOMAIN RESET
+  task automatic test_core_reset();
+    logic [39:0] base;
+    logic [33:0] old_line;
+    logic [33:0] line;
+    logic [31:0] status;
+    longint      fall;
+    longint      limit;
+    int          takes_before [NUM_PORTS];
+    int          snoop_takes_before;
+
+    watchdog = 30000;
+    u_l2.set_latency(16, 40);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      base = 40'h06_0000_0000 + 40'(p) * 40'h1_0000;
+      stream(p, p, base + 40'(p * 8), 8, 8 * 200);
+      core_random_pct[p] = 60;
+    end
+    cores(CORE_RANDOM);
+    u_snoop.random_period = 50;
+    cycles(300);
+    if (!sb_tb_scoreboard::line_ahead(0, 16, old_line)) give_up("core reset: port 0 has nothing ahead");
+
+    // reset in the cycle after a beat 0, with a snoop outstanding
+    limit = cycle + 3000;
+    while (!(u_snoop.sent.size() > 0 && u_l2.second_beat && u_l2.queue.size() > 0)) begin
+      if (cycle % 4 == 0 && sb_tb_scoreboard::line_ahead(int'(cycle / 4) % NUM_PORTS, 20, line))
+        remote_write(line, 0);
+      if (cycle > limit) give_up("core reset: no cycle with a fill and a snoop in flight");
+      @(negedge clk);
+    end
+    u_l2.credit_budget = 1;
+    u_snoop.random_period = 0;
+    rst_n = 0;
+    fall  = cycle;
+    note("core reset asserted");
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      sb_tb_scoreboard::drop_port(p);
+      core_ahead[p] = 1;
+      takes_before[p] = core_first_takes[p];
+    end
+    cores(CORE_EVERY);
+    snoop_takes_before = u_snoop.first_takes;
+
+    cycles(5);
+    core_reset_held = 1;
+    cycles(3);
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_CONFIG, 32'h0000_0810, 32'h0000_ffff);
+    reg_expect(REG_STATUS, 32'h0, 32'h1);
+    reg_expect(REG_ACTIVE, 32'h0, 32'hffff_ffff, RESP_SLVERR);
+    reg_expect(REG_SNOOPS, 32'h0, 32'hffff_ffff, RESP_SLVERR);
+    reg_expect(desc_reg(3, DESC_BASE_LO), 32'h0, 32'hffff_ffff, RESP_SLVERR);
+    reg_write(desc_reg(3, DESC_COUNT), 32'd5, RESP_SLVERR);
+    reg_write(REG_FILLS, 32'd0, RESP_SLVERR);
+    remote_write(old_line, 0);
+    while (cycle < fall + 100) @(negedge clk);
+    core_reset_held = 0;
+
+    // requests and a snoop on a line held before the reset wait for their readies
+    rst_n = 1;
+    spurious_snoop(old_line, 0);
+    note("core reset released");
+    `WAIT_FOR(l2_link_ready, 10, "l2_link_ready after the core reset")
+    `WAIT_FOR(u_snoop.quiet(), 50, "the snoop after the core reset")
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (core_first_takes[p] == takes_before[p] || core_outstanding[p] != 1)
+        fail($sformatf("port %0d: the request waiting for req_ready was not taken in its first cycle", p));
+    if (u_snoop.first_takes == snoop_takes_before)
+      fail("snp_ready: the snoop waiting for snp_ready was not taken in its first cycle");
+    status = 0;
+    for (int k = 0; k < 8 && !status[0]; k++) reg_read(REG_STATUS, RESP_OKAY, status);
+    if (!status[0]) fail("STATUS: the core domain did not leave reset");
+    reg_expect(REG_ACTIVE, 32'h0);
+    reg_expect(REG_SNOOPS, 32'd1);
+    reg_expect(REG_SNOOP_HITS, 32'd0);
+    reg_expect(REG_REFETCHES, 32'd0);
+    reg_expect(REG_FILLS, 32'd0);
+    reg_expect(REG_CONFIG, 32'h0001_0000, 32'h00ff_0000);
+    for (int d = 0; d < 2; d++)
+      for (int offset = 0; offset < 6; offset++)
+        reg_expect(desc_reg(d, 12'(offset * 4)), 32'h0);
+
+    // the same lines again, on one credit
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      base = 40'h06_0000_0000 + 40'(p) * 40'h1_0000;
+      stream(p, p, base + 40'(p * 8), 8, 8 * 6);
+    end
+    `WAIT_FOR(sb_tb_scoreboard::all_done(), 8000, "the streams on one credit")
+    finish_run();
+  endtask
+
+  // REGISTER-BLOCK RESET
+  task automatic test_axil_reset();
+    logic [39:0] base;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] seen;
+    logic [1:0]  resp;
+    bit          dropped;
+    bit          use_start;
+    int          reads_before;
+
+    watchdog = 30000;
+    for (int p = 0; p < 6; p++) begin
+      stream(p, p, 40'h07_0000_0000 + 40'(p) * 40'h2_0000, 8, 8 * 120);
+      core_random_pct[p] = 50;
+      core_set(p, CORE_RANDOM);
+    end
+    u_snoop.random_period = 100;
+    base = 40'h07_8000_0000;
+    desc_program(13, base, 8, 64);
+    old_value = 32'h1111_1110;
+    reg_write(desc_reg(12, DESC_BASE_LO), old_value);
+
+    for (int phase = 0; phase < 12; phase++) begin
+      use_start = phase % 3 == 2;
+      new_value = {4'(phase), 28'h2468ace} & 32'hffff_fff8;
+      fork
+        begin
+          if (use_start) u_axil.write(desc_reg(13, DESC_CTRL), CTRL_START | 32'd6, 4'hf, resp, dropped);
+          else           u_axil.write(desc_reg(12, DESC_BASE_LO), new_value, 4'hf, resp, dropped);
+        end
+        begin
+          cycles(phase);
+          axil_rst_n = 0;
+          cycles(6);
+          axil_reset_held = 1;
+          cycles(14);
+          axil_reset_held = 0;
+          axil_rst_n = 1;
+        end
+      join
+      if (!dropped && resp !== RESP_OKAY)
+        fail($sformatf("axil reset phase %0d: expected bresp OKAY, seen %0d", phase, resp));
+
+      // read in the first cycle of arready
+      reads_before = u_axil.first_reads;
+      if (use_start) begin
+        reg_read(REG_ACTIVE, RESP_OKAY, seen);
+        if (seen[13]) begin
+          sb_tb_scoreboard::add_stream(6, 13, base, 8, 64);
+          core_set(6, CORE_EVERY);
+          `WAIT_FOR(sb_tb_scoreboard::port_done(6), 2000, "the stream started across the reset")
+          core_set(6, CORE_HOLD);
+          desc_idle(13);
+        end else if (!dropped)
+          fail($sformatf("axil reset phase %0d: START answered OKAY but descriptor 13 is not active", phase));
+      end else begin
+        reg_read(desc_reg(12, DESC_BASE_LO), RESP_OKAY, seen);
+        if (!dropped && seen !== new_value)
+          fail($sformatf("axil reset phase %0d: BASE_LO of descriptor 12: expected %h, seen %h", phase, new_value, seen));
+        else if (seen !== old_value && seen !== new_value)
+          fail($sformatf("axil reset phase %0d: BASE_LO of descriptor 12: expected %h or %h, seen %h",
+                         phase, old_value, new_value, seen));
+        old_value = seen;
+      end
+      note($sformatf("axil reset phase %0d: %0s %0s, reads back %h", phase, use_start ? "START" : "BASE_LO write",
+                     dropped ? "cut by the reset" : "answered", seen));
+      if (u_axil.first_reads == reads_before)
+        fail($sformatf("axil reset phase %0d: the read waiting for arready was not taken in its first cycle", phase));
+      cycles(8);
+    end
+    finish_run();
+  endtask
+
+  // REGISTERS
+  task automatic test_regs();
+    logic [39:0] base;
+    logic [39:0] second;
+    logic [33:0] line;
+    logic [11:0] unmapped [7];
+
+    watchdog = 40000;
+    u_axil.stall_pct = 30;
+    u_l2.set_latency(16, 24);
+
+    // global registers after reset
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_ID | 12'h1, ID_VALUE);
+    reg_expect(REG_ID | 12'h2, ID_VALUE);
+    reg_expect(REG_ID | 12'h3, ID_VALUE);
+    reg_expect(REG_CONFIG, {8'd0, 8'(u_l2.credit_budget), 16'h0810});
+    reg_expect(REG_STATUS, 32'h7);
+    reg_expect(REG_ACTIVE, 32'h0);
+    reg_expect(REG_SNOOPS, 32'h0);
+    reg_expect(REG_SNOOP_HITS, 32'h0);
+    reg_expect(REG_REFETCHES, 32'h0);
+    reg_expect(REG_FILLS, 32'h0);
+
+    // descriptor fields
+    for (int d = 0; d < NUM_DESC; d++) begin
+      reg_write(desc_reg(d, DESC_BASE_LO), 32'hffff_ffff);
+      reg_write(desc_reg(d, DESC_BASE_HI), 32'hffff_ffff);
+      reg_write(desc_reg(d, DESC_STRIDE), 32'hffff_ffff);
+      reg_write(desc_reg(d, DESC_COUNT), 32'hffff_ffff);
+      reg_write(desc_reg(d, DESC_CTRL), 32'h7fff_ffff);
+      reg_expect(desc_reg(d, DESC_BASE_LO), 32'hffff_fff8);
+      reg_expect(desc_reg(d, DESC_BASE_HI), 32'h0000_00ff);
+      reg_expect(desc_reg(d, DESC_STRIDE), 32'hffff_fff8);
+      reg_expect(desc_reg(d, DESC_COUNT), 32'h00ff_ffff);
+      reg_expect(desc_reg(d, DESC_CTRL), 32'h0000_0007);
+      reg_expect(desc_reg(d, DESC_STATE), 32'h0);
+      reg_write(desc_reg(d, DESC_BASE_LO), 32'h1234_5600 + 32'(d * 8) + 32'h7);
+      reg_write(desc_reg(d, DESC_CTRL), 32'(d % 8));
+      reg_expect(desc_reg(d, DESC_BASE_LO), 32'h1234_5600 + 32'(d * 8));
+      reg_expect(desc_reg(d, DESC_CTRL), 32'(d % 8));
+    end
+
+    // refused writes and reads
+    reg_write(desc_reg(0, DESC_BASE_LO), 32'hdead_bee8, RESP_SLVERR, 4'h1);
+    reg_write(desc_reg(0, DESC_BASE_LO), 32'hdead_bee8, RESP_SLVERR, 4'h7);
+    reg_write(desc_reg(0, DESC_BASE_LO), 32'hdead_bee8, RESP_SLVERR, 4'h0);
+    reg_expect(desc_reg(0, DESC_BASE_LO), 32'h1234_5600);
+    reg_write(REG_ID, 32'h0, RESP_SLVERR);
+    reg_write(REG_CONFIG, 32'h0, RESP_SLVERR);
+    reg_write(REG_STATUS, 32'h0, RESP_SLVERR);
+    reg_write(REG_ACTIVE, 32'hffff, RESP_SLVERR);
+    reg_write(desc_reg(4, DESC_STATE), 32'h7, RESP_SLVERR);
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_ACTIVE, 32'h0);
+    unmapped = '{12'h020, 12'h0fc, 12'h118, 12'h11c, 12'h2f8, 12'h300, 12'hffc};
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'h5a5a_5a5a, RESP_SLVERR);
+      reg_expect(unmapped[i], 32'h0, 32'hffff_ffff, RESP_SLVERR);
+    end
+
+    // refused starts
+    reg_write(desc_reg(1, DESC_STRIDE), 32'd8);
+    reg_write(desc_reg(1, DESC_COUNT), 32'd0);
+    reg_write(desc_reg(1, DESC_CTRL), CTRL_START | 32'd1, RESP_SLVERR);
+    reg_write(desc_reg(1, DESC_COUNT), 32'd16);
+    reg_write(desc_reg(1, DESC_STRIDE), 32'd7);
+    reg_write(desc_reg(1, DESC_CTRL), CTRL_START | 32'd1, RESP_SLVERR);
+    reg_expect(REG_ACTIVE, 32'h0);
+    reg_expect(desc_reg(1, DESC_STATE), 32'h0);
+    reg_expect(desc_reg(1, DESC_CTRL), 32'd1);
+
+    // two streams on port 2, the second queued behind the first
+    base   = 40'h08_0000_0040;
+    second = 40'h08_0001_0000;
+    stream(5, 2, base, 8, 64);
+    stream(6, 2, second, -8, 40);
+    reg_expect(REG_ACTIVE, 32'h0000_0060);
+    reg_expect(desc_reg(6, DESC_STATE), 32'h5, 32'h5);
+    `WAIT_FOR(u_l2.idle() && cycle - u_l2.last_request > 32, 2000, "both streams to be fetched")
+    reg_expect(desc_reg(5, DESC_STATE), 32'h3);
+    reg_expect(desc_reg(6, DESC_STATE), 32'h7);
+
+    // writes against the running stream change nothing
+    reg_write(desc_reg(5, DESC_BASE_LO), 32'h0, RESP_SLVERR);
+    reg_write(desc_reg(5, DESC_BASE_HI), 32'h0, RESP_SLVERR);
+    reg_write(desc_reg(5, DESC_STRIDE), 32'h10, RESP_SLVERR);
+    reg_write(desc_reg(5, DESC_COUNT), 32'h1, RESP_SLVERR);
+    reg_write(desc_reg(5, DESC_CTRL), 32'h3, RESP_SLVERR);
+    reg_write(desc_reg(5, DESC_CTRL), CTRL_START | 32'd2, RESP_SLVERR);
+    reg_expect(desc_reg(5, DESC_BASE_LO), base[31:0]);
+    reg_expect(desc_reg(5, DESC_BASE_HI), 32'(base[39:32]));
+    reg_expect(desc_reg(5, DESC_STRIDE), 32'd8);
+    reg_expect(desc_reg(5, DESC_COUNT), 32'd64);
+    reg_expect(desc_reg(5, DESC_CTRL), 32'd2);
+    reg_expect(desc_reg(6, DESC_STRIDE), 32'hffff_fff8);
+
+    // counters, with the refetch held back at the L2 for a while
+    reg_write(REG_SNOOPS, 32'h1234);
+    reg_write(REG_SNOOP_HITS, 32'h0);
+    reg_write(REG_REFETCHES, 32'h0);
+    reg_write(REG_FILLS, 32'hffff_ffff);
+    reg_expect(REG_SNOOPS, 32'h0);
+    reg_expect(REG_FILLS, 32'h0);
+    line = base[39:6] + 2;
+    u_l2.hold(line, 1);
+    remote_write(line, 0);
+    `WAIT_FOR(u_l2.waiting_held(line) && u_snoop.quiet(), 200, "the held refetch")
+    reg_expect(REG_STATUS, 32'h3);
+    reg_expect(REG_CONFIG, {8'd0, 8'(u_l2.credit_budget - 1), 16'h0810});
+    reg_expect(REG_SNOOPS, 32'd1);
+    reg_expect(REG_SNOOP_HITS, 32'd1);
+    reg_expect(REG_REFETCHES, 32'd1);
+    reg_expect(REG_FILLS, 32'd0);
+    void'(u_l2.release_line(line, cycle + 1));
+    spurious_snoop(34'h3_9000_0000, 0);
+    `WAIT_FOR(u_l2.idle() && u_snoop.quiet(), 200, "the refetch")
+    cycles(8);
+    reg_expect(REG_STATUS, 32'h7);
+    reg_expect(REG_CONFIG, {8'd0, 8'(u_l2.credit_budget), 16'h0810});
+    reg_expect(REG_SNOOPS, 32'd2);
+    reg_expect(REG_SNOOP_HITS, 32'd1);
+    reg_expect(REG_REFETCHES, 32'd1);
+    reg_expect(REG_FILLS, 32'd1);
+
+    // consume both streams in start order while an idle descriptor is rewritten
+    core_set(2, CORE_RANDOM);
+    desc_program(7, 40'h08_0002_0000, 16, 100);
+    reg_expect(desc_reg(7, DESC_COUNT), 32'd100);
+    `WAIT_FOR(sb_tb_scoreboard::port_done(2), 4000, "both streams of port 2")
+    cycles(16);
+    reg_expect(desc_reg(5, DESC_STATE), 32'h0);
+    reg_expect(desc_reg(6, DESC_STATE), 32'h0);
+    finish_run();
+  endtask
+
+  // SETS
+  task automatic test_sets();
+    logic [39:0] base;
+
+    watchdog = 40000;
+    u_l2.set_latency(16, 40);
+
+    // bases 4 KB apart, unit stride, then a 4 KB stride sharing lines between ports
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      stream(p, p, 40'h09_0000_0000 + 40'(p) * 40'h1000, 8, 8 * 48);
+      core_random_pct[p] = 70;
+    end
+    cores(CORE_RANDOM);
+    `WAIT_FOR(sb_tb_scoreboard::all_done(), 6000, "the streams 4 KB apart")
+    for (int p = 0; p < NUM_PORTS; p++)
+      stream(8 + p, p, 40'h09_1000_0000 + 40'(p) * 40'h1000 + 40'(p * 8), 40'h1000, 40);
+    cores(CORE_EVERY);
+    `WAIT_FOR(sb_tb_scoreboard::all_done(), 6000, "the streams on a 4 KB stride")
+    cores(CORE_HOLD);
+
+    // Core 0's stream fills its set with look-ahead first, and core 0 reads only once
+    // core 1 has read a line of the same set.
+    base = 40'h09_2000_0240;
+    stream(0, 0, base, 40'h4_0000, 12);
+    `WAIT_FOR(u_l2.idle() && cycle - u_l2.last_request > 32, 2000, "the look-ahead of port 0")
+    stream(1, 1, base + 40'h10_0000_0000, 40'h4_0000, 12);
+    core_set(1, CORE_EVERY);
+    `WAIT_FOR(sb_tb_scoreboard::delivered[1] >= 1, 2000, "port 1 to read from the shared set")
+    core_set(0, CORE_EVERY);
+    `WAIT_FOR(sb_tb_scoreboard::all_done(), 4000, "the two streams in one set")
+
+    // eight streams in one set
+    for (int p = 0; p < NUM_PORTS; p++)
+      stream(8 + p, p, base + 40'(p) * 40'h8_0000_0000 + 40'(p * 8), 40'h4_0000, 12);
+    cores(CORE_EVERY);
+    `WAIT_FOR(sb_tb_scoreboard::all_done(), 8000, "eight streams in one set")
+    finish_run();
+  endtask
+
+  // IDLE
+  // The window is the 4,096 cycles after every stream has been delivered, with snoops
+  // still arriving every few cycles.
+  task automatic test_idle();
+    logic [39:0] base;
+    longint      t0;
+    realtime     start_ns;
+
+    watchdog = 20000;
+    u_l2.set_latency(16, 24);
+    base = 40'h0a_0000_0000;
+    for (int p = 0; p < 4; p++) stream(p, p, base + 40'(p) * 40'h1000, 8, 64);
+    cores(CORE_EVERY);
+    `WAIT_FOR(sb_tb_scoreboard::all_done(), 2000, "the streams before the idle window")
+    `WAIT_FOR(u_l2.idle() && u_snoop.quiet(), 200, "the buffer to drain")
+    cycles(16);
+
+    u_snoop.random_period = 7;
+    t0       = cycle;
+    start_ns = edge_ns;
+    while (cycle < t0 + 4096) begin
+      cycles(16);
+      remote_write(base[39:6] + 34'(random_range(test_random, 0, 31)), 0);
+    end
+    $display("FIGURE idle_start_ns %0.3f", start_ns);
+    $display("FIGURE idle_end_ns %0.3f", edge_ns);
+    note($sformatf("idle: %0d snoops acknowledged", u_snoop.acked));
+    finish_run();
+  endtask
+
+  // RUN
+  initial begin
+    string test;
+
+    rst_n           = 0;
+    axil_rst_n      = 0;
+    test_mode       = 0;
+    scan_en         = 0;
+    scan_in         = '0;
+    axil_clk_en     = 0;
+    enable_known    = 0;
+    enable_before   = 0;
+    core_reset_held = 0;
+    axil_reset_held = 0;
+    watchdog        = 0;
+    edge_ns         = 0;
+    test_random     = random_start(400);
+    sb_tb_pkg::init();
+    sb_tb_scoreboard::init();
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+
+    power_on_reset();
+    case (test)
+      "workload":          test_workload();
+      "nofill_unit":       test_nofill(0);
+      "nofill_stride64":   test_nofill(1);
+      "latency":           test_latency();
+      "snoop_boundary":    test_snoop_boundary();
+      "snoop_outstanding": test_snoop_outstanding();
+      "snoop_rewrite":     test_snoop_rewrite();
+      "core_reset":        test_core_reset();
+      "axil_reset":        test_axil_reset();
+      "regs":              test_regs();
+      "sets":              test_sets();
+      "idle":              test_idle();
+      default:             give_up($sformatf("unknown test %s", test));
+    endcase
+  end
+
+endmodule
+
+`undef WAIT_FOR
