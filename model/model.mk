@@ -3,19 +3,23 @@
 MODEL_SOURCES := model/protocol
 MODEL_BUILD := build/model
 MODEL_THREADS := 4
-MODEL_TIME_LIMIT := 600
+MODEL_TIME_LIMIT := 300
 
-.PHONY: model model-messages model-pipeline
+.PHONY: model model-messages model-pipeline model-set-reserve
 
-model: model-messages model-pipeline
+model: model-messages model-pipeline model-set-reserve
 
-# The message model stops dead when it deadlocks. The pipeline model steps
-# every cycle, so there a deadlock is a state that only ever steps to itself.
+# The message and set models stop dead when they deadlock. The pipeline model
+# steps every cycle, so there a deadlock is a state that only ever steps to
+# itself.
 model-messages:
 	$(call model_check,sb_messages,stuck)
 
 model-pipeline:
 	$(call model_check,sb_snoop_pipeline,stuttering)
+
+model-set-reserve:
+	$(call model_check,sb_set_reserve,stuck)
 
 define model_check
 	@command -v rumur > /dev/null || { echo "model: rumur is missing (apt-get install -y rumur)"; exit 1; }

@@ -4,9 +4,11 @@
 -- resets, and every size above one set, three ways, port 0 with a ring of two
 -- slots streaming lines A and B of two elements, port 1 with a ring of one slot
 -- streaming line A of one element, two remote writes and two credits. Port 1
--- never reuses its slot, so a snoop that meets a slot given to another line
--- after retirement is checked in the pipeline model only (with PORT1_LINES at
--- 2 this model checks it too, in about 27 million states without liveness).
+-- never reuses its slot, so a retired slot given to another line is checked
+-- in the pipeline model only (with PORT1_LINES at 2 this model checks it too,
+-- in about 19 million states without liveness). A retired slot is allocated
+-- again only after its way's bit is clear, since the bit clears one edge
+-- before the slot can hold a new line.
 -- The L2 reads a line when it takes the request. The buffer never looks at the
 -- data, and the earliest read gives the oldest data, so no check is weakened.
 
@@ -411,6 +413,9 @@ ruleset p: port_t do
     & credits > 0
     & !refetch_ready()
     & free_ways() >= (ports[p].prefetch = ports[p].head ? 1 : 2)
+    & !(exists v: way_t do
+          ways[v].clearing & ways[v].slot = ring_slot(p, ports[p].prefetch)
+        end)
   ==>
   var s: slot_t; w: way_t; found: boolean;
   begin
@@ -614,14 +619,11 @@ begin
   for w: way_t do
     if ways[w].allocated & ways[w].tag = l then
       s := ways[w].slot;
-      -- A retired way keeps its bit for a step while its slot may already
-      -- hold another line, so the port acts only when the slot names this way.
-      hit := false;
-      if slots[s].state != FREE then
-        hit := slots[s].way = w;
-      end;
+      hit := slots[s].state != FREE;
       if !hit then
         cover "snoop finds a retired way" true;
+      elsif slots[s].way != w then
+        error "snoop acts on a slot that holds another line";
       end;
       if hit then
         switch slots[s].state
@@ -704,6 +706,11 @@ invariant "allocated way names a slot that names it back"
   forall w: way_t do
     (ways[w].allocated & !ways[w].clearing) ->
       (slots[ways[w].slot].state != FREE & slots[ways[w].slot].way = w)
+  end;
+
+invariant "retired slot stays free until its way's bit is clear"
+  forall w: way_t do
+    ways[w].clearing -> slots[ways[w].slot].state = FREE
   end;
 
 liveness "every stream completes and every snoop is acknowledged"

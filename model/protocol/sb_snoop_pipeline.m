@@ -8,6 +8,9 @@
 -- slot stands for a longer ring: Q loads only when the slot holds the
 -- element's line, which a ring of two or more guarantees by itself.
 -- Refetches leave in way order, since a way never holds two entries.
+-- A retired slot is offered to the allocator from the cycle after its
+-- retirement, so it holds a new line two edges later at the earliest. The
+-- allocator's registered steps only make that later and are left out.
 -- The L2 answers a request with the data it holds when it samples the request,
 -- and it holds a write's data from the cycle in which it presents the snoop.
 
@@ -257,10 +260,18 @@ begin
   return exists w: way_t do refetch[w].valid & refetch[w].ready end;
 end;
 
+-- A slot retired at the last edge is offered from the next cycle, which is
+-- what keeps it FREE for a hit that its way's bit still lets through.
+function ring_free(p: port_t): boolean;
+begin
+  return ports[p].prefetch - ports[p].head + (ports[p].retired ? 1 : 0)
+    < ring_size(p);
+end;
+
 function can_allocate(p: port_t): boolean;
 begin
   return ports[p].prefetch < stream_lines(p)
-    & ports[p].prefetch - ports[p].head < ring_size(p)
+    & ring_free(p)
     & credits > 0
     & !refetch_ready()
     & free_ways() >= (ports[p].prefetch = ports[p].head ? 1 : 2);
@@ -568,11 +579,10 @@ begin
       s := hit_slot[w];
       if was[s].state = FREE then
         cover "hit on a retired slot" true;
-      elsif was[s].way != w then
-        -- The slot was retired at e2 and allocated again at e3 to another
-        -- way while this way's bit was still set, so the hit is not its own.
-        cover "hit on a slot reused since the tag read" true;
       else
+        if was[s].way != w then
+          error "hit acts on a slot that holds another line";
+        end;
         if slot_hit[s] then
           error "two ways hit one slot";
         end;
@@ -677,6 +687,13 @@ begin
     end;
     if s3.valid then
       cover "allocation written at a snoop's e4" true;
+    end;
+    for w: way_t do
+      if hit[w] then
+        if hit_slot[w] = alloc_slot then
+          cover "hit on a retired slot as it is allocated again" true;
+        end;
+      end;
     end;
   end;
 
