@@ -164,7 +164,7 @@ Registers
 ---------
 
 All registers are 32 bits. Descriptor ``d`` (0 to ``NUM_DESC`` - 1) has its registers at
-``0x100 + 0x20 * d``. ``NUM_DESC`` is 16.
+``0x100 + 0x20 * d``. ``NUM_DESC`` is 12.
 
 Global registers
 ~~~~~~~~~~~~~~~~

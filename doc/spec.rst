@@ -469,7 +469,6 @@ signal                         from, to      meaning
                                              write (active descriptor, bad START); held until
                                              the next write, read for ``bresp``
 ``reg_rd_addr``, ``_data``     regs, table   combinational read of core-domain registers
-``desc_active``                table, regs   registered active bit of each descriptor
 ``pf_*``                       table, L2     each port's offered line record (holding
                                unit          register of its prefetching descriptor)
 ``pf_ack``                     L2 unit,      the record of port p was allocated in this cycle
@@ -502,8 +501,9 @@ signal                         from, to      meaning
 ``bank_rdata``                 banks, ports  the eight macros' outputs in cycle 2
 ``fill_*``                     L2 unit,      fill beat registers at the pins
                                banks
-``fill_rotate``                ports, banks  combinational rotate bit of ``fill_slot``, from
-                                             the owning port
+``fill_rotate``                L2 unit,      rotate bit of ``fill_slot``, registered with the
+                               banks         beat from the L2 unit's copy of every slot's
+                                             rotate bit, which allocation writes
 ``complete_*``                 banks, ports, a line's eight words are in the banks
                                tags, table
 ``stream_done``                port, table   the last element of the port's current stream

@@ -26,7 +26,6 @@ module sb_axil_regs #(
   output logic [1:0]          axil_rresp,
 
   // STATUS
-  input  logic [NUM_DESC-1:0] desc_active,
   input  logic [5:0]          credits,
   input  logic                snoop_idle,
   input  logic                l2_idle,

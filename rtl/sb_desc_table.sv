@@ -13,7 +13,6 @@ module sb_desc_table #(
   output logic                reg_wr_refused,
   input  logic [11:2]         reg_rd_addr,
   output logic [31:0]         reg_rd_data,
-  output logic [NUM_DESC-1:0] desc_active,
 
   // LINE RECORDS
   output logic [7:0]          pf_valid,
@@ -175,7 +174,6 @@ module sb_desc_table #(
     );
   end
 
-  assign desc_active = active;
 
   // PORT ORDER
   logic [PORTS-1:0]                  start_here;
@@ -291,7 +289,7 @@ module sb_desc_table #(
     reg_rd_data = '0;
     if (read_block == '0) begin
       case (read_offset)
-        3'd3: reg_rd_data = 32'(desc_active);
+        3'd3: reg_rd_data = 32'(active);
         3'd4: reg_rd_data = counter[0];
         3'd5: reg_rd_data = counter[1];
         3'd6: reg_rd_data = counter[2];

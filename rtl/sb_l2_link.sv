@@ -54,6 +54,7 @@ module sb_l2_link (
   output logic             fill_beat,
   output logic [7:0]       fill_slot,
   output logic [255:0]     fill_data,
+  output logic             fill_rotate,
 
   // STATUS AND EVENTS
   output logic [5:0]       credits,
@@ -85,11 +86,23 @@ module sb_l2_link (
     end
   end
 
+  // Each slot's rotate bit is kept here as well as in its port, and looked up from the
+  // fill slot at the pin. The bank rotator then starts from a register, instead of from a
+  // lookup in the port columns at the far side of the bank row.
+  logic [255:0] slot_rotate;
+
+  always_ff @(posedge clk) begin
+    if (alloc_valid) begin
+      slot_rotate[alloc_slot] <= alloc_rotate;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (l2_fill_valid) begin
       fill_beat <= l2_fill_beat;
       fill_slot <= l2_fill_slot;
       fill_data <= l2_fill_data;
+      fill_rotate <= slot_rotate[l2_fill_slot];
     end
   end
 

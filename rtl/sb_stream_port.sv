@@ -35,8 +35,6 @@ module sb_stream_port #(
   output logic [7:0]          bank_row,
   input  logic                bank_grant,
   input  logic [7:0][63:0]    bank_rdata,
-  input  logic [7:0]          fill_slot,
-  output logic                fill_rotate,
 
   // RING AND RETIREMENT
   output logic                ring_free,
@@ -239,9 +237,6 @@ module sb_stream_port #(
       end
     end
   end
-
-  // FILL ROTATION
-  assign fill_rotate = fill_slot[7:5] == PORT_ID && slot_rotate[fill_slot[4:0]];
 
   // RING
   logic [5:0] ring_head;   // wrap bit and index, also the commit pointer's slot

@@ -1,6 +1,6 @@
 // Snoop-filtered stream buffer of one DSP cluster.
 module sylvanite_sb #(
-  parameter int NUM_DESC = 16
+  parameter int NUM_DESC = 12
 ) (
   // CLOCK, RESET AND TEST
   input  logic         clk,
@@ -147,7 +147,6 @@ module sylvanite_sb #(
   logic                reg_wr_refused;
   logic [11:2]         reg_rd_addr;
   logic [31:0]         reg_rd_data;
-  logic [NUM_DESC-1:0] desc_active;
   logic [5:0]          credits;
   logic                snoop_idle;
   logic                l2_idle;
@@ -208,7 +207,7 @@ module sylvanite_sb #(
   logic              fill_beat;
   logic [7:0]        fill_slot;
   logic [255:0]      fill_data;
-  logic [7:0]        port_fill_rotate;
+  logic              fill_rotate;
   logic              complete_valid;
   logic [7:0]        complete_slot;
 
@@ -241,7 +240,6 @@ module sylvanite_sb #(
     .axil_rready  (axil_rready),
     .axil_rdata   (axil_rdata),
     .axil_rresp   (axil_rresp),
-    .desc_active  (desc_active),
     .credits      (credits),
     .snoop_idle   (snoop_idle),
     .l2_idle      (l2_idle),
@@ -266,7 +264,6 @@ module sylvanite_sb #(
     .reg_wr_refused (reg_wr_refused),
     .reg_rd_addr  (reg_rd_addr),
     .reg_rd_data  (reg_rd_data),
-    .desc_active  (desc_active),
     .pf_valid     (pf_valid),
     .pf_line      (pf_line),
     .pf_first     (pf_first),
@@ -314,8 +311,6 @@ module sylvanite_sb #(
       .bank_row       (port_row[p]),
       .bank_grant     (port_grant[p]),
       .bank_rdata     (bank_rdata),
-      .fill_slot      (fill_slot),
-      .fill_rotate    (port_fill_rotate[p]),
       .ring_free      (ring_free[p]),
       .ring_empty     (ring_empty[p]),
       .ring_tail      (ring_tail[p]),
@@ -347,7 +342,7 @@ module sylvanite_sb #(
     .fill_beat      (fill_beat),
     .fill_slot      (fill_slot),
     .fill_data      (fill_data),
-    .fill_rotate    (|port_fill_rotate),
+    .fill_rotate    (fill_rotate),
     .complete_valid (complete_valid),
     .complete_slot  (complete_slot)
   );
@@ -431,6 +426,7 @@ module sylvanite_sb #(
     .fill_beat       (fill_beat),
     .fill_slot       (fill_slot),
     .fill_data       (fill_data),
+    .fill_rotate     (fill_rotate),
     .credits         (credits),
     .l2_idle         (l2_idle),
     .ev_refetch      (ev_refetch)

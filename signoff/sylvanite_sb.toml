@@ -21,3 +21,29 @@ sdc = ["constraints/sylvanite_sb_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/sylvanite_sb_shift.sdc"]
+
+# The specification's limits give no budget to the scan ports in functional mode, or to
+# any port in shift mode. The SDC gives them the budgets below.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, and the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "both resets come from outside and are synchronized for assertion and release in their own domains"

@@ -2,7 +2,7 @@ package sb_tb_pkg;
 
   // SIZES AND REGISTER MAP
   localparam int NUM_PORTS = 8;
-  localparam int NUM_DESC  = 16;
+  localparam int NUM_DESC  = 12;
 
   localparam logic [31:0] ID_VALUE = 32'h5342_0100;
 

@@ -399,7 +399,7 @@ module sylvanite_sb_tb;
         fail($sformatf("port %0d: %0d requests never answered", p, core_outstanding[p]));
     reg_expect(REG_ACTIVE, 32'h0);
     reg_expect(REG_STATUS, 32'h7);
-    reg_expect(REG_CONFIG, {8'd0, 8'(u_l2.credit_budget), 8'd8, 8'd16});
+    reg_expect(REG_CONFIG, {8'd0, 8'(u_l2.credit_budget), 8'(NUM_PORTS), 8'(NUM_DESC)});
     squashes = 0;
     for (int p = 0; p < NUM_PORTS; p++) squashes += sb_tb_scoreboard::squashed[p];
     note($sformatf("run end: %0d elements, %0d squashed responses, %0d snoops acknowledged (worst %0d cycles), %0d fills since the last reset, worst element latency %0d cycles",
@@ -420,6 +420,20 @@ module sylvanite_sb_tb;
   // a shortfall comes in rare episodes, a few thousand cycles apart, in which one port runs
   // out of lines. The run reports the figure and leaves its 4.0 bar to the sign-off goal.
   localparam longint WINDOW = 16384;
+
+  // Only QUEUED shared-set streams can be queued while the eight first streams run. The
+  // other ports' first streams are SHARED_LEAD elements longer, and their shared-set streams
+  // go on the descriptors that the early ports free. The early ports' shared-set streams
+  // begin SHARED_LEAD elements before shared_base, so element FIRST_COUNT + SHARED_LEAD + j
+  // of every port is the word at shared_base(port) + 8 j.
+  localparam int FIRST_COUNT  = 1000 + int'(WINDOW / 2);
+  localparam int SHARED_COUNT = 3000;
+  localparam int SHARED_LEAD  = 512;
+  localparam int QUEUED       = NUM_DESC - NUM_PORTS;
+
+  function automatic logic [39:0] shared_base(int port);
+    return 40'h00_8000_0000 + 40'(port) * 40'h4_0200;
+  endfunction
 
   task automatic measure_window(input longint start, input longint length, output realtime t0_ns,
                                 output realtime t1_ns, output real offered_rate, output real plain_rate);
@@ -473,12 +487,12 @@ module sylvanite_sb_tb;
     // Bases 4 KB apart. The full rings hold 192 lines, three in every set, so every set is
     // full when the window opens and each allocation waits for a retirement in its set.
     for (int p = 0; p < NUM_PORTS; p++)
-      stream(p, p, 40'h00_4000_0000 + 40'(p) * 40'h1000, 8, 1000 + int'(WINDOW / 2));
+      stream(p, p, 40'h00_4000_0000 + 40'(p) * 40'h1000, 8, FIRST_COUNT + (p < QUEUED ? 0 : SHARED_LEAD));
 
     // Queued behind them, bases 256 KB plus eight lines apart, so each stream walks the
     // sets a little behind the next and up to four streams want every set.
-    for (int p = 0; p < NUM_PORTS; p++)
-      stream(8 + p, p, 40'h00_8000_0000 + 40'(p) * 40'h4_0200, 8, 3000);
+    for (int p = 0; p < QUEUED; p++)
+      stream(NUM_PORTS + p, p, shared_base(p) - 40'(SHARED_LEAD * 8), 8, SHARED_COUNT + SHARED_LEAD);
     `WAIT_FOR(u_l2.idle() && cycle - u_l2.last_request > 64, 4000, "the rings to fill")
 
     start = cycle;
@@ -507,13 +521,19 @@ module sylvanite_sb_tb;
         note($sformatf("workload: port %0d fell 16 requests behind its core at cycle %0d, %0d offered requests dropped by the window's end",
                        p, core_first_loss[p], core_tokens_lost[p]));
 
-    // Elements delivered per cycle over 4,096 cycles, once every port is 256 elements into
-    // its shared-set stream. Not held to 4.0, because full sets may cost look-ahead.
+    // The late ports' shared-set streams go on the early ports' first descriptors, which
+    // free up 1,024 cycles before the late ports reach the end of their first streams.
+    for (int p = QUEUED; p < NUM_PORTS; p++)
+      stream(p - QUEUED, p, shared_base(p), 8, SHARED_COUNT);
+
+    // Elements delivered per cycle over 4,096 cycles, once every port is 256 elements past
+    // the point where all eight are in their shared-set streams. Not held to 4.0, because
+    // full sets may cost look-ahead.
     shared = 0;
     while (!shared) begin
       shared = 1;
       for (int p = 0; p < NUM_PORTS; p++)
-        if (sb_tb_scoreboard::delivered[p] < 1000 + WINDOW / 2 + 256) shared = 0;
+        if (sb_tb_scoreboard::delivered[p] < FIRST_COUNT + SHARED_LEAD + 256) shared = 0;
       if (cycle > start + 2 * WINDOW + 8000) give_up("workload: the shared-set streams did not start");
       @(negedge clk);
     end
@@ -544,20 +564,28 @@ module sylvanite_sb_tb;
     endcase
   endfunction
 
+  // Passes take the descriptors in rotation, NUM_PORTS at a time. The next pass's
+  // descriptors that are free are programmed while a pass is prefetched, and the HELD
+  // others once the pass has been delivered, so no register write falls in a window.
+  function automatic int pass_desc(int pass, int port);
+    return (pass * (NUM_DESC - NUM_PORTS) + port) % NUM_DESC;
+  endfunction
+
   task automatic test_nofill(bit big_stride);
     localparam int LINES = 24;
+    localparam int HELD  = 2 * NUM_PORTS - NUM_DESC;
     longint      window   [NUM_PORTS];
     longint      elements [NUM_PORTS];
     int          words    [2][NUM_PORTS];
-    logic [39:0] base;
+    logic [39:0] bases    [2][NUM_PORTS];
+    int          counts   [2][NUM_PORTS];
     longint      stride;
     longint      requests_before;
     longint      fills_before;
     longint      shortest;
     string       late [NUM_PORTS];
-    int          count;
     int          pass;
-    int          set;
+    int          now;
     real         slowest;
     real         rate;
 
@@ -565,30 +593,33 @@ module sylvanite_sb_tb;
     u_l2.set_latency(16, 16);
     stride = big_stride ? 64 : 8;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      window[p]   = 0;
-      elements[p] = 0;
-      words[0][p] = start_word(0, p);
-      late[p]     = "";
+      window[p]    = 0;
+      elements[p]  = 0;
+      late[p]      = "";
+      words[0][p]  = start_word(0, p);
+      bases[0][p]  = 40'h01_0000_0000 + 40'(p * LINES * 64 + words[0][p] * 8);
+      counts[0][p] = big_stride ? LINES : LINES * 8 - words[0][p];
     end
 
     pass     = 0;
     shortest = 0;
     while (shortest < 4000) begin
-      set = (pass % 2) * 8;
-      requests_before = u_l2.requests;
-      for (int p = 0; p < NUM_PORTS; p++) begin
-        base  = 40'h01_0000_0000 + 40'(pass) * 40'h10_0000 + 40'(p * LINES * 64 + words[pass % 2][p] * 8);
-        count = big_stride ? LINES : LINES * 8 - words[pass % 2][p];
-        if (pass == 0) desc_program(set + p, base, stride, count);
-        desc_start(set + p, p, base, stride, count);
-      end
+      now = pass % 2;
 
-      // the next pass is programmed while this one is prefetched
+      // descriptors that the last pass held
+      for (int p = 0; p < NUM_PORTS; p++)
+        if (pass == 0 || p < HELD) desc_program(pass_desc(pass, p), bases[now][p], stride, counts[now][p]);
+      requests_before = u_l2.requests;
+      for (int p = 0; p < NUM_PORTS; p++)
+        desc_start(pass_desc(pass, p), p, bases[now][p], stride, counts[now][p]);
+
+      // free descriptors of the next pass, while this one is prefetched
       for (int p = 0; p < NUM_PORTS; p++) begin
-        words[(pass + 1) % 2][p] = start_word(pass + 1, p);
-        base  = 40'h01_0000_0000 + 40'(pass + 1) * 40'h10_0000 + 40'(p * LINES * 64 + words[(pass + 1) % 2][p] * 8);
-        count = big_stride ? LINES : LINES * 8 - words[(pass + 1) % 2][p];
-        desc_program(8 - set + p, base, stride, count);
+        words[1 - now][p]  = start_word(pass + 1, p);
+        bases[1 - now][p]  = 40'h01_0000_0000 + 40'(pass + 1) * 40'h10_0000 +
+                             40'(p * LINES * 64 + words[1 - now][p] * 8);
+        counts[1 - now][p] = big_stride ? LINES : LINES * 8 - words[1 - now][p];
+        if (p >= HELD) desc_program(pass_desc(pass + 1, p), bases[1 - now][p], stride, counts[1 - now][p]);
       end
       `WAIT_FOR(u_l2.requests - requests_before == NUM_PORTS * LINES && u_l2.idle(), 4000,
                 "every line of the pass to be fetched")
@@ -609,7 +640,7 @@ module sylvanite_sb_tb;
         if (shortest < 0 || window[p] < shortest) shortest = window[p];
         if (late[p] == "" && sb_tb_scoreboard::gap_seen[p] >= 0)
           late[p] = $sformatf("port %0d, pass %0d, start word %0d: element %0d expected in cycle %0d, seen in cycle %0d",
-                              p, pass, words[pass % 2][p], sb_tb_scoreboard::gap_index[p],
+                              p, pass, words[now][p], sb_tb_scoreboard::gap_index[p],
                               sb_tb_scoreboard::gap_due[p], sb_tb_scoreboard::gap_seen[p]);
       end
       pass++;
@@ -888,7 +919,7 @@ module sylvanite_sb_tb;
     core_reset_held = 1;
     cycles(3);
     reg_expect(REG_ID, ID_VALUE);
-    reg_expect(REG_CONFIG, 32'h0000_0810, 32'h0000_ffff);
+    reg_expect(REG_CONFIG, {16'd0, 8'(NUM_PORTS), 8'(NUM_DESC)}, 32'h0000_ffff);
     reg_expect(REG_STATUS, 32'h0, 32'h1);
     reg_expect(REG_ACTIVE, 32'h0, 32'hffff_ffff, RESP_SLVERR);
     reg_expect(REG_SNOOPS, 32'h0, 32'hffff_ffff, RESP_SLVERR);
@@ -951,17 +982,17 @@ module sylvanite_sb_tb;
     end
     u_snoop.random_period = 100;
     base = 40'h07_8000_0000;
-    desc_program(13, base, 8, 64);
+    desc_program(11, base, 8, 64);
     old_value = 32'h1111_1110;
-    reg_write(desc_reg(12, DESC_BASE_LO), old_value);
+    reg_write(desc_reg(10, DESC_BASE_LO), old_value);
 
     for (int phase = 0; phase < 12; phase++) begin
       use_start = phase % 3 == 2;
       new_value = {4'(phase), 28'h2468ace} & 32'hffff_fff8;
       fork
         begin
-          if (use_start) u_axil.write(desc_reg(13, DESC_CTRL), CTRL_START | 32'd6, 4'hf, resp, dropped);
-          else           u_axil.write(desc_reg(12, DESC_BASE_LO), new_value, 4'hf, resp, dropped);
+          if (use_start) u_axil.write(desc_reg(11, DESC_CTRL), CTRL_START | 32'd6, 4'hf, resp, dropped);
+          else           u_axil.write(desc_reg(10, DESC_BASE_LO), new_value, 4'hf, resp, dropped);
         end
         begin
           cycles(phase);
@@ -980,20 +1011,20 @@ module sylvanite_sb_tb;
       reads_before = u_axil.first_reads;
       if (use_start) begin
         reg_read(REG_ACTIVE, RESP_OKAY, seen);
-        if (seen[13]) begin
-          sb_tb_scoreboard::add_stream(6, 13, base, 8, 64);
+        if (seen[11]) begin
+          sb_tb_scoreboard::add_stream(6, 11, base, 8, 64);
           core_set(6, CORE_EVERY);
           `WAIT_FOR(sb_tb_scoreboard::port_done(6), 2000, "the stream started across the reset")
           core_set(6, CORE_HOLD);
-          desc_idle(13);
+          desc_idle(11);
         end else if (!dropped)
-          fail($sformatf("axil reset phase %0d: START answered OKAY but descriptor 13 is not active", phase));
+          fail($sformatf("axil reset phase %0d: START answered OKAY but descriptor 11 is not active", phase));
       end else begin
-        reg_read(desc_reg(12, DESC_BASE_LO), RESP_OKAY, seen);
+        reg_read(desc_reg(10, DESC_BASE_LO), RESP_OKAY, seen);
         if (!dropped && seen !== new_value)
-          fail($sformatf("axil reset phase %0d: BASE_LO of descriptor 12: expected %h, seen %h", phase, new_value, seen));
+          fail($sformatf("axil reset phase %0d: BASE_LO of descriptor 10: expected %h, seen %h", phase, new_value, seen));
         else if (seen !== old_value && seen !== new_value)
-          fail($sformatf("axil reset phase %0d: BASE_LO of descriptor 12: expected %h or %h, seen %h",
+          fail($sformatf("axil reset phase %0d: BASE_LO of descriptor 10: expected %h or %h, seen %h",
                          phase, old_value, new_value, seen));
         old_value = seen;
       end
@@ -1011,7 +1042,7 @@ module sylvanite_sb_tb;
     logic [39:0] base;
     logic [39:0] second;
     logic [33:0] line;
-    logic [11:0] unmapped [7];
+    logic [11:0] unmapped [8];
 
     watchdog = 40000;
     u_axil.stall_pct = 30;
@@ -1022,7 +1053,7 @@ module sylvanite_sb_tb;
     reg_expect(REG_ID | 12'h1, ID_VALUE);
     reg_expect(REG_ID | 12'h2, ID_VALUE);
     reg_expect(REG_ID | 12'h3, ID_VALUE);
-    reg_expect(REG_CONFIG, {8'd0, 8'(u_l2.credit_budget), 16'h0810});
+    reg_expect(REG_CONFIG, {8'd0, 8'(u_l2.credit_budget), 8'(NUM_PORTS), 8'(NUM_DESC)});
     reg_expect(REG_STATUS, 32'h7);
     reg_expect(REG_ACTIVE, 32'h0);
     reg_expect(REG_SNOOPS, 32'h0);
@@ -1061,7 +1092,12 @@ module sylvanite_sb_tb;
     reg_write(desc_reg(4, DESC_STATE), 32'h7, RESP_SLVERR);
     reg_expect(REG_ID, ID_VALUE);
     reg_expect(REG_ACTIVE, 32'h0);
-    unmapped = '{12'h020, 12'h0fc, 12'h118, 12'h11c, 12'h2f8, 12'h300, 12'hffc};
+
+    // A function call inside an array pattern reads as 0 in Verilator 5.046, so the two
+    // addresses at the end of the descriptor table are set on their own.
+    unmapped    = '{12'h020, 12'h0fc, 12'h118, 12'h11c, 12'h000, 12'h000, 12'h300, 12'hffc};
+    unmapped[4] = desc_reg(NUM_DESC - 1, 12'h18);
+    unmapped[5] = desc_reg(NUM_DESC, DESC_BASE_LO);
     foreach (unmapped[i]) begin
       reg_write(unmapped[i], 32'h5a5a_5a5a, RESP_SLVERR);
       reg_expect(unmapped[i], 32'h0, 32'hffff_ffff, RESP_SLVERR);
@@ -1115,7 +1151,7 @@ module sylvanite_sb_tb;
     remote_write(line, 0);
     `WAIT_FOR(u_l2.waiting_held(line) && u_snoop.quiet(), 200, "the held refetch")
     reg_expect(REG_STATUS, 32'h3);
-    reg_expect(REG_CONFIG, {8'd0, 8'(u_l2.credit_budget - 1), 16'h0810});
+    reg_expect(REG_CONFIG, {8'd0, 8'(u_l2.credit_budget - 1), 8'(NUM_PORTS), 8'(NUM_DESC)});
     reg_expect(REG_SNOOPS, 32'd1);
     reg_expect(REG_SNOOP_HITS, 32'd1);
     reg_expect(REG_REFETCHES, 32'd1);
@@ -1125,7 +1161,7 @@ module sylvanite_sb_tb;
     `WAIT_FOR(u_l2.idle() && u_snoop.quiet(), 200, "the refetch")
     cycles(8);
     reg_expect(REG_STATUS, 32'h7);
-    reg_expect(REG_CONFIG, {8'd0, 8'(u_l2.credit_budget), 16'h0810});
+    reg_expect(REG_CONFIG, {8'd0, 8'(u_l2.credit_budget), 8'(NUM_PORTS), 8'(NUM_DESC)});
     reg_expect(REG_SNOOPS, 32'd2);
     reg_expect(REG_SNOOP_HITS, 32'd1);
     reg_expect(REG_REFETCHES, 32'd1);
@@ -1157,7 +1193,7 @@ module sylvanite_sb_tb;
     cores(CORE_RANDOM);
     `WAIT_FOR(sb_tb_scoreboard::all_done(), 6000, "the streams 4 KB apart")
     for (int p = 0; p < NUM_PORTS; p++)
-      stream(8 + p, p, 40'h09_1000_0000 + 40'(p) * 40'h1000 + 40'(p * 8), 40'h1000, 40);
+      stream(NUM_DESC - 1 - p, p, 40'h09_1000_0000 + 40'(p) * 40'h1000 + 40'(p * 8), 40'h1000, 40);
     cores(CORE_EVERY);
     `WAIT_FOR(sb_tb_scoreboard::all_done(), 6000, "the streams on a 4 KB stride")
     cores(CORE_HOLD);
@@ -1175,7 +1211,7 @@ module sylvanite_sb_tb;
 
     // eight streams in one set
     for (int p = 0; p < NUM_PORTS; p++)
-      stream(8 + p, p, base + 40'(p) * 40'h8_0000_0000 + 40'(p * 8), 40'h4_0000, 12);
+      stream(NUM_DESC - NUM_PORTS + p, p, base + 40'(p) * 40'h8_0000_0000 + 40'(p * 8), 40'h4_0000, 12);
     cores(CORE_EVERY);
     `WAIT_FOR(sb_tb_scoreboard::all_done(), 8000, "eight streams in one set")
     finish_run();
