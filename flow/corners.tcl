@@ -1,0 +1,102 @@
+set_thread_count 8
+
+# SLOW AND FAST CORNERS
+# The stages from the clock tree on time SS and FF together. The macros have one view,
+# read into both. The FF file of the RVT gates gives XOR, XNOR and half adders arcs
+# that the SS file lacks, which only costs a warning for each.
+suppress_message STA 1111
+suppress_message STA 1140
+define_corners slow fast
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set lib_dates {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+foreach {corner process} {slow SS fast FF} {
+  foreach vt {LVT RVT SLVT} {
+    dict for {group date} $lib_dates {
+      read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_${date}.lib*]
+    }
+  }
+  read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
+  read_liberty -corner $corner $lib_dir/fakeregfile_64x64.lib
+}
+
+# DATABASE AND CONSTRAINTS
+# With the tree built, the SDC propagates the clocks and counts the port budgets from
+# the registers' mean clock arrival.
+proc load_clocked_stage { odb } {
+  read_db $odb
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# CLOCK ARRIVAL
+# Rising edge at a pin, early (min) or late (max), at one corner, in ps.
+proc clock_arrival { pin corner side } {
+  set times {}
+  set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    set tag [$path tag]
+    if {[lindex $tag 1] eq $corner && [string match "*(clock prop)*" $tag]} {
+      lappend times [$path arrival]
+    }
+  }
+  $paths finish
+  if {![llength $times]} { return "" }
+  return [sta::time_sta_ui [tcl::mathfunc::$side {*}$times]]
+}
+
+# INSERTION AND SKEW
+# Early arrival over the clock pins of the scan flops, at each corner.
+proc insertion_summary {} {
+  set registers {}
+  foreach pin [all_registers -clock_pins] {
+    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend registers $pin }
+  }
+  sta::worst_slack -max
+  set lines {}
+  foreach corner {slow fast} {
+    set times [lsearch -all -inline -not [lmap pin $registers { clock_arrival $pin $corner min }] {}]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    lappend lines [format "%s insertion at %d flops: mean %.1f ps, %.1f to %.1f ps, spread %.1f ps" \
+      $corner [llength $times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $low $high \
+      [expr {$high - $low}]]
+  }
+  return $lines
+}
+
+# STAGE SUMMARY
+# Slack at both corners, cells and hold buffers, written to reports/STAGE.txt.
+proc write_summary { stage {lines {}} } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set cell_area 0.0
+  set hold_count 0
+  set hold_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match hold* [$inst getName]]} {
+      incr hold_count
+      set hold_area [expr {$hold_area + $area}]
+    }
+  }
+  set summary [open $::env(FLOW_DIR)/reports/$stage.txt w]
+  foreach {corner check} {slow max fast min slow min fast max} {
+    puts $summary [format "%-5s %-4s WNS %8.1f ps  TNS %10.1f ps" $corner \
+      [expr {$check eq "max" ? "setup" : "hold"}] \
+      [sta::worst_slack -$check -scene $corner] [sta::total_negative_slack -$check -scene $corner]]
+  }
+  puts $summary [format "cells %d, area %.1f um2 (without macros, taps and fill)" $cells $cell_area]
+  puts $summary [format "hold buffers %d, area %.1f um2, %.2f%% of the cell area" \
+    $hold_count $hold_area [expr {100.0 * $hold_area / $cell_area}]]
+  foreach line $lines { puts $summary $line }
+  close $summary
+  return [expr {$hold_area / $cell_area}]
+}

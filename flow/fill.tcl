@@ -1,0 +1,19 @@
+source flow/settings.tcl
+read_db $::env(FLOW_DIR)/11_drt.odb
+
+# FILL
+# Plain fillers only: the decap cells carry M1 obstructions that could touch the routed
+# M1 wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose -report_file_name $::env(FLOW_DIR)/reports/12_fill_placement.rpt
+
+set fillers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} { incr fillers }
+}
+set summary [open $::env(FLOW_DIR)/reports/12_fill.txt w]
+puts $summary "filler cells: $fillers"
+close $summary
+
+write_db $::env(FLOW_DIR)/12_fill.odb

@@ -1,0 +1,152 @@
+# SETTINGS
+FLOW_DIR       := build/flow
+NUM_DESC       ?= 12
+FLOW_RTL       ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+FLOW_SDC       := constraints/sylvanite_sb_func.sdc
+FLOW_SDC_FILES := $(wildcard constraints/sylvanite_sb_*.sdc)
+SIGNOFF_CONFIG ?= signoff/sylvanite_sb.toml
+FLOORPLAN_SETTINGS ?= flow/settings.tcl
+
+# The platform's list plus the flops that have no scan twin. It must stand on make's
+# command line, because the platform sets the variable itself.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(FLOW_DIR)/orfs NUM_CORES=8 NUM_DESC=$(NUM_DESC) FLOW_RTL="$(FLOW_RTL)" \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)"
+ORFS_RESULTS := $(FLOW_DIR)/orfs/results/asap7/sylvanite_sb/base
+
+OPENROAD = FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FLOW_SDC) FLOW_SYNTH_ODB=$(FLOW_DIR)/1_synth.odb \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)" openroad -no_init -no_splash -threads 8
+
+# A stage reruns when the content of its inputs changes, whatever their dates. Its hash
+# covers its scripts, the database before it, the constraints and the settings.
+# $(1) stage, $(2) script, $(3) further inputs
+define stage
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	@hash=$$( { cat $(2) $(3) flow/settings.tcl flow/load.tcl $(FLOW_SDC_FILES); \
+	  echo "$(DONT_USE_CELLS)"; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(FLOW_DIR)/$(1).odb ] && [ "$$(cat $(FLOW_DIR)/$(1).hash 2>/dev/null)" = "$$hash" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(FLOW_DIR)/$(1).hash; \
+	  echo "$(1): running, log in $(FLOW_DIR)/logs/$(1).log"; \
+	  start=$$(date +%s); \
+	  $(OPENROAD) -exit $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/$(1).log; echo "$(1): failed"; exit 1; }; \
+	  if grep -E "(WARNING|ERROR) STA-[0-9]+.*not found" $(FLOW_DIR)/logs/$(1).log; then \
+	    echo "$(1): a constraint matches nothing"; exit 1; \
+	  fi; \
+	  echo "$(1): $$(( $$(date +%s) - start )) s"; \
+	  echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_DIR)/reports/run_times.txt; \
+	  echo $$hash > $(FLOW_DIR)/$(1).hash; \
+	fi
+endef
+
+.PHONY: synth floorplan place place-reports cts route final ci-flow check-floorplan check-floorplan-demo
+
+# SYNTHESIS
+# ORFS judges its own steps by date, so it runs afresh whenever the hash changes.
+synth:
+	@mkdir -p $(FLOW_DIR)/logs
+	@test -n "$(FLOW_RTL)" || { echo "synth: design.json lists no sources"; exit 1; }
+	@hash=$$( { cat $(FLOW_RTL) flow/config.mk flow/synth.tcl $(FLOW_SDC_FILES); \
+	  echo "$(FLOW_RTL) $(NUM_DESC) $(DONT_USE_CELLS)"; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(FLOW_DIR)/1_synth.odb ] && [ "$$(cat $(FLOW_DIR)/1_synth.hash 2>/dev/null)" = "$$hash" ]; then \
+	  echo "1_synth: inputs unchanged"; \
+	else \
+	  rm -rf $(FLOW_DIR)/orfs $(FLOW_DIR)/1_synth.*; \
+	  echo "1_synth: running, log in $(FLOW_DIR)/logs/1_synth.log"; \
+	  start=$$(date +%s); \
+	  $(ORFS) synth > $(FLOW_DIR)/logs/1_synth.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/1_synth.log; echo "1_synth: failed"; exit 1; }; \
+	  cp $(ORFS_RESULTS)/1_synth.odb $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/; \
+	  mv $(FLOW_DIR)/1_2_yosys.v $(FLOW_DIR)/1_synth.v; \
+	  echo "1_synth: $$(( $$(date +%s) - start )) s, $$(grep -E '^ +[0-9]+ +[0-9.E+]+ +cells$$' \
+	    $(FLOW_DIR)/orfs/reports/asap7/sylvanite_sb/base/synth_stat.txt | head -1)"; \
+	  echo $$hash > $(FLOW_DIR)/1_synth.hash; \
+	fi
+
+# FLOORPLAN
+floorplan: synth
+	$(call stage,2_floorplan,flow/floorplan.tcl,$(FLOW_DIR)/1_synth.odb)
+	$(call stage,3_macros,flow/macro_place.tcl,$(FLOW_DIR)/2_floorplan.odb)
+	$(call stage,4_pins,flow/pins.tcl,$(FLOW_DIR)/3_macros.odb)
+	$(call stage,5_pdn,flow/pdn.tcl,$(FLOW_DIR)/4_pins.odb)
+
+# PLACEMENT
+place: floorplan
+	$(call stage,6_scan,flow/scan_insert.tcl,$(FLOW_DIR)/5_pdn.odb)
+	$(call stage,7_global_place,flow/global_place.tcl,flow/scan_stitch.tcl $(FLOW_DIR)/6_scan.odb)
+	$(call stage,8_detail_place,flow/detail_place.tcl,$(FLOW_DIR)/7_global_place.odb)
+
+# Timing, constraint and supply checks, congestion and pictures of the placed design.
+place-reports: place
+	@echo "place-reports: log in $(FLOW_DIR)/logs/place_reports.log"
+	@$(OPENROAD) -exit flow/report_place.tcl > $(FLOW_DIR)/logs/place_reports.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/place_reports.log; echo "place-reports: failed"; exit 1; }
+	@QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit flow/place_images.tcl \
+	  > $(FLOW_DIR)/logs/place_images.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/place_images.log; echo "place-reports: images failed"; exit 1; }
+	@cat $(FLOW_DIR)/reports/place_summary.txt
+
+# CLOCK TREE
+cts: place
+	$(call stage,9_cts,flow/cts.tcl,flow/corners.tcl $(FLOW_DIR)/8_detail_place.odb)
+	$(call stage,9_repair,flow/cts_repair.tcl,flow/corners.tcl $(FLOW_DIR)/9_cts.odb)
+
+# ROUTING
+route: cts
+	$(call stage,10_grt,flow/global_route.tcl,flow/corners.tcl $(FLOW_DIR)/9_repair.odb)
+	$(call stage,11_drt,flow/detail_route.tcl,flow/corners.tcl $(FLOW_DIR)/10_grt.odb)
+
+# FILL, DATABASE AND GDS
+# ORFS streams the GDS from its own results folder, where the LEF paths of its KLayout
+# technology count from the DEF. The fakeregfile has no layout, like the fakeram.
+final: route
+	$(call stage,12_fill,flow/fill.tcl,flow/corners.tcl $(FLOW_DIR)/11_drt.odb)
+	$(call stage,final,flow/final.tcl,flow/corners.tcl $(FLOW_DIR)/12_fill.odb)
+	@hash=$$(cat $(FLOW_DIR)/final.def | sha256sum | cut -c1-64); \
+	if [ -f $(FLOW_DIR)/final.gds ] && [ "$$(cat $(FLOW_DIR)/final.gds.hash 2>/dev/null)" = "$$hash" ]; then \
+	  echo "gds: inputs unchanged"; \
+	else \
+	  rm -f $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.gds.hash $(ORFS_RESULTS)/6_final.gds; \
+	  echo "gds: running, log in $(FLOW_DIR)/logs/gds.log"; \
+	  start=$$(date +%s); \
+	  mkdir -p $(ORFS_RESULTS); \
+	  cp $(FLOW_DIR)/final.def $(ORFS_RESULTS)/6_final.def; \
+	  $(ORFS) do-gds GDS_ALLOW_EMPTY='fake.*' > $(FLOW_DIR)/logs/gds.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/gds.log; echo "gds: failed"; exit 1; }; \
+	  if grep -F "[ERROR]" $(FLOW_DIR)/logs/gds.log; then \
+	    echo "gds: the stream has cells without layout"; exit 1; \
+	  fi; \
+	  cp $(ORFS_RESULTS)/6_final.gds $(FLOW_DIR)/final.gds; \
+	  echo "gds $$(( $$(date +%s) - start )) s" >> $(FLOW_DIR)/reports/run_times.txt; \
+	  echo "gds: $$(( $$(date +%s) - start )) s"; \
+	  echo $$hash > $(FLOW_DIR)/final.gds.hash; \
+	fi
+	@QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit flow/route_image.tcl \
+	  > $(FLOW_DIR)/logs/route_image.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/route_image.log; echo "final: image failed"; exit 1; }
+	@cat $(FLOW_DIR)/reports/final.txt
+
+# CHECKS
+check-floorplan:
+	@FLOORPLAN_DB=$(FLOW_DIR)/8_detail_place.odb FLOORPLAN_SETTINGS=$(FLOORPLAN_SETTINGS) \
+	  openroad -no_init -no_splash -exit checks/floorplan_check.tcl
+
+# The check must fail on settings that break the targets, and name the broken ones.
+check-floorplan-demo:
+	@if out=$$($(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-floorplan \
+	    FLOORPLAN_SETTINGS=tests/cases/floorplan_bad_settings.tcl 2>&1); then \
+	  echo "$$out"; echo "check-floorplan-demo: the check passed bad settings"; exit 1; \
+	fi; \
+	echo "$$out" | grep FAIL; \
+	echo "$$out" | grep -q "FAIL settings routing layers" \
+	  || { echo "check-floorplan-demo: the check failed for another reason"; exit 1; }; \
+	echo "check-floorplan-demo: the check fails on tests/cases/floorplan_bad_settings.tcl, as it must"
+
+# CI
+ci-flow: place-reports
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/8_detail_place.odb
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-floorplan
