@@ -19,7 +19,8 @@ hold WNS (ps), not repaired    -6.6            -6.3
 ============================== =============== ===============
 
 The fill path now ends at a register. The worst path is the lookup itself, from the pin
-through the 256:1 multiplexer into that register, within the 445 ps input budget::
+through the 256:1 multiplexer into that register. With the 445 ps input budget it misses
+by 7.2 ps, which timing repair after the clock tree is expected to take up::
 
      slack  cells  logic  startpoint        endpoint
       -7.2     13      7  l2_fill_slot[1]   u_l2/fill_rotate$_DFFE_PP_/D
