@@ -133,3 +133,27 @@ that is only an upper bound).
      - The port answers such a hit with a ready refetch and leaves the slot QUEUED (spec,
        events that meet one slot).
      - snoop pipeline model; bench run ``snoop_outstanding``
+   * - 17
+     - A slot retired at e2 could be given to another line at e3 while its old way's bit was
+       still set; the snoop that hit the old way then marked the new line stale and
+       refetched the old line into its slot, where the core read it as the new line.
+     - high
+     - A slot retired at edge R holds no new line before R + 2, one edge after its way's bit
+       clears (spec, Retirement).
+     - snoop pipeline model, which flags a hit on another line as an error and fails with
+       allocation at R + 1; bench run ``snoop_rewrite``
+   * - 18
+     - With plain round robin at a bank, a port that starts can take the bank from a port in
+       mid-stream, and the slip ripples through the other ports: 0.9964 and 0.9721
+       elements per cycle without fills.
+     - medium
+     - A port granted in the previous cycle goes first at every bank (spec, Bank schedule).
+     - bench runs ``nofill_unit`` and ``nofill_stride64``; reference model bank schedule
+   * - 19
+     - The sustained 4.0 needs more credits than the L2's bandwidth-delay product: with 32
+       credits and latencies of 16 to 40 cycles the workload gave 3.94, because ready
+       requests queue at the L2's output and hold their credits.
+     - medium
+     - The interface asks the L2 for at least 48 credits (spec, Sizes and margins). A
+       shorter credit-to-request turnaround in the buffer is still open.
+     - bench run ``workload``, which fails below 4.0

@@ -49,15 +49,15 @@ Core stream ports (south edge, port 0 westmost)
 
 Each of the eight ports ``core0_`` to ``core7_`` has the same signals.
 
-=================== === ===== ===========================================================
-port                dir width description
-=================== === ===== ===========================================================
-``coreN_req_valid`` in  1     the core asks for the next element of its stream
-``coreN_req_ready`` out 1     the port can take a request
-``coreN_rsp_valid`` out 1     one response, one edge wide
-``coreN_rsp_data``  out 64    the element
-``coreN_rsp_squash`` out 1    the response carries no element and must be discarded
-=================== === ===== ===========================================================
+==================== === ===== ==========================================================
+port                 dir width description
+==================== === ===== ==========================================================
+``coreN_req_valid``  in  1     the core asks for the next element of its stream
+``coreN_req_ready``  out 1     the port can take a request
+``coreN_rsp_valid``  out 1     one response, one edge wide
+``coreN_rsp_data``   out 64    the element
+``coreN_rsp_squash`` out 1     the response carries no element and must be discarded
+==================== === ===== ==========================================================
 
 Every accepted request is answered by exactly one response, in request order. The response
 channel has no ready, so a core asks only for what it can take. A response with
@@ -216,21 +216,35 @@ element on the same port. A core request carries no stream number.
 Responses
 ~~~~~~~~~
 
-=========================================== ===== ==================================================
-case                                        bresp rresp and data
-=========================================== ===== ==================================================
-normal access                               OKAY  OKAY, register value
-write with ``wstrb`` other than 4'hf        SLVERR (no effect)
-write to a read-only or unmapped address    SLVERR (no effect)
-write to BASE_LO, BASE_HI, STRIDE, COUNT or SLVERR (no effect)
-CTRL of an active descriptor
-refused START                               SLVERR (no effect)
-read of an unmapped address                       SLVERR, data 0
-core-domain register while ``rst_n`` is     SLVERR SLVERR, data 0
-in effect (every register but ID, CONFIG
-and STATUS), also for a write that the
-table took just before the reset
-=========================================== ===== ==================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - case
+     - bresp
+     - rresp and data
+   * - normal access
+     - OKAY
+     - OKAY, register value
+   * - write with ``wstrb`` other than 4'hf
+     - SLVERR, no effect
+     -
+   * - write to a read-only or unmapped address
+     - SLVERR, no effect
+     -
+   * - write to BASE_LO, BASE_HI, STRIDE, COUNT or CTRL of an active descriptor
+     - SLVERR, no effect
+     -
+   * - refused START
+     - SLVERR, no effect
+     -
+   * - read of an unmapped address
+     -
+     - SLVERR, data 0
+   * - core-domain register (every register but ID, CONFIG and STATUS) while ``rst_n`` is
+       in effect, also for a write that the table took just before the reset
+     - SLVERR
+     - SLVERR, data 0
 
 Clocks and resets
 -----------------

@@ -17,28 +17,62 @@ sizes and margins that follow.
 Units
 -----
 
-=================== ================================================= ================== ============
-unit                contents                                          instance           cells (est.)
-=================== ================================================= ================== ============
-stream ports (x8)   request count, consume pointer, the state of its  ``gen_port[p]``    8 x 1,500
-                    32 slots, bank request, crossbar slice, response
-                    register, squash and replay, retirement
-descriptor table    ``NUM_DESC`` entries of base, stride, count, port ``u_desc_table``   16 x 1,300
-                    and state, each with its own prefetch address
-                    generator, and the per-port stream order
-data banks          8 ``fakeram_256x64`` behind single-port wrappers, ``u_banks``        6,000
-                    one arbiter and write buffer per bank, fill
-                    rotator, fill completion tracker
-snoop tag bank      4 ``fakeregfile_64x64`` (one per way) behind      ``u_tags``         4,000
-                    two-port wrappers, snoop queue, 4-way compare,
-                    way allocation bits, registered hits, refetch
-                    queues
-L2 request and fill credit counter, allocator, refetch-over-prefetch  ``u_l2``           3,000
-                    arbiter, request register, fill beat registers
-AXI4-Lite registers register block on ``axil_clk``                   ``u_regs``         2,000
-clock and reset     ``axil_clk`` gate, reset synchronizers, scan      ``u_clock_reset``  100
-                    ports
-=================== ================================================= ================== ============
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 14 13 13
+
+   * - unit
+     - contents
+     - instance
+     - cells, plan
+     - cells, unit synthesis
+   * - stream ports (x8)
+     - request count, consume pointers, the state of its 32 slots, bank request, crossbar
+       slice, response register, squash and replay, retirement
+     - ``gen_port[p]``
+     - 8 x 1,500
+     - 8 x 3,600
+   * - descriptor table
+     - ``NUM_DESC`` entries of base, stride, count, port and state, each with its own
+       prefetch address generator, and the per-port stream order
+     - ``u_desc_table``
+     - 16 x 1,300
+     - 12 x 1,800
+   * - data banks
+     - 8 ``fakeram_256x64`` behind single-port wrappers, one arbiter and write buffer per
+       bank, fill rotator, fill completion tracker
+     - ``u_banks``
+     - 6,000
+     - 7,200
+   * - snoop tag bank
+     - 4 ``fakeregfile_64x64`` (one per way) behind two-port wrappers, snoop queue, 4-way
+       compare, way allocation bits, registered hits, refetch queues
+     - ``u_tags``
+     - 4,000
+     - 6,200
+   * - L2 request and fill
+     - credit counter, allocator, refetch-over-prefetch arbiter, request register, fill
+       beat registers, each slot's rotate bit
+     - ``u_l2``
+     - 3,000
+     - 1,800
+   * - AXI4-Lite registers
+     - register block on ``axil_clk``
+     - ``u_regs``
+     - 2,000
+     - 400
+   * - clock and reset
+     - ``axil_clk`` gate, reset synchronizers, scan ports
+     - ``u_clock_reset``
+     - 100
+     - 10
+
+The last column comes from synthesis of each unit alone (Yosys and ABC to the slow
+corner's libraries, no placement), so it is an estimate. The whole block gives 81,255
+cells at synthesis with ``NUM_DESC`` = 12 (runs, place_nd12). The ports hold 704 of their
+891 flops in slot state, read through 32:1 multiplexers, and the tag bank's 256
+allocation bits can each be cleared by any of eight retirements in a cycle. That is where
+the plan's estimate of about 50,000 cells was low.
 
 SRAMs, clock gates and synchronizers sit behind wrappers (``sb_data_sram``,
 ``sb_tag_sram``, ``sb_clock_gate``, ``sb_reset_sync``). Each unit is a module tree of its
