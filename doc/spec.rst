@@ -391,7 +391,10 @@ held until the edge after its request is on the pins. The L2 is idle (STATUS bit
 the request register is empty and no request is outstanding. The event pulses that feed
 the counters are registered, so a counter sees its event one cycle later. The request register sends
 one request a cycle at most, a refetch first. The fill beat registers take ``l2_fill_*``
-at the pin, and the next edge writes the beat's four words into the bank write buffers.
+at the pin. A second register stage carries the beat towards the banks together with the
+slot's rotate bit, which the L2 unit keeps for every slot and looks up from the first
+stage's slot. The edge after that writes the beat's four words into the bank write
+buffers.
 
 Clocks, resets and modes
 ------------------------
@@ -533,11 +536,11 @@ signal                         from, to      meaning
 ``port_row``                                 cycle 1
 ``port_grant``                 banks, port   combinational grant in cycle 1
 ``bank_rdata``                 banks, ports  the eight macros' outputs in cycle 2
-``fill_*``                     L2 unit,      fill beat registers at the pins
-                               banks
-``fill_rotate``                L2 unit,      rotate bit of ``fill_slot``, registered with the
-                               banks         beat from the L2 unit's copy of every slot's
-                                             rotate bit, which allocation writes
+``fill_*``                     L2 unit,      second fill register stage, one edge after the
+                               banks         pin registers
+``fill_rotate``                L2 unit,      rotate bit of ``fill_slot``, registered in the
+                               banks         second stage from the L2 unit's copy of every
+                                             slot's rotate bit, which allocation writes
 ``complete_*``                 banks, ports, a line's eight words are in the banks
                                tags, table
 ``stream_done``                port, table   the last element of the port's current stream

@@ -77,19 +77,34 @@ module sb_l2_link (
   end
 
   // FILL BEAT REGISTERS
+  // A beat is registered at the pins, and once more before the banks. The second stage
+  // carries the slot's rotate bit, looked up from the first stage's slot in this unit, so
+  // neither the lookup nor the bank rotator shares a cycle with the other or with the
+  // input budget.
+  logic         pin_fill_valid;
+  logic         pin_fill_beat;
+  logic [7:0]   pin_fill_slot;
+  logic [255:0] pin_fill_data;
+  logic [255:0] slot_rotate;
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
+      pin_fill_valid <= 1'b0;
       fill_valid <= 1'b0;
     end
     else begin
-      fill_valid <= l2_fill_valid;
+      pin_fill_valid <= l2_fill_valid;
+      fill_valid <= pin_fill_valid;
     end
   end
 
-  // Each slot's rotate bit is kept here as well as in its port, and looked up from the
-  // fill slot at the pin. The bank rotator then starts from a register, instead of from a
-  // lookup in the port columns at the far side of the bank row.
-  logic [255:0] slot_rotate;
+  always_ff @(posedge clk) begin
+    if (l2_fill_valid) begin
+      pin_fill_beat <= l2_fill_beat;
+      pin_fill_slot <= l2_fill_slot;
+      pin_fill_data <= l2_fill_data;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (alloc_valid) begin
@@ -98,11 +113,11 @@ module sb_l2_link (
   end
 
   always_ff @(posedge clk) begin
-    if (l2_fill_valid) begin
-      fill_beat <= l2_fill_beat;
-      fill_slot <= l2_fill_slot;
-      fill_data <= l2_fill_data;
-      fill_rotate <= slot_rotate[l2_fill_slot];
+    if (pin_fill_valid) begin
+      fill_beat <= pin_fill_beat;
+      fill_slot <= pin_fill_slot;
+      fill_data <= pin_fill_data;
+      fill_rotate <= slot_rotate[pin_fill_slot];
     end
   end
 

@@ -35,11 +35,21 @@ tree the clocks are ideal.
      - not run
      - not run
      - 82,330 placed, 81,255 at synthesis, 17,200 um2
+   * - `place_fill_stage`_
+     - this commit
+     - detailed placement
+     - +18.3
+     - 0
+     - -5.2 (not repaired)
+     - not run
+     - not run
+     - 82,456 placed, 81,384 at synthesis
 
 Testbench runs that changed the design are recorded too: `bench_bank_priority`_ and
 `bench_credits`_.
 
 .. _place_nd16: place_nd16.rst
 .. _place_nd12: place_nd12.rst
+.. _place_fill_stage: place_fill_stage.rst
 .. _bench_bank_priority: bench_bank_priority.rst
 .. _bench_credits: bench_credits.rst
