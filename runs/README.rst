@@ -36,7 +36,7 @@ tree the clocks are ideal.
      - not run
      - 82,330 placed, 81,255 at synthesis, 17,200 um2
    * - `place_fill_stage`_
-     - this commit
+     - d4676fd
      - detailed placement
      - +18.3
      - 0
