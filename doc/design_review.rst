@@ -97,8 +97,11 @@ that is only an upper bound).
        wait on each other hang.
      - high
      - The last free way of a set is kept for a port whose ring is empty, that is, for the
-       line its core needs next (spec, Allocation).
-     - bench run ``sets`` (two cores on a 256 KB stride)
+       line its core needs next (spec, Allocation). Still open: five or more ports whose
+       next lines share one set, with the four that hold ways all waiting on the fifth,
+       would still hang. Only evicting a line that no waiting core needs would close it.
+     - bench run ``sets`` (two cores on a 256 KB stride); set-reservation model, which
+       hangs without the rule
    * - 12
      - An asynchronous assertion of ``axil_rst_n`` or ``rst_n`` changes register-block
        outputs inside the setup window of descriptor flops that are not in reset.
