@@ -326,7 +326,8 @@ This table gives the outcome wherever two requests can meet on one address or re
        each port squashes and replays on its own.
    * - snoop against an element in flight
      - Every element of the snooped line that reaches the core in or after the acknowledge's
-       cycle carries squash, and so does every later element of that port. The port then
+       cycle carries squash, and so does every later element of that port. No other
+       response carries squash. The port then
        sends no element until the line has been fetched again and is readable, and replays
        from the first squashed element.
    * - two ports on one bank

@@ -74,6 +74,8 @@ module sb_tb_core #(
         CORE_TOKENS: req_valid = wanted > 0 && tokens > 0;
         CORE_RANDOM: req_valid = wanted > 0 && random_range(random_state, 0, 99) < core_random_pct[PORT];
         CORE_SPACED: req_valid = wanted > 0 && accepted.size() == 0 && cycle >= next_allowed;
+        CORE_UPTO:   req_valid = wanted > 0 &&
+                                 sb_tb_scoreboard::delivered[PORT] + accepted.size() < core_limit[PORT];
         default:     req_valid = 0;
       endcase
     end

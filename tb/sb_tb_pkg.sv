@@ -116,7 +116,8 @@ package sb_tb_pkg;
     CORE_EVERY,     // a request in every cycle while elements are wanted
     CORE_TOKENS,    // one token every token_period cycles, up to token_cap saved
     CORE_RANDOM,    // a new request with probability random_pct percent
-    CORE_SPACED     // one request at a time, gap cycles after each response
+    CORE_SPACED,    // one request at a time, gap cycles after each response
+    CORE_UPTO       // requests for the elements before index core_limit only
   } core_mode_t;
 
   core_mode_t core_mode         [NUM_PORTS];
@@ -126,6 +127,7 @@ package sb_tb_pkg;
   int         core_random_pct   [NUM_PORTS];
   int         core_gap          [NUM_PORTS];
   int         core_ahead        [NUM_PORTS];  // requests allowed beyond the known elements
+  longint     core_limit        [NUM_PORTS];
   int         core_outstanding  [NUM_PORTS];  // accepted requests not yet answered
   bit         core_raised       [NUM_PORTS];  // a request shown and not yet taken
   int         core_first_takes  [NUM_PORTS];  // requests taken in the first ready cycle
@@ -150,6 +152,7 @@ package sb_tb_pkg;
       core_random_pct[p]   = 50;
       core_gap[p]          = 0;
       core_ahead[p]        = 0;
+      core_limit[p]        = 0;
       core_outstanding[p]  = 0;
       core_raised[p]       = 0;
       core_first_takes[p]  = 0;

@@ -25,8 +25,14 @@ package sb_tb_scoreboard;
   longint expected_total  [NUM_PORTS];
   longint delivered       [NUM_PORTS];   // unsquashed responses seen
   longint squashed        [NUM_PORTS];
+  longint element_cycle   [NUM_PORTS];   // cycle of the latest unsquashed element
+  bit     squashing       [NUM_PORTS];   // the latest response carried squash
   longint desc_done_cycle [NUM_DESC];
   bit     desc_running    [NUM_DESC];
+
+  // acknowledges of the last few cycles, to which a squash must be owed
+  logic [33:0] recent_line  [$];
+  longint      recent_cycle [$];
 
   // STATISTICS
   longint window_from;
@@ -46,6 +52,8 @@ package sb_tb_scoreboard;
       expected_total[p] = 0;
       delivered[p]      = 0;
       squashed[p]       = 0;
+      element_cycle[p]  = -1;
+      squashing[p]      = 0;
     end
     for (int d = 0; d < NUM_DESC; d++) begin
       desc_done_cycle[d] = -1000;
@@ -53,6 +61,8 @@ package sb_tb_scoreboard;
     end
     pending.delete();
     acked.delete();
+    recent_line.delete();
+    recent_cycle.delete();
     window_from          = -1;
     window_to            = -1;
     window_worst_latency = 0;
@@ -126,6 +136,7 @@ package sb_tb_scoreboard;
     streams[port].delete();
     expected_total[port] = 0;
     delivered[port]      = 0;
+    squashing[port]      = 0;
     for (int i = pending.size() - 1; i >= 0; i--)
       if (pending[i].port == port) pending.delete(i);
   endfunction
@@ -143,6 +154,15 @@ package sb_tb_scoreboard;
 
   function automatic void record_ack(logic [33:0] line, int unsigned version);
     if (!acked.exists(line) || acked[line] < version) acked[line] = version;
+  endfunction
+
+  function automatic void record_snoop(logic [33:0] line, longint when);
+    while (recent_cycle.size() && recent_cycle[0] < when - 2) begin
+      void'(recent_line.pop_front());
+      void'(recent_cycle.pop_front());
+    end
+    recent_line.push_back(line);
+    recent_cycle.push_back(when);
   endfunction
 
   function automatic int unsigned acked_of(logic [33:0] line);
@@ -163,9 +183,25 @@ package sb_tb_scoreboard;
     int unsigned newest;
     p = r.port;
     if (r.squash) begin
+      // The first squashed response after an element is the element in M (delivered with
+      // the acknowledge) or the one granted in the snoop's action cycle (delivered a cycle
+      // later), and it belongs to the snooped line.
+      if (!squashing[p] && streams[p].size() > 0) begin
+        bit owed = 0;
+        addr = element_addr(streams[p][0], streams[p][0].next);
+        foreach (recent_line[i])
+          if (recent_line[i] == addr[39:6] && (recent_cycle[i] == r.cycle || recent_cycle[i] == r.cycle - 1))
+            owed = 1;
+        if (!owed)
+          fail($sformatf("port %0d descriptor %0d element %0d address %h: squashed with no snoop on its line acknowledged in this cycle or the one before",
+                         p, streams[p][0].desc, streams[p][0].next, addr));
+      end
+      squashing[p] = 1;
       squashed[p]++;
       return;
     end
+    squashing[p]     = 0;
+    element_cycle[p] = r.cycle;
 
     if (streams[p].size() == 0) begin
       fail($sformatf("port %0d: no element expected, seen data %h", p, r.data));

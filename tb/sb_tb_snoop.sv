@@ -106,6 +106,7 @@ module sb_tb_snoop (
         latency = int'(cycle - s.taken);
         if (latency > worst_ack) worst_ack = latency;
         acked++;
+        sb_tb_scoreboard::record_snoop(s.line, cycle);
         if (s.write) sb_tb_scoreboard::record_ack(s.line, s.version);
       end
     end

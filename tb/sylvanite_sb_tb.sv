@@ -711,25 +711,28 @@ module sylvanite_sb_tb;
   // SNOOP AT A LINE BOUNDARY
   // With the ring full and the core asking in every cycle from cycle C, element d + k is
   // due at C + 4 + k. The snoop is timed so that its acknowledge falls offset cycles after
-  // the last element of the target line is due, for offsets around zero.
-  task automatic boundary_phase(int port, logic [39:0] base, longint stride, int count);
+  // the last element of the target line is due, for offsets from low to high.
+  task automatic boundary_phase(int port, logic [39:0] base, longint stride, int count, int low, int high,
+                                int step);
     logic [33:0] line;
+    longint      origin;
     longint      done;
     longint      due;
     int          target;
 
+    origin = sb_tb_scoreboard::delivered[port];
     stream(port, port, base, stride, count);
-    for (int offset = -5; offset <= 4; offset++) begin
+    for (int offset = low; offset <= high; offset += step) begin
       `WAIT_FOR(u_l2.idle() && cycle - u_l2.last_request > 24 && core_outstanding[port] == 0 &&
                 !core_raised[port], 2000, "the ring to fill")
-      done   = sb_tb_scoreboard::delivered[port];
+      done   = sb_tb_scoreboard::delivered[port] - origin;
       target = stride == 8 ? int'((done / 8 + 3) * 8 + 7) : int'(done + 12);
       if (target + 8 >= count) break;
       line = line_of(base, stride, target);
       due  = cycle + 4 + (target - done);
       core_set(port, CORE_EVERY);
       remote_write(line, due - 5 + offset);
-      `WAIT_FOR(sb_tb_scoreboard::delivered[port] > target + 8, 600, "the replay after the boundary snoop")
+      `WAIT_FOR(sb_tb_scoreboard::delivered[port] - origin > target + 8, 600, "the replay after the boundary snoop")
       core_set(port, CORE_HOLD);
     end
     core_set(port, CORE_EVERY);
@@ -740,9 +743,120 @@ module sylvanite_sb_tb;
   task automatic test_snoop_boundary();
     watchdog = 40000;
     u_l2.set_latency(16, 24);
-    boundary_phase(0, 40'h03_0000_0000, 8, 8 * 96);
-    boundary_phase(3, 40'h03_1000_0018, 64, 360);
+    boundary_phase(0, 40'h03_0000_0000, 8, 8 * 96, -5, 4, 1);
+    boundary_phase(3, 40'h03_1000_0018, 64, 360, -5, 4, 1);
+
+    // Every port, at unit stride with the acknowledge in the cycle before the target line's
+    // first element (which is then granted in the snoop's action cycle, behind the last
+    // element of the line before) and in the cycle of its last element, and at 64 bytes in
+    // the cycle before the target element and in its cycle.
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      boundary_phase(p, 40'h03_2000_0000 + 40'(p) * 40'h1_0000, 8, 8 * 12, -8, 0, 8);
+      boundary_phase(p, 40'h03_3000_0000 + 40'(p) * 40'h1_0000 + 40'(p * 24), 64, 48, -1, 0, 1);
+    end
     finish_run();
+  endtask
+
+  // SNOOPS ON EVERY WAY
+  // A stream on a 256 KB stride keeps all its lines in one set. Alone there, its line i
+  // takes way i mod 3, and behind a holder with three lines in the set every line takes way
+  // 3. Each line's first fill is held at the L2 and let go once the core waits for the
+  // line's element, and the snoop acts at a chosen cycle around the one in which the port
+  // grants that element. The first line of a stream measures the lag from its fill to its
+  // element. The cases, as the action cycle minus the grant cycle:
+  //   -3, -2  the line is still PENDING, so the stale fill must be fetched again
+  //   -1      the hit meets the fill's completion
+  //    0      the element is granted in the action cycle and must be squashed
+  //    1      the element is in M and must be squashed
+  //    2, 3   the slot has just been retired
+  // and last, a hit on the readable line while no element of it is asked for.
+  localparam int     SWEEP_CASES = 8;
+  localparam longint SET_STRIDE  = 64'h4_0000;
+
+  task automatic sweep_stream(int port, logic [39:0] base, int count, int first_case);
+    logic [33:0] line;
+    longint      release_at;
+    longint      grant;
+    longint      squashes;
+    longint      done;
+    int          lag;
+    int          k;
+
+    done             = sb_tb_scoreboard::delivered[port];
+    core_limit[port] = done;
+    core_set(port, CORE_UPTO);
+    lag = 0;
+    for (int i = 0; i < count; i++) begin
+      line = line_of(base, SET_STRIDE, i);
+      k    = (first_case + i + SWEEP_CASES - 1) % SWEEP_CASES;
+      `WAIT_FOR(u_l2.waiting_held(line) && u_l2.only_held() && u_snoop.quiet() &&
+                sb_tb_scoreboard::delivered[port] == done + i && core_outstanding[port] == 0, 600,
+                $sformatf("port %0d to request line %0d of its sweep", port, i))
+      if (i == 0 || k != SWEEP_CASES - 1) core_limit[port] = done + i + 1;
+      cycles(4);
+      release_at = cycle + 2;
+      void'(u_l2.release_line(line, release_at));
+      squashes = sb_tb_scoreboard::squashed[port];
+      if (i == 0) begin
+        `WAIT_FOR(sb_tb_scoreboard::delivered[port] == done + 1, 100, $sformatf("the first element of port %0d", port))
+        lag = int'(sb_tb_scoreboard::element_cycle[port] - release_at);
+        continue;
+      end
+
+      // A snoop offered in cycle t acts in cycle t + 4.
+      grant = release_at + lag - 2;
+      if (k == SWEEP_CASES - 1) begin
+        remote_write(line, grant);
+        `WAIT_FOR(u_snoop.quiet(), 100, "the snoop on a readable line")
+        core_limit[port] = done + i + 1;
+      end else
+        remote_write(line, grant + (k - 3) - 4);
+      `WAIT_FOR(sb_tb_scoreboard::delivered[port] == done + i + 1, 300,
+                $sformatf("port %0d to deliver line %0d of its sweep (case %0d)", port, i, k))
+      if ((k == 3 || k == 4) && sb_tb_scoreboard::squashed[port] == squashes)
+        fail($sformatf("port %0d line %h: the snoop acted %0d cycles after the element's grant, but no response was squashed",
+                       port, line, k - 3));
+    end
+    core_set(port, CORE_HOLD);
+  endtask
+
+  task automatic sweep_ways();
+    logic [39:0] bases [NUM_PORTS];
+    logic [39:0] held  [NUM_PORTS];
+    int          target;
+
+    // ways 0 to 2, every case in every way
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      bases[p] = 40'h04_4000_0000 + 40'(p) * 40'h40;
+      for (int i = 0; i < 25; i++) u_l2.hold(line_of(bases[p], SET_STRIDE, i), 1);
+      stream(p, p, bases[p], SET_STRIDE, 25);
+    end
+    for (int p = 0; p < NUM_PORTS; p++) sweep_stream(p, bases[p], 25, p);
+
+    // way 3, behind holders of the other half
+    for (int half = 0; half < 2; half++) begin
+      for (int k = 0; k < 4; k++) begin
+        target        = 4 * half + k;
+        held[target]  = 40'h04_5000_0000 + 40'(8 + k) * 40'h40;
+        bases[target] = held[target] + 40'h80_0000;
+        stream(4 * (1 - half) + k, 4 * (1 - half) + k, held[target], SET_STRIDE, 3);
+      end
+      `WAIT_FOR(u_l2.idle() && cycle - u_l2.last_request > 8, 1000, "the holders' lines")
+      for (int k = 0; k < 4; k++) begin
+        target = 4 * half + k;
+        for (int i = 0; i < 9; i++) u_l2.hold(line_of(bases[target], SET_STRIDE, i), 1);
+        stream(target, target, bases[target], SET_STRIDE, 9);
+      end
+      for (int k = 0; k < 4; k++) sweep_stream(4 * half + k, bases[4 * half + k], 9, 2 * k);
+
+      // readable lines of the holders, with nothing asked for
+      for (int k = 0; k < 4; k++)
+        for (int i = 0; i < 3; i++) remote_write(line_of(held[4 * half + k], SET_STRIDE, i), 0);
+      settle(400);
+      for (int k = 0; k < 4; k++) core_set(4 * (1 - half) + k, CORE_EVERY);
+      `WAIT_FOR(sb_tb_scoreboard::all_done(), 1000, "the holders' streams")
+      cores(CORE_HOLD);
+    end
   endtask
 
   // SNOOP AGAINST AN OUTSTANDING REQUEST
@@ -805,6 +919,10 @@ module sylvanite_sb_tb;
     `WAIT_FOR(u_l2.requests_of(line) == 2 && u_l2.only_held() && u_snoop.quiet(), 400, "the refetch of line 25")
 
     core_set(2, CORE_EVERY);
+    `WAIT_FOR(sb_tb_scoreboard::port_done(2), 2000, "the stream of port 2")
+    core_set(2, CORE_HOLD);
+    watchdog = cycle + 20000;
+    sweep_ways();
     finish_run();
   endtask
 
@@ -868,7 +986,61 @@ module sylvanite_sb_tb;
     void'(u_l2.release_line(line, cycle + 1));
     `WAIT_FOR(u_l2.idle() && u_snoop.quiet(), 400, "the last refetch")
     core_set(7, CORE_EVERY);
+    `WAIT_FOR(sb_tb_scoreboard::all_done(), 2000, "the stream of port 7")
+    core_set(7, CORE_HOLD);
+    watchdog = cycle + 20000;
+    rewrite_twice();
     finish_run();
+  endtask
+
+  // Every port streams 66 lines on a 256 KB stride, each port through a set of its own. Every
+  // line is hit while its first fill is held, so that the fill comes back stale, and hit again
+  // at a delay after that fill is let go which steps from line to line across the fill's
+  // completion and the sending of its refetch. The rings wrap twice, so every slot that went
+  // through this is allocated again and its next line's first fill must become readable.
+  task automatic rewrite_twice();
+    localparam int LINES = 66;
+    logic [39:0] bases  [NUM_PORTS];
+    longint      origin [NUM_PORTS];
+    int          index  [NUM_PORTS];
+    int          step   [NUM_PORTS];
+    logic [33:0] line;
+    longint      release_at;
+
+    u_l2.set_latency(16, 16);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      bases[p]  = 40'h05_4000_0000 + 40'(16 + p) * 40'h40;
+      origin[p] = sb_tb_scoreboard::delivered[p];
+      index[p]  = 0;
+      step[p]   = 0;
+      for (int i = 0; i < LINES; i++) u_l2.hold(line_of(bases[p], SET_STRIDE, i), 1);
+      stream(p, p, bases[p], SET_STRIDE, LINES);
+    end
+    cores(CORE_EVERY);
+    while (!sb_tb_scoreboard::all_done()) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (index[p] == LINES) continue;
+        line = line_of(bases[p], SET_STRIDE, index[p]);
+        case (step[p])
+          0: if (u_l2.waiting_held(line)) begin
+            remote_write(line, 0);
+            step[p] = 1;
+          end
+          1: if (sb_tb_scoreboard::acked_of(line) == version_of(line)) begin
+            release_at = cycle + 2;
+            void'(u_l2.release_line(line, release_at));
+            remote_write(line, release_at + (index[p] + p) % 16);
+            step[p] = 2;
+          end
+          default: if (sb_tb_scoreboard::delivered[p] - origin[p] > index[p]) begin
+            index[p]++;
+            step[p] = 0;
+          end
+        endcase
+      end
+      @(negedge clk);
+    end
+    cores(CORE_HOLD);
   endtask
 
   // CORE-DOMAIN RESET
@@ -1175,7 +1347,54 @@ module sylvanite_sb_tb;
     cycles(16);
     reg_expect(desc_reg(5, DESC_STATE), 32'h0);
     reg_expect(desc_reg(6, DESC_STATE), 32'h0);
+    core_set(2, CORE_HOLD);
+    every_descriptor();
     finish_run();
+  endtask
+
+  // Every descriptor active at once, the last four queued behind the first four ports'
+  // streams. Refused writes to them must leave the counters alone, and a counter is cleared
+  // by a write to it and by nothing else.
+  task automatic every_descriptor();
+    localparam int COUNTERS = 4;
+    logic [11:0] counter [COUNTERS];
+    logic [31:0] value   [COUNTERS];
+
+    for (int d = 0; d < NUM_DESC; d++)
+      stream(d, d % NUM_PORTS, 40'h08_0004_0000 + 40'(d) * 40'h400, 8, 16);
+    `WAIT_FOR(u_l2.idle() && cycle - u_l2.last_request > 32, 2000, "the lines of every descriptor")
+    reg_expect(REG_ACTIVE, 32'h0000_0fff);
+    for (int d = 0; d < NUM_DESC; d++) reg_expect(desc_reg(d, DESC_STATE), d < NUM_PORTS ? 32'h3 : 32'h7);
+
+    counter = '{REG_SNOOPS, REG_SNOOP_HITS, REG_REFETCHES, REG_FILLS};
+    foreach (counter[c]) reg_read(counter[c], RESP_OKAY, value[c]);
+    if (value[3] < 24) fail($sformatf("FILLS: expected at least 24 after the descriptors' lines, seen %0d", value[3]));
+    for (int d = 0; d < NUM_DESC; d++) begin
+      reg_write(desc_reg(d, DESC_COUNT), 32'd1, RESP_SLVERR);
+      reg_write(desc_reg(d, DESC_CTRL), CTRL_START | 32'(d % NUM_PORTS), RESP_SLVERR);
+    end
+    reg_write(REG_ACTIVE, 32'h0, RESP_SLVERR);
+    foreach (counter[c]) reg_write(counter[c], 32'h0, RESP_SLVERR, 4'h3);
+    foreach (counter[c]) reg_expect(counter[c], value[c]);
+    reg_expect(desc_reg(9, DESC_COUNT), 32'd16);
+
+    for (int c = COUNTERS - 1; c >= 0; c--) begin
+      reg_write(counter[c], CTRL_START | 32'(c));
+      value[c] = 0;
+      foreach (counter[other]) reg_expect(counter[other], value[other]);
+    end
+
+    cores(CORE_EVERY);
+    `WAIT_FOR(sb_tb_scoreboard::all_done(), 2000, "the stream of every descriptor")
+    cycles(16);
+    reg_expect(REG_ACTIVE, 32'h0);
+    for (int d = 0; d < NUM_DESC; d++) reg_expect(desc_reg(d, DESC_STATE), 32'h0);
+
+    // a write that the table takes clears no counter
+    foreach (counter[c]) reg_read(counter[c], RESP_OKAY, value[c]);
+    reg_write(desc_reg(0, DESC_COUNT), 32'd5);
+    reg_write(desc_reg(11, DESC_CTRL), 32'd3);
+    foreach (counter[c]) reg_expect(counter[c], value[c]);
   endtask
 
   // SETS
@@ -1214,7 +1433,131 @@ module sylvanite_sb_tb;
       stream(NUM_DESC - NUM_PORTS + p, p, base + 40'(p) * 40'h8_0000_0000 + 40'(p * 8), 40'h4_0000, 12);
     cores(CORE_EVERY);
     `WAIT_FOR(sb_tb_scoreboard::all_done(), 8000, "eight streams in one set")
+    cores(CORE_HOLD);
+
+    watchdog = cycle + 20000;
+    u_l2.set_latency(16, 16);
+    neighbour_sets(0);
+    neighbour_sets(4);
+    every_way();
     finish_run();
+  endtask
+
+  // EVERY WAY OF EVERY SET
+  // On a 32 KB stride, elements i, i + 8 and i + 16 share a set and the eight elements
+  // between them take eight sets that differ in set bits 2:0. So 24 elements of each port,
+  // from the base of set 8p, fill ways 0 to 2 of all 64 sets, and every line is rewritten
+  // before it is read. Way 3 follows in two halves: four ports fill ways 0 to 2 of 32 sets
+  // again, and each of the other four, with its ring empty, takes way 3 of its eight sets
+  // one line at a time, and every such line is rewritten before its core asks for it.
+  localparam longint WAY_STRIDE = 64'h8000;
+
+  function automatic logic [39:0] census_base(int first_set, int tag);
+    return 40'h09_8000_0000 + 40'(tag) * 40'h100_0000 + 40'(first_set) * 40'h40;
+  endfunction
+
+  task automatic every_way();
+    logic [33:0] line;
+    longint      origin [NUM_PORTS];
+    int          index  [NUM_PORTS];
+    int          step   [NUM_PORTS];
+    longint      fill;
+    int          taker;
+    bit          busy;
+
+    for (int p = 0; p < NUM_PORTS; p++) stream(p, p, census_base(8 * p, 0), WAY_STRIDE, 24);
+    `WAIT_FOR(u_l2.idle() && cycle - u_l2.last_request > 32, 2000, "ways 0 to 2 of every set")
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int i = 0; i < 24; i++) remote_write(line_of(census_base(8 * p, 0), WAY_STRIDE, i), 0);
+    settle(2000);
+    cores(CORE_EVERY);
+    `WAIT_FOR(sb_tb_scoreboard::all_done(), 1000, "ways 0 to 2 of every set to be read")
+    cores(CORE_HOLD);
+
+    for (int half = 0; half < 2; half++) begin
+      for (int k = 0; k < 4; k++)
+        stream(k, 4 * (1 - half) + k, census_base(32 * half + 8 * k, 1), WAY_STRIDE, 24);
+      `WAIT_FOR(u_l2.idle() && cycle - u_l2.last_request > 32, 2000, "the holders' lines")
+      for (int k = 0; k < 4; k++) begin
+        taker         = 4 * half + k;
+        origin[taker] = sb_tb_scoreboard::delivered[taker];
+        index[taker]  = 0;
+        step[taker]   = 0;
+        core_limit[taker] = origin[taker];
+        core_set(taker, CORE_UPTO);
+        stream(4 + k, taker, census_base(32 * half + 8 * k, 2), WAY_STRIDE, 8);
+      end
+
+      // each taker's line is rewritten once it has been filled, then read
+      busy = 1;
+      while (busy) begin
+        busy = 0;
+        for (int k = 0; k < 4; k++) begin
+          taker = 4 * half + k;
+          if (index[taker] == 8) continue;
+          busy = 1;
+          line = line_of(census_base(32 * half + 8 * k, 2), WAY_STRIDE, index[taker]);
+          case (step[taker])
+            0: if (u_l2.fill_seen(line, fill) && cycle > fill + 12) begin
+              remote_write(line, 0);
+              step[taker] = 1;
+            end
+            1: if (sb_tb_scoreboard::acked_of(line) == version_of(line)) begin
+              core_limit[taker] = origin[taker] + index[taker] + 1;
+              step[taker] = 2;
+            end
+            default: if (sb_tb_scoreboard::delivered[taker] - origin[taker] > index[taker]) begin
+              index[taker]++;
+              step[taker] = 0;
+            end
+          endcase
+        end
+        if (cycle > watchdog - 100) give_up("sets: the takers of way 3 did not finish");
+        @(negedge clk);
+      end
+      cores(CORE_EVERY);
+      `WAIT_FOR(sb_tb_scoreboard::all_done(), 1000, "the holders' lines to be read")
+      cores(CORE_HOLD);
+    end
+  endtask
+
+  // NEIGHBOURING SETS
+  // Four ports stream 34 lines each through set 8 and then 34 through set 11, on a 256 KB
+  // stride, so that every slot of their rings holds a line of an even and of an odd set and
+  // every way of those sets is freed by retirement many times over. The other four ports
+  // meanwhile fill every way of sets 9 and 10 (three lines, then one line on an empty ring).
+  // Those lines are then rewritten and read. A retirement that cleared a way of the
+  // neighbouring set would have made one of their snoops miss.
+  task automatic neighbour_sets(int first);
+    logic [39:0] held [4];
+    logic [39:0] base;
+    int          holder;
+
+    for (int k = 0; k < 4; k++) begin
+      held[k] = 40'h09_6000_0000 + 40'(9 + k / 2) * 40'h40 + 40'(k % 2) * 40'h80_0000;
+      holder  = (first + 4 + k) % NUM_PORTS;
+      if (k % 2 == 1) begin
+        `WAIT_FOR(u_l2.idle() && cycle - u_l2.last_request > 8, 1000, "the three held lines")
+      end
+      stream(8 + k, holder, held[k], SET_STRIDE, k % 2 == 0 ? 3 : 1);
+    end
+    `WAIT_FOR(u_l2.idle() && cycle - u_l2.last_request > 8, 1000, "the held lines")
+
+    for (int k = 0; k < 4; k++) begin
+      base = 40'h09_4000_0000 + 40'(k) * 40'h100_0000;
+      stream(2 * k, first + k, base + 40'(8 * 64), SET_STRIDE, 34);
+      stream(2 * k + 1, first + k, base + 40'(11 * 64), SET_STRIDE, 34);
+      core_set(first + k, CORE_EVERY);
+    end
+    for (int k = 0; k < 4; k++)
+      `WAIT_FOR(sb_tb_scoreboard::port_done(first + k), 6000, "the streams through sets 8 and 11")
+
+    for (int k = 0; k < 4; k++)
+      for (int i = 0; i < (k % 2 == 0 ? 3 : 1); i++) remote_write(line_of(held[k], SET_STRIDE, i), 0);
+    settle(400);
+    cores(CORE_EVERY);
+    `WAIT_FOR(sb_tb_scoreboard::all_done(), 1000, "the held lines to be read")
+    cores(CORE_HOLD);
   endtask
 
   // IDLE
