@@ -35,5 +35,7 @@ Two control mutants survive, and we found no input that shows them:
   allocation. Directed runs against the mutated design (hits across the refetch at 14
   timings, and a core reset with the slot stale) all passed.
 
-The one branch not reached is an ``else`` in the port's pointer update that the other
-arms cover in every reachable state.
+The one branch not reached (``rtl/sb_stream_port.sv``, the port's answer to a hit) is a
+second hit on a line whose refetch is queued but not yet sent. It is reachable: the refetch
+must wait, for example for a credit, while the second snoop arrives. No run does that yet,
+and this gap is open.
