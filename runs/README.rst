@@ -45,11 +45,17 @@ tree the clocks are ideal.
      - not run
      - 82,456 placed, 81,384 at synthesis
 
+The first full pass has reached global routing: `first_pass_progress`_ (commit d4676fd's
+RTL; setup WNS -64.0 ps and TNS -1.09 ns at SS after global route, hold -13.3 ps at SS,
+no overflow, no DRC run yet, 94,997 cells).
+
 Testbench runs that changed the design are recorded too: `bench_bank_priority`_ and
-`bench_credits`_.
+`bench_credits`_, and the mutant and coverage runs in `bench_mutants`_.
 
 .. _place_nd16: place_nd16.rst
 .. _place_nd12: place_nd12.rst
 .. _place_fill_stage: place_fill_stage.rst
 .. _bench_bank_priority: bench_bank_priority.rst
 .. _bench_credits: bench_credits.rst
+.. _first_pass_progress: first_pass_progress.rst
+.. _bench_mutants: bench_mutants.rst
