@@ -5,7 +5,7 @@ SHELL := /bin/bash
 
 SIGNOFF_CONFIG := signoff/sylvanite_sb.toml
 
-.PHONY: help bench mutants coverage function ci
+.PHONY: help bench mutants coverage function ci signoff
 
 help:
 	@echo "make bench      testbench runs through signoff (lock, design, bench)"
@@ -14,6 +14,7 @@ help:
 	@echo "make synth floorplan place   flow stages (build/flow)"
 	@echo "make ci-flow    synthesis to detailed placement, signoff --early and the floorplan check"
 	@echo "make ci         what CI runs: bench and mutants through signoff, then ci-flow"
+	@echo "make signoff    rebuild to GDS, then the whole signoff run and the own checks (hours)"
 
 # FUNCTION
 bench:
@@ -35,5 +36,14 @@ ci:
 	$(MAKE) --no-print-directory ci-flow
 	@echo "ci: 2 passed, 0 failed"
 
+# SIGN-OFF
+# Outside CI. Both the command and the own checks run, and the target fails if either did.
+signoff: final
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/sylvanite_sb || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_DB=build/flow/final.odb || status=1; \
+	exit $$status
+
 include flow/flow.mk
 include model/model.mk
+include checks/checks.mk

@@ -1,4 +1,3 @@
-// Four-state reset and traffic bench for Icarus, driven by checks/four_state.
 `timescale 1ns/1ps
 
 module four_state_tb;

@@ -1,10 +1,10 @@
-// Shift bench for the stitched netlist, driven by checks/scan_shift.
 module scan_shift_tb;
   logic        clk;
   logic [15:0] scan_in;
   wire  [15:0] scan_out;
   int          cycles;
 
+  // The functional inputs float. With scan_en high no flop takes its D input.
   sylvanite_sb dut (
     .clk         (clk),
     .rst_n       (1'b1),
@@ -22,8 +22,8 @@ module scan_shift_tb;
     forever #5 clk = ~clk;
   end
 
-  // Each line gives the cycle, the bits offered at scan_in and the bits seen at scan_out
-  // before the rising edge that takes them.
+  // Each line gives the cycle, the bits offered to scan_in for the next rising edge and
+  // the bits at scan_out since the previous one.
   initial begin
     if (!$value$plusargs("cycles=%d", cycles)) cycles = 4000;
     scan_in = '0;

@@ -1,15 +1,19 @@
 set_thread_count 8
 
 # SLOW AND FAST CORNERS
-# The stages from the clock tree on time SS and FF together. The macros have one view,
-# read into both. The FF file of the RVT gates gives XOR, XNOR and half adders arcs
-# that the SS file lacks, which only costs a warning for each.
+# The stages from the clock tree on time SS and FF together, unless a script names one
+# in corner_names. The macros have one view, read into both. The FF file of the RVT
+# gates gives XOR, XNOR and half adders arcs that the SS file lacks, which only costs a
+# warning for each.
 suppress_message STA 1111
+suppress_message STA 1212
 suppress_message STA 1140
-define_corners slow fast
+if {![info exists corner_names]} { set corner_names {slow fast} }
+define_corners {*}$corner_names
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set lib_dates {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
 foreach {corner process} {slow SS fast FF} {
+  if {$corner ni $corner_names} continue
   foreach vt {LVT RVT SLVT} {
     dict for {group date} $lib_dates {
       read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_${date}.lib*]
@@ -56,7 +60,7 @@ proc insertion_summary {} {
   }
   sta::worst_slack -max
   set lines {}
-  foreach corner {slow fast} {
+  foreach corner $::corner_names {
     set times [lsearch -all -inline -not [lmap pin $registers { clock_arrival $pin $corner min }] {}]
     set low [tcl::mathfunc::min {*}$times]
     set high [tcl::mathfunc::max {*}$times]
@@ -78,22 +82,24 @@ proc write_summary { stage {lines {}} } {
   set hold_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set type [$master getType]
+    if {[$master isBlock] || $type in {CORE_WELLTAP CORE_SPACER} || [string match ENDCAP* $type]} continue
+    set area [expr {double([$master getArea]) / $dbu / $dbu}]
     incr cells
     set cell_area [expr {$cell_area + $area}]
-    if {[string match hold* [$inst getName]]} {
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
       incr hold_count
       set hold_area [expr {$hold_area + $area}]
     }
   }
   set summary [open $::env(FLOW_DIR)/reports/$stage.txt w]
   foreach {corner check} {slow max fast min slow min fast max} {
+    if {$corner ni $::corner_names} continue
     puts $summary [format "%-5s %-4s WNS %8.1f ps  TNS %10.1f ps" $corner \
       [expr {$check eq "max" ? "setup" : "hold"}] \
       [sta::worst_slack -$check -scene $corner] [sta::total_negative_slack -$check -scene $corner]]
   }
-  puts $summary [format "cells %d, area %.1f um2 (without macros, taps and fill)" $cells $cell_area]
+  puts $summary [format "cells %d, area %.1f um2 (without macros, taps and fillers)" $cells $cell_area]
   puts $summary [format "hold buffers %d, area %.1f um2, %.2f%% of the cell area" \
     $hold_count $hold_area [expr {100.0 * $hold_area / $cell_area}]]
   foreach line $lines { puts $summary $line }

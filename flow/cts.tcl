@@ -1,9 +1,13 @@
 source flow/settings.tcl
 source flow/corners.tcl
 read_db $::env(FLOW_DIR)/8_detail_place.odb
-read_sdc $::env(FLOW_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+
+# The tree is built from clk alone. With axil_clk declared on its gate's output, the
+# latency balancer finds no path to the register block (CTS-0179) and delays that whole
+# branch by some 280 ps. The SDC is read once the tree stands.
+create_clock -name clk -period 1111 [get_ports clk]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -12,7 +16,7 @@ set clock_net [[$block findBTerm clk] getNet]
 # MACRO CLOCK GATES OFF THE CLOCK
 # The tree builder would give the macros a tree of their own, clocked well apart from
 # the registers, and the 50 ps macro hold would then cost buffers on every macro input.
-# Their gates leave the clock here and are hung on register-tree leaves once it is built.
+# Their gates leave the clock here and are hung on the register tree once it is built.
 set macro_gates {}
 foreach name {u_banks/gen_bank[*].u_bank/u_sram/u_gate/u_icg
     u_tags/gen_way[*].u_sram/u_read_gate/u_icg u_tags/gen_way[*].u_sram/u_write_gate/u_icg} {
@@ -21,24 +25,44 @@ foreach name {u_banks/gen_bank[*].u_bank/u_sram/u_gate/u_icg
   }
 }
 if {[llength $macro_gates] != 16} { error "found [llength $macro_gates] macro clock gates, expected 16" }
+
+# An ICGx1 takes 80 ps at FF to drive the 25 fF clock pin of a macro, with a 160 ps edge,
+# and an ICGx4 still gives an 85 ps edge at SS. The largest gate keeps the macro clock
+# edge within the clock slew limit.
+set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 foreach gate $macro_gates {
   set term [$gate findITerm CLK]
   if {[$term getNet] ne $clock_net} { error "[$gate getName] is not clocked from clk" }
   $term disconnect
+  $gate swapMaster $gate_master
 }
 
 # CLOCK TREE
+# The builder puts the 400 register clock gates on a tree of their own. Its stock
+# clusters of 4 gates up to 84 um across gave 50 ps of skew at FF between neighbouring
+# flops, and most of that reached the scan chains as hold misses. Clusters of up to 10
+# gates within 20 um, and SLVT buffers, cut the hold that repair must add by a third.
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -macro_clustering_size 10 -macro_clustering_max_diameter 20 \
+  -repair_clock_nets
+
+# CLOCK PORT
+# The root buffer stands at the middle of the flops, and the port's own driver gave a
+# 214 ps edge over the wire from the west edge. A tree buffer beside the port drives it.
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+insert_buffer -buffer_cell $clock_buffer -net clk -buffer_name clkbuf_port \
+  -location [list [ord::dbu_to_microns [expr {[$core xMin] + 2 * $dbu}]] \
+    [ord::dbu_to_microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]]
 detailed_placement
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# LEAVES
-# A leaf is a tree buffer that drives scan flops and is reached from clk through tree
-# buffers only, so a gate hung on it follows no other register group's enable.
+# REGISTER TREE
+# Tree buffers reached from clk through tree buffers only, so that a gate hung on one
+# follows no other register group's enable. A leaf drives scan flops.
 set clock_net [[$block findBTerm clk] getNet]
 proc ungated { net } {
   global clock_net
@@ -51,19 +75,21 @@ proc ungated { net } {
   }
   return 1
 }
+set tree {}
 set leaves {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $clock_buffer} continue
   set net [[$inst findITerm Y] getNet]
-  set registers 0
+  if {$net eq "NULL" || ![ungated [[$inst findITerm A] getNet]]} continue
+  lappend tree $inst
   foreach term [$net getITerms] {
-    if {[string match SDF* [[[$term getInst] getMaster] getName]]} { incr registers }
-  }
-  if {$registers > 0 && [ungated [[$inst findITerm A] getNet]]} {
-    lappend leaves $inst
+    if {[string match SDF* [[[$term getInst] getMaster] getName]]} {
+      dict set leaves $inst 1
+      break
+    }
   }
 }
-puts "register-tree leaves on ungated branches: [llength $leaves]"
+puts "ungated tree buffers: [llength $tree], of them leaves: [dict size $leaves]"
 
 proc distance { inst other } {
   lassign [$inst getLocation] x0 y0
@@ -71,8 +97,8 @@ proc distance { inst other } {
   return [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $::dbu}]
 }
 
-proc leaf_arrival { leaf } {
-  return [clock_arrival [get_pins [$leaf getName]/Y] fast min]
+proc buffer_arrival { buffer } {
+  return [clock_arrival [get_pins [$buffer getName]/Y] fast min]
 }
 
 # The latest FF clock arrival that a macro may have: that of the earliest register
@@ -83,7 +109,7 @@ proc feeding_arrival { macro } {
     if {[lindex [split [get_full_name $pin] /] end] ni {clk rclk wclk}} { lappend inputs $pin }
   }
   set earliest ""
-  foreach start [all_fanin -to $inputs -flat -startpoints_only] {
+  foreach start [get_fanin -to $inputs -flat -startpoints_only] {
     if {![string match */CLK [get_full_name $start]]} continue
     set arrival [clock_arrival $start fast min]
     if {$arrival ne "" && ($earliest eq "" || $arrival < $earliest)} { set earliest $arrival }
@@ -93,33 +119,39 @@ proc feeding_arrival { macro } {
 }
 
 # HANGING THE GATES
-# Each gate first goes on its nearest leaf, to measure the delay from leaf to macro pin
-# at FF. It then moves to the leaf, of the 40 nearest, that is latest while the macro is
-# still clocked no later than the earliest register feeding it, or else to the earliest.
+# Each gate first goes on its nearest leaf, to measure the delay from there to the macro
+# pin at FF. The gate then moves to the buffer, of the 40 nearest in the ungated tree,
+# that is latest while the macro is still clocked no later than the earliest register
+# feeding it. A leaf is too late wherever the gate's own delay exceeds the spread of
+# the leaves, so such a gate goes a level or two up. Failing all, it takes the earliest.
 set rows {}
 foreach gate $macro_gates {
   set name [string map {\\ {}} [$gate getName]]
   set macro_pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/GCLK]] -filter "direction==input"]
   set macro [get_cells -of_objects $macro_pin]
-  set nearest [lsort -real -index 1 [lmap leaf $leaves { list $leaf [distance $gate $leaf] }]]
+  set nearest [lsort -real -index 1 [lmap buffer $tree { list $buffer [distance $gate $buffer] }]]
   set nearest [lmap candidate [lrange $nearest 0 39] { lindex $candidate 0 }]
+  set first ""
+  foreach buffer $nearest {
+    if {[dict exists $leaves $buffer]} { set first $buffer; break }
+  }
 
   set term [$gate findITerm CLK]
-  $term connect [[[lindex $nearest 0] findITerm Y] getNet]
+  $term connect [[$first findITerm Y] getNet]
   sta::worst_slack -max
-  set gate_delay [expr {[clock_arrival $macro_pin fast min] - [leaf_arrival [lindex $nearest 0]]}]
+  set gate_delay [expr {[clock_arrival $macro_pin fast min] - [buffer_arrival $first]}]
   set target [feeding_arrival $macro]
 
   set best ""
   set earliest ""
-  foreach leaf $nearest {
-    set arrival [expr {[leaf_arrival $leaf] + $gate_delay}]
+  foreach buffer $nearest {
+    set arrival [expr {[buffer_arrival $buffer] + $gate_delay}]
     if {$earliest eq "" || $arrival < $earliest_arrival} {
-      set earliest $leaf
+      set earliest $buffer
       set earliest_arrival $arrival
     }
     if {$arrival <= $target && ($best eq "" || $arrival > $best_arrival)} {
-      set best $leaf
+      set best $buffer
       set best_arrival $arrival
     }
   }
@@ -130,23 +162,28 @@ foreach gate $macro_gates {
 }
 
 # MACRO CLOCK ARRIVALS
+# A leaf drives no further tree buffer.
+proc is_leaf { buffer } {
+  foreach term [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[[[$term getInst] getMaster] getName] eq $::clock_buffer && [$term isInputSignal]} { return 0 }
+  }
+  return 1
+}
 sta::worst_slack -max
-set lines [list [format "%-52s %8s %9s %9s %9s %9s" "macro clock pin" leaf_um feed_ff macro_ff \
-  margin_ff macro_ss]]
+set lines [list [format "%-46s %-22s %6s %8s %8s %8s %8s" "macro clock pin" "hung on" um \
+  feed_ff macro_ff margin macro_ss]]
 foreach row $rows {
-  lassign $row gate macro_pin leaf target
+  lassign $row gate macro_pin buffer target
   set fast [clock_arrival $macro_pin fast min]
-  lappend lines [format "%-52s %8.1f %9.1f %9.1f %9.1f %9.1f" [get_full_name $macro_pin] \
-    [distance $gate $leaf] $target $fast [expr {$target - $fast}] [clock_arrival $macro_pin slow min]]
+  lappend lines [format "%-46s %-22s %6.1f %8.1f %8.1f %8.1f %8.1f" [get_full_name $macro_pin] \
+    "[$buffer getName][expr {[is_leaf $buffer] ? {} : { (trunk)}}]" \
+    [distance $gate $buffer] $target $fast [expr {$target - $fast}] [clock_arrival $macro_pin slow min]]
 }
 
 # TIMING WITH THE TREE
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
-report_clock_skew -setup > $::env(FLOW_DIR)/reports/9_cts_skew.rpt
-report_clock_skew -hold >> $::env(FLOW_DIR)/reports/9_cts_skew.rpt
-report_clock_latency >> $::env(FLOW_DIR)/reports/9_cts_skew.rpt
 write_summary 9_cts [concat $lines [insertion_summary]]
 
 write_db $::env(FLOW_DIR)/9_cts.odb

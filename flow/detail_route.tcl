@@ -1,8 +1,9 @@
+set corner_names slow
 source flow/settings.tcl
 source flow/corners.tcl
-load_clocked_stage $::env(FLOW_DIR)/10_grt.odb
+load_clocked_stage $::env(FLOW_DIR)/10_hold.odb
 set reports $::env(FLOW_DIR)/reports
-if {![grt::have_routes]} { error "10_grt.odb holds no global routes" }
+if {![grt::have_routes]} { error "10_hold.odb holds no global routes" }
 
 # DETAILED ROUTE
 detailed_route -output_drc $reports/11_drt_violations.rpt -drc_report_iter_step 10 -verbose 1
@@ -14,15 +15,11 @@ if {![design_is_routed]} { error "nets are left unrouted" }
 write_db $::env(FLOW_DIR)/11_drt.odb
 
 # TIMING AFTER DETAILED ROUTE
-# One SPEF, read into each corner, since a single read reaches only the first.
+# SS here, FF in a session of its own that reads the same SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $::env(FLOW_DIR)/11_drt.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(FLOW_DIR)/11_drt.spef
-}
-report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+read_spef $::env(FLOW_DIR)/11_drt.spef
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {fanout cap slew} > $reports/11_drt_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
-  > $reports/11_drt_hold.rpt
 write_summary 11_drt [list "router violations: $violations" "antenna violations: $antennas"]

@@ -1,3 +1,4 @@
+set corner_names slow
 source flow/settings.tcl
 source flow/corners.tcl
 load_clocked_stage $::env(FLOW_DIR)/12_fill.odb
@@ -17,14 +18,13 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $::env(FLOW_DIR)/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(FLOW_DIR)/final.spef
-}
+read_spef $::env(FLOW_DIR)/final.spef
 
 # FINAL TIMING
-report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
+# SS here, FF in a session of its own that reads the same SPEF.
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {fanout cap slew} > $reports/final_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded \
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
   > $reports/final_hold.rpt
 report_clock_skew -setup > $reports/final_skew.rpt
 report_clock_skew -hold >> $reports/final_skew.rpt

@@ -43,6 +43,18 @@ define stage
 	fi
 endef
 
+# The routed stages time one corner in their own session and the other in this one. It
+# reruns when its stage's database is newer than its summary.
+# $(1) stage, $(2) corner
+define corner_report
+	@if [ ! $(FLOW_DIR)/reports/$(1)_$(2).txt -nt $(FLOW_DIR)/$(1).odb ]; then \
+	  echo "$(1): $(2) corner report, log in $(FLOW_DIR)/logs/$(1)_$(2).log"; \
+	  REPORT_STAGE=$(1) REPORT_CORNER=$(2) $(OPENROAD) -exit flow/corner_report.tcl \
+	    > $(FLOW_DIR)/logs/$(1)_$(2).log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/$(1)_$(2).log; echo "$(1): $(2) corner report failed"; exit 1; }; \
+	fi
+endef
+
 .PHONY: synth floorplan place place-reports cts route final ci-flow check-floorplan check-floorplan-demo
 
 # SYNTHESIS
@@ -94,11 +106,16 @@ place-reports: place
 cts: place
 	$(call stage,9_cts,flow/cts.tcl,flow/corners.tcl $(FLOW_DIR)/8_detail_place.odb)
 	$(call stage,9_repair,flow/cts_repair.tcl,flow/corners.tcl $(FLOW_DIR)/9_cts.odb)
+	$(call stage,9_hold_fast,flow/hold_fast.tcl,flow/hold_repair.tcl flow/corners.tcl $(FLOW_DIR)/9_repair.odb)
+	$(call stage,9_hold_slow,flow/hold_slow.tcl,flow/hold_repair.tcl flow/corners.tcl $(FLOW_DIR)/9_hold_fast.odb)
 
 # ROUTING
 route: cts
-	$(call stage,10_grt,flow/global_route.tcl,flow/corners.tcl $(FLOW_DIR)/9_repair.odb)
-	$(call stage,11_drt,flow/detail_route.tcl,flow/corners.tcl $(FLOW_DIR)/10_grt.odb)
+	$(call stage,10_grt,flow/global_route.tcl,flow/corners.tcl $(FLOW_DIR)/9_hold_slow.odb)
+	$(call stage,10_hold,flow/route_hold.tcl,flow/corners.tcl $(FLOW_DIR)/10_grt.odb)
+	$(call corner_report,10_hold,slow)
+	$(call stage,11_drt,flow/detail_route.tcl,flow/corners.tcl $(FLOW_DIR)/10_hold.odb)
+	$(call corner_report,11_drt,fast)
 
 # FILL, DATABASE AND GDS
 # ORFS streams the GDS from its own results folder, where the LEF paths of its KLayout
@@ -106,6 +123,7 @@ route: cts
 final: route
 	$(call stage,12_fill,flow/fill.tcl,flow/corners.tcl $(FLOW_DIR)/11_drt.odb)
 	$(call stage,final,flow/final.tcl,flow/corners.tcl $(FLOW_DIR)/12_fill.odb)
+	$(call corner_report,final,fast)
 	@hash=$$(cat $(FLOW_DIR)/final.def | sha256sum | cut -c1-64); \
 	if [ -f $(FLOW_DIR)/final.gds ] && [ "$$(cat $(FLOW_DIR)/final.gds.hash 2>/dev/null)" = "$$hash" ]; then \
 	  echo "gds: inputs unchanged"; \
@@ -128,7 +146,7 @@ final: route
 	@QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit flow/route_image.tcl \
 	  > $(FLOW_DIR)/logs/route_image.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/route_image.log; echo "final: image failed"; exit 1; }
-	@cat $(FLOW_DIR)/reports/final.txt
+	@cat $(FLOW_DIR)/reports/final.txt $(FLOW_DIR)/reports/final_fast.txt
 
 # CHECKS
 check-floorplan:

@@ -31,9 +31,9 @@ set place_density 0.62
 set tap_distance  25
 
 # CLOCK TREE
-set clock_buffer     BUFx12_ASAP7_75t_L
+set clock_buffer     BUFx12_ASAP7_75t_SL
 set clock_wire_layer M5
 
 # TIMING REPAIR
-set hold_margin     8     ;# ps beyond the SDC's hold uncertainty
+set hold_margin     6     ;# ps beyond the SDC's hold uncertainty
 set hold_area_limit 0.05  ;# hold buffers, of the cell area

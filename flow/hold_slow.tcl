@@ -1,0 +1,3 @@
+set hold_corner slow
+set hold_input  9_hold_fast
+source flow/hold_repair.tcl
