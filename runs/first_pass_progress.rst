@@ -29,8 +29,17 @@ feed it at FF, and three tag macros' read clocks arrive up to 0.4 ps after it. I
 over the 15,009 flops was 256 to 416 ps at SS (mean 380, spread 160 ps) and 197 to 252 ps
 at FF (mean 228, spread 55 ps). The spread at SS counts every flop, gated branches and the
 ``axil_clk`` domain included. It is above the 80 ps that the specification allows within
-the core domain, and the own skew script, which counts the core domain alone, has not yet
-been run on this database.
+the core domain. The own skew script (``checks/clock_skew.tcl``), which counts the 14,910
+flops on ``clk`` and its gated branches and leaves out the ``axil_clk`` flops, read a
+spread of 97.5 ps at SS and 62.2 ps at FF on a copy of the database after hold repair,
+with placement parasitics. Two bank macros' clocks came 80.3 and 84.0 ps before the latest
+of their feeding flops at SS. Both miss the 80 ps bound at SS.
+
+The own idle-power script ran on the placed netlist of the same RTL, before the clock
+tree and without parasitics: idle standard-cell power 4.90 mW against 9.46 mW in the
+workload, a ratio of 51.8% against at most 15%. Leakage alone is 1.15 mW of the idle
+figure, and flop internal power the most of the rest. The clock tree will add to both
+windows, so this is not yet the figure that the specification asks for.
 
 Hold: repair at FF then SS, with 6 ps beyond the SDC's 5 ps hold uncertainty toward B0's
 10 ps, added 5,999 buffers (437 um2, 3.21% of the cell area, under the 5% that A0 allows).
