@@ -37,8 +37,8 @@ of their feeding flops at SS. Both miss the 80 ps bound at SS.
 
 The own idle-power script ran on the placed netlist of the same RTL, before the clock
 tree and without parasitics: idle standard-cell power 4.90 mW against 9.46 mW in the
-workload, a ratio of 51.8% against at most 15%. Leakage alone is 1.15 mW of the idle
-figure, and flop internal power the most of the rest. The clock tree will add to both
+workload, a ratio of 51.8% against at most 15%. Of the idle figure, 3.70 mW is internal
+power and 1.15 mW leakage. The clock tree will add to both
 windows, so this is not yet the figure that the specification asks for.
 
 Hold: repair at FF then SS, with 6 ps beyond the SDC's 5 ps hold uncertainty toward B0's
