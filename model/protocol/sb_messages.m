@@ -218,7 +218,7 @@ begin
   outstanding_count := outstanding_count - 1;
 end;
 
--- BUFFER HELPERS
+-- BUFFER FUNCTIONS
 
 function free_ways(): 0..WAYS;
 var n: 0..WAYS;
