@@ -283,7 +283,7 @@ module sylvanite_sb_tb;
     summary();
   endfunction
 
-  // HELPERS
+  // COMMON TASKS
   int unsigned test_random;
 
   task automatic cycles(int count);
