@@ -41,7 +41,7 @@ if {$::env(CHECK_SPEF) ne ""} {
   read_spef $::env(CHECK_EXTRACTED)
   puts "PARASITICS extracted from the routing by OpenRCX, $::env(CHECK_EXTRACTED)"
 } else {
-  puts "PARASITICS none: the database is not routed, so wires add no load"
+  puts "PARASITICS none, the placed netlist without wire loads"
 }
 
 # NAMES
