@@ -15,6 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
   WORK_HOME=$(FLOW_DIR)/orfs NUM_CORES=8 NUM_DESC=$(NUM_DESC) FLOW_RTL="$(FLOW_RTL)" \
   DONT_USE_CELLS="$(DONT_USE_CELLS)"
 ORFS_RESULTS := $(FLOW_DIR)/orfs/results/asap7/sylvanite_sb/base
+ORFS_LOGS    := $(FLOW_DIR)/orfs/logs/asap7/sylvanite_sb/base
 
 OPENROAD = FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FLOW_SDC) FLOW_SYNTH_ODB=$(FLOW_DIR)/1_synth.odb \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" openroad -no_init -no_splash -threads 8
@@ -131,7 +132,7 @@ final: route
 	  rm -f $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.gds.hash $(ORFS_RESULTS)/6_final.gds; \
 	  echo "gds: running, log in $(FLOW_DIR)/logs/gds.log"; \
 	  start=$$(date +%s); \
-	  mkdir -p $(ORFS_RESULTS); \
+	  mkdir -p $(ORFS_RESULTS) $(ORFS_LOGS); \
 	  cp $(FLOW_DIR)/final.def $(ORFS_RESULTS)/6_final.def; \
 	  $(ORFS) do-gds GDS_ALLOW_EMPTY='fake.*' > $(FLOW_DIR)/logs/gds.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/logs/gds.log; echo "gds: failed"; exit 1; }; \
