@@ -7,18 +7,21 @@ FLOW_SDC_FILES := $(wildcard constraints/sylvanite_sb_*.sdc)
 SIGNOFF_CONFIG ?= signoff/sylvanite_sb.toml
 FLOORPLAN_SETTINGS ?= flow/settings.tcl
 
+# Results repeat exactly only at one thread count, so every recorded run uses 8.
+FLOW_THREADS   ?= 8
+
 # The platform's list plus the flops that have no scan twin. It must stand on make's
 # command line, because the platform sets the variable itself.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-  WORK_HOME=$(FLOW_DIR)/orfs NUM_CORES=8 NUM_DESC=$(NUM_DESC) FLOW_RTL="$(FLOW_RTL)" \
+  WORK_HOME=$(FLOW_DIR)/orfs NUM_CORES=$(FLOW_THREADS) NUM_DESC=$(NUM_DESC) FLOW_RTL="$(FLOW_RTL)" \
   DONT_USE_CELLS="$(DONT_USE_CELLS)"
 ORFS_RESULTS := $(FLOW_DIR)/orfs/results/asap7/sylvanite_sb/base
 ORFS_LOGS    := $(FLOW_DIR)/orfs/logs/asap7/sylvanite_sb/base
 
 OPENROAD = FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FLOW_SDC) FLOW_SYNTH_ODB=$(FLOW_DIR)/1_synth.odb \
-  DONT_USE_CELLS="$(DONT_USE_CELLS)" openroad -no_init -no_splash -threads 8
+  DONT_USE_CELLS="$(DONT_USE_CELLS)" openroad -no_init -no_splash -threads $(FLOW_THREADS)
 
 # A stage reruns when the content of its inputs changes, whatever their dates. Its hash
 # covers its scripts, the database before it, the constraints and the settings.
