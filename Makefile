@@ -13,8 +13,9 @@ help:
 	@echo "make model      Murphi protocol models (not in CI)"
 	@echo "make synth floorplan place   flow stages (build/flow)"
 	@echo "make ci-flow    synthesis to detailed placement, signoff --early and the floorplan check"
-	@echo "make ci         what CI runs: bench and mutants through signoff, then ci-flow"
-	@echo "make signoff    rebuild to GDS, then the whole signoff run and the own checks (hours)"
+	@echo "make ci         what CI runs: bench, coverage and mutants through signoff, then ci-flow"
+	@echo "make views      final database, GDS, LEF, netlists, SPEF, SDC and Liberty (build/flow/views)"
+	@echo "make signoff    rebuild to GDS and the views, then the whole signoff run and the own checks (hours)"
 
 # FUNCTION
 bench:
@@ -32,13 +33,13 @@ function:
 # CI
 # Each step stops the run on failure. The last line counts the steps for the CI log.
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) --no-print-directory ci-flow
 	@echo "ci: 2 passed, 0 failed"
 
 # SIGN-OFF
 # Outside CI. Both the command and the own checks run, and the target fails if either did.
-signoff: final
+signoff: views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/sylvanite_sb || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_DB=build/flow/final.odb || status=1; \

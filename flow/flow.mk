@@ -59,7 +59,7 @@ define corner_report
 	fi
 endef
 
-.PHONY: synth floorplan place place-reports cts route final ci-flow check-floorplan check-floorplan-demo
+.PHONY: synth floorplan place place-reports cts route final views ci-flow check-floorplan check-floorplan-demo
 
 # SYNTHESIS
 # ORFS judges its own steps by date, so it runs afresh whenever the hash changes.
@@ -151,6 +151,17 @@ final: route
 	  > $(FLOW_DIR)/logs/route_image.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/route_image.log; echo "final: image failed"; exit 1; }
 	@cat $(FLOW_DIR)/reports/final.txt $(FLOW_DIR)/reports/final_fast.txt
+
+# HAND-OFF VIEWS
+# Abstract, netlists, parasitics, GDS, the SDC of each mode and a timing view of each
+# corner, in build/flow/views.
+views: final
+	@for step in lib-slow lib-fast sdc-func sdc-shift; do \
+	  echo "views: $$step, log in $(FLOW_DIR)/logs/views_$$step.log"; \
+	  VIEW_STEP=$$step $(OPENROAD) -exit flow/views.tcl > $(FLOW_DIR)/logs/views_$$step.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/views_$$step.log; echo "views: $$step failed"; exit 1; }; \
+	done
+	@ls $(FLOW_DIR)/views
 
 # CHECKS
 check-floorplan:
