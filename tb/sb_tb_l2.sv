@@ -44,6 +44,9 @@ module sb_tb_l2 (
   longint requests;
   longint fills;
   longint last_request;
+  longint request_cycle [logic [33:0]];   // cycle of the latest request of each line
+  bit     credits_held;    // returned credits wait for release_credits
+  int     to_release;
   longint starved_slots;   // free fill slots with no request ready to fill them
   int unsigned random_state;
 
@@ -71,6 +74,8 @@ module sb_tb_l2 (
     last_start    = -100;
     to_grant      = credit_budget;
     to_return     = 0;
+    credits_held  = 0;
+    to_release    = 0;
     link_seen     = 0;
     granted       = 0;
     requests      = 0;
@@ -117,6 +122,26 @@ module sb_tb_l2 (
     return n;
   endfunction
 
+  // Returned credits are kept back from now on, and only as many as released go out.
+  function automatic void hold_credits();
+    credits_held = 1;
+    to_release   = 0;
+  endfunction
+
+  function automatic void release_credits(int count);
+    to_release += count;
+  endfunction
+
+  function automatic void free_credits();
+    credits_held = 0;
+    to_release   = 0;
+  endfunction
+
+  // Credits granted and not yet spent on a request.
+  function automatic longint buffer_credits();
+    return granted - requests;
+  endfunction
+
   function automatic int requests_of(logic [33:0] line);
     return request_count.exists(line) ? request_count[line] : 0;
   endfunction
@@ -159,6 +184,7 @@ module sb_tb_l2 (
       slot_busy[req_slot] = 1;
       sharer[req_addr]    = 1;
       request_count[req_addr] = request_count.exists(req_addr) ? request_count[req_addr] + 1 : 1;
+      request_cycle[req_addr] = cycle;
       entry.line    = req_addr;
       entry.slot    = req_slot;
       entry.version = version_of(req_addr);
@@ -203,11 +229,14 @@ module sb_tb_l2 (
 
     // credits, granted only once the link has been seen ready
     credit = 0;
-    if (link_seen && (to_grant > 0 || to_return > 0)) begin
+    if (link_seen && (to_grant > 0 || (to_return > 0 && (!credits_held || to_release > 0)))) begin
       credit = 1;
       granted++;
       if (to_grant > 0) to_grant--;
-      else to_return--;
+      else begin
+        to_return--;
+        if (credits_held) to_release--;
+      end
     end
   endfunction
 

@@ -40,6 +40,7 @@ module sb_tb_snoop (
   longint     acked;
   int         worst_ack;
   int         first_takes;
+  longint     last_take;     // cycle before the accepting edge of the latest snoop
   longint     next_random;
   int unsigned random_state;
 
@@ -54,6 +55,7 @@ module sb_tb_snoop (
     acked            = 0;
     worst_ack        = 0;
     first_takes      = 0;
+    last_take        = -1;
     clear();
   end
 
@@ -136,6 +138,7 @@ module sb_tb_snoop (
       s.id      = next_id;
       s.taken   = cycle;
       sent.push_back(s);
+      last_take = cycle;
       void'(waiting.pop_front());
       next_id = 8'(random_range(random_state, 0, 255));
       accepted++;

@@ -921,9 +921,104 @@ module sylvanite_sb_tb;
     core_set(2, CORE_EVERY);
     `WAIT_FOR(sb_tb_scoreboard::port_done(2), 2000, "the stream of port 2")
     core_set(2, CORE_HOLD);
+    watchdog = cycle + 10000;
+    refetch_on_credit();
     watchdog = cycle + 20000;
     sweep_ways();
     finish_run();
+  endtask
+
+  // REFETCH WAITING FOR A CREDIT
+  // Ports 0 and 1 take 32 and 16 lines, which spends every credit, and the L2 keeps back
+  // the credits that come back. A hit on a readable line of port 0 then leaves its refetch
+  // waiting. One credit is let go in cycle T, and the line is rewritten in cycle T + offset,
+  // with offsets from -6 to 5 on lines 4 to 15, so that the second hit acts from T - 2 to
+  // T + 9. A hit that acts while the refetch still waits changes nothing. One that acts in
+  // the cycle in which the refetch is sent (the cycle before it is on the pins) or later
+  // marks the slot stale, and the line is fetched a third time.
+  localparam int CREDIT_CASES = 12;
+
+  task automatic refetch_on_credit();
+    logic [39:0] base;
+    logic [33:0] first;
+    logic [33:0] spare;
+    logic [33:0] line;
+    longint      release_at;
+    longint      offer_at;
+    longint      hit_at;
+    longint      sent_at;
+    int          expected;
+
+    base  = 40'h04_2000_0000;
+    first = base[39:6];
+    spare = first + 31;
+    `WAIT_FOR(u_l2.idle() && u_snoop.quiet(), 2000, "the L2 to go idle before the credit cases")
+    u_l2.hold_credits();
+    stream(0, 0, base, 8, 8 * 40);
+    stream(1, 1, base + 40'h1_0000, 8, 8 * 16);
+    `WAIT_FOR(u_l2.buffer_credits() == 0 && u_l2.only_held() && cycle - u_l2.last_request > 16, 2000,
+              "every credit to be spent")
+
+    for (int k = 0; k < CREDIT_CASES; k++) begin
+      line = first + 34'(4 + k);
+      remote_write(line, 0);
+      `WAIT_FOR(u_snoop.quiet(), 50, "the first snoop of a credit case")
+      cycles(4);
+
+      // The write is made in the cycle in which its snoop is offered, so a refetch sent
+      // before that returns the older data.
+      release_at = cycle + 8;
+      offer_at   = release_at + k - 6;
+      while (cycle <= release_at || cycle <= offer_at) begin
+        if (cycle == release_at) u_l2.release_credits(1);
+        if (cycle == offer_at) remote_write(line, 0);
+        @(negedge clk);
+      end
+      `WAIT_FOR(u_snoop.quiet() && u_l2.requests_of(line) >= 2 && u_l2.only_held(), 200,
+                $sformatf("the refetch of line %0d", 4 + k))
+
+      // A snoop taken in cycle t acts in cycle t + 4.
+      hit_at   = u_snoop.last_take + 4;
+      sent_at  = u_l2.request_cycle[line] - 1;
+      expected = hit_at >= sent_at ? 3 : 2;
+      spend_credit(spare);
+      note($sformatf("credit case %0d: credit in cycle %0d, refetch sent in cycle %0d, second hit acts in cycle %0d, %0d fetches of line %0d",
+                     k, release_at, sent_at, hit_at, u_l2.requests_of(line), 4 + k));
+      if (u_l2.requests_of(line) != expected)
+        fail($sformatf("line %h: second hit acted %0d cycles after its refetch was sent, expected %0d fetches, seen %0d",
+                       line, hit_at - sent_at, expected, u_l2.requests_of(line)));
+    end
+
+    u_l2.free_credits();
+    core_set(0, CORE_EVERY);
+    core_set(1, CORE_EVERY);
+    `WAIT_FOR(sb_tb_scoreboard::port_done(0) && sb_tb_scoreboard::port_done(1), 3000, "the streams of ports 0 and 1")
+    core_set(0, CORE_HOLD);
+    core_set(1, CORE_HOLD);
+  endtask
+
+  // Credits go out one at a time while refetches take them. The first one that no refetch
+  // takes is spent on a refetch of the spare line, so the buffer again holds no credit.
+  task automatic spend_credit(logic [33:0] spare);
+    longint sent;
+    int     fetches;
+
+    forever begin
+      `WAIT_FOR(u_snoop.quiet() && u_l2.only_held(), 400, "the fills of a credit case")
+      sent = u_l2.requests;
+      u_l2.release_credits(1);
+      cycles(24);
+      if (u_l2.requests == sent) break;
+    end
+
+    // A refetch that became ready late can have taken that credit.
+    if (u_l2.buffer_credits() == 0) u_l2.release_credits(1);
+    fetches = u_l2.requests_of(spare);
+    remote_write(spare, 0);
+    `WAIT_FOR(u_l2.requests_of(spare) > fetches && u_l2.only_held() && u_snoop.quiet(), 400,
+              "the refetch of the spare line")
+    if (u_l2.buffer_credits() != 0)
+      fail($sformatf("credit cases: expected the buffer to hold no credit, it holds %0d", u_l2.buffer_credits()));
   endtask
 
   // SNOOP AGAINST RETIREMENT, TWO COPIES AND REPEATS
