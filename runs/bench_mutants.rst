@@ -5,14 +5,14 @@ Mutants and coverage
 RTL of commit fb9a480 with the testbench as it was then, and again on commit d4676fd's RTL
 with the testbench of the following commit.
 
-=================================== ============== ==============
-figure                              first run      after the tests
-=================================== ============== ==============
-mutants caught, all (bar 85%)       26 of 30       30 of 30
-mutants caught, control (bar 70%)   15 of 20       18 of 20
-line coverage (bar 90%)             100%           100%
-branch coverage (bar 90%)           99.7%          99.7%
-=================================== ============== ==============
+=================================== ============== ============== ==============
+figure                              first run      after the tests credit case
+=================================== ============== ============== ==============
+mutants caught, all (bar 85%)       26 of 30       30 of 30       30 of 30
+mutants caught, control (bar 70%)   15 of 20       18 of 20       19 of 20
+line coverage (bar 90%)             100%           100%           100%
+branch coverage (bar 90%)           99.7%          99.7%          100%
+=================================== ============== ============== ==============
 
 The nine survivors of the first run were each a fault confined to one tag way or one port,
 for example port 2 recording the wrong set for its slots, way 2's refetch queue not
@@ -35,7 +35,19 @@ Two control mutants survive, and we found no input that shows them:
   allocation. Directed runs against the mutated design (hits across the refetch at 14
   timings, and a core reset with the slot stale) all passed.
 
-The one branch not reached (``rtl/sb_stream_port.sv``, the port's answer to a hit) is a
-second hit on a line whose refetch is queued but not yet sent. It is reachable: the refetch
-must wait, for example for a credit, while the second snoop arrives. No run does that yet,
-and this gap is open.
+The one branch not reached then (``rtl/sb_stream_port.sv``, the port's answer to a hit)
+was a second hit on a line whose refetch is queued but not yet sent. The snoop_outstanding
+run now spends every L2 credit, holds the credits that come back, and lets one go while a
+second snoop hits a line whose refetch waits, at twelve offsets from two cycles before the
+credit to nine after it, each on a fresh line. It checks the number of fetches of each
+line: two where the hit acts before the refetch is sent, three where it acts in that cycle
+or later. On the unchanged RTL, the refetch was sent two cycles after the credit, so four
+offsets reach the missing branch and eight the other. The new check failed, as it should,
+on a copy of the port with that answer removed (build folder only). The whole bench took
+6.6 s against 6.3 s before.
+
+The last column is ``--only lock,design,bench,coverage`` and ``--only
+lock,design,bench,mutants`` with ``-j 2``, on the RTL of commit d4676fd and the testbench
+of the commit that adds the credit case. In that run the tool set the counter mutant above aside (it
+draws another in its place), and the stale-mark mutant of port 4 survived again, for the
+reason given.
