@@ -1,10 +1,19 @@
 include = "signoff/sylvanite_sb.limits.toml"
 design = "design.json"
 
+# A flat block of about 100,000 cells: every tool gets three times its stock time-out.
+patience = 3
+
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
+
+# Power is taken over the workload run's steady window, between the two figures that the
+# run prints.
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 
 [[macro]]
 name = "fakeram_256x64"
