@@ -59,7 +59,7 @@ define corner_report
 	fi
 endef
 
-.PHONY: synth floorplan place place-reports cts route final views ci-flow check-floorplan check-floorplan-demo
+.PHONY: synth floorplan place place-reports cts route eco final views ci-flow check-floorplan check-floorplan-demo
 
 # SYNTHESIS
 # ORFS judges its own steps by date, so it runs afresh whenever the hash changes.
@@ -124,8 +124,15 @@ route: cts
 # FILL, DATABASE AND GDS
 # ORFS streams the GDS from its own results folder, where the LEF paths of its KLayout
 # technology count from the DEF. The fakeregfile has no layout, like the fakeram.
-final: route
-	$(call stage,12_fill,flow/fill.tcl,flow/corners.tcl $(FLOW_DIR)/11_drt.odb)
+# ECO
+# Setup and hold left after detailed routing are repaired on the routed database, one
+# corner a session.
+eco: route
+	$(call stage,11_eco_slow,flow/eco_slow.tcl,flow/eco_repair.tcl flow/corners.tcl $(FLOW_DIR)/11_drt.odb $(FLOW_DIR)/11_drt.spef)
+	$(call stage,11_eco,flow/eco_fast.tcl,flow/eco_repair.tcl flow/corners.tcl $(FLOW_DIR)/11_eco_slow.odb)
+
+final: eco
+	$(call stage,12_fill,flow/fill.tcl,flow/corners.tcl $(FLOW_DIR)/11_eco.odb)
 	$(call stage,final,flow/final.tcl,flow/corners.tcl $(FLOW_DIR)/12_fill.odb)
 	$(call corner_report,final,fast)
 	@hash=$$(cat $(FLOW_DIR)/final.def | sha256sum | cut -c1-64); \
