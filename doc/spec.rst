@@ -445,8 +445,77 @@ takes ``test_mode``), and ``clk`` runs at 100 MHz. Scan is full: 16 chains, bala
 one flop, stitched by placement by our own script. The scan ports stand in the RTL with
 outputs tied low.
 
-Register clock gates are inserted by synthesis on every register group with an enable. The
-data and tag wrappers gate each macro's clock with its enable.
+Clock gating
+~~~~~~~~~~~~
+
+Idle standard-cell power, with the streams drained and snoops still arriving, must be at
+most 15% of the sustained workload's. Every register that holds state therefore loads only
+under an enable that is low in idle, and clocks are gated at two levels.
+
+The unit gates are ``sb_clock_gate`` instances in the RTL. Each one stops a unit's clock
+while the unit holds no work and no event names it. In idle only the snoop path, the
+register block, the event counters and the gates themselves are clocked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 52
+
+   * - gate
+     - flops
+     - enable terms besides ``core_reset``
+   * - port (8)
+     - every flop of the port but the request count and ``req_ready``
+     - a request counted, an element in Q, M or O, squash mode, an allocation, refetch,
+       fill completion or hit on one of its slots
+   * - slot group (4 per port, behind the port gate)
+     - state and stale of eight slots
+     - an allocation, refetch, fill completion or hit on one of the eight slots, the last
+       element of one of their lines in M
+   * - descriptor (one each)
+     - the entry and its address generator
+     - a register write, the entry prefetching or being consumed
+   * - stream order (8)
+     - the port's prefetch, consume and last descriptor
+     - a register write, the end of the port's stream, its record taken
+   * - bank (8)
+     - arbiter and write buffer
+     - a read request, a fill word, a word in the buffer
+   * - fill tracker
+     - line list and completion register
+     - beat 1 of a fill, a listed line, a completion shown
+   * - snoop
+     - snoop queue, S1 to S3, acknowledge, last allocation write
+     - a snoop offered, queued or in flight, ``snp_ready`` low, an allocation
+   * - refetch
+     - the four refetch queues
+     - a registered hit, a ready entry, a fill completion
+   * - L2 unit
+     - pin and fill registers, credits, allocator, request register, rotate bits
+     - link not yet ready, a fill beat or credit at the pins or registered, a request in
+       the register, a line record or refetch waiting, a candidate or allocation
+
+Each enable is a superset of the unit's events, so a unit sees exactly the edges that
+change its state on the free clock. Its terms are registers or short decodes of them,
+except ``snp_valid``, ``l2_fill_valid`` and ``l2_credit``, which reach the snoop and L2
+gates from the pins within their input budgets. The request count and ``req_ready`` stay
+on ``clk`` under an enable of their own, so that ``coreN_req_valid`` reaches only their
+small gate and not the port gate, which sits higher in the clock tree. A new request opens
+the port gate through the count one cycle later, when Q is first loaded. The slot-group
+enable closes the snoop loop: the hit registered in S3, the broadcast over the bank row,
+the decode of slot bits 7:3, and the setup at the group gate, whose clock comes from the
+port gate. Its retirement term is taken from M without the hit, which would lengthen that
+path.
+
+Behind the unit gates, synthesis gates every group of at least four flops that share an
+enable (Yosys ``clockgate`` with ``ICGx1_ASAP7_75t_R``). It gates no register whose
+synchronous reset overrides its enable, so the RTL puts the reset into the enable. The
+allocation bits load by row of eight sets and the L2 unit's rotate bits by port, so that
+each row or port shares one enable. The data and tag wrappers gate each macro's clock with
+its enable, directly on ``clk``.
+
+Four flops stay on the free clock: the two stages of the core reset synchronizer,
+``axil_phase`` and ``reg_wr_refused``, a single flop whose own gate would cost as much as
+it saves.
 
 Sizes and margins
 -----------------

@@ -187,15 +187,19 @@ module sb_axil_regs #(
     end
   end
 
+  // Reset is part of the enable, because synthesis gates no register whose reset
+  // overrides its enable.
   always_ff @(posedge axil_clk) begin
-    if (axil_reset) begin
-      axil_rdata <= '0;
-    end else if (read_pending && read_local) begin
-      axil_rdata <= local_data;
-    end else if (read_pending && read_core && !core_reset) begin
-      axil_rdata <= reg_rd_data;
-    end else if (read_pending) begin
-      axil_rdata <= '0;
+    if (axil_reset || read_pending) begin
+      if (axil_reset) begin
+        axil_rdata <= '0;
+      end else if (read_local) begin
+        axil_rdata <= local_data;
+      end else if (read_core && !core_reset) begin
+        axil_rdata <= reg_rd_data;
+      end else begin
+        axil_rdata <= '0;
+      end
     end
   end
 

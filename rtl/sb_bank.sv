@@ -29,6 +29,8 @@ module sb_bank #(
   localparam int WRITE_FIRST = 4;  // occupancy that puts the write ahead of reads
   localparam int PTR_BITS    = $clog2(DEPTH);
 
+  logic bank_clk;  // arbiter and write buffer
+
   // WRITE BUFFER
   logic [DEPTH-1:0]                entry_valid;
   logic [DEPTH-1:0][ROW_BITS-1:0]  entry_row;
@@ -92,12 +94,11 @@ module sb_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      priority_mask <= '1;
-    end
-    else if (read) begin
-      priority_mask <= next_mask;
+  // Reset is part of the enable, because synthesis gates no register whose reset
+  // overrides its enable.
+  always_ff @(posedge bank_clk) begin
+    if (core_reset || read) begin
+      priority_mask <= core_reset ? '1 : next_mask;
     end
   end
 
@@ -124,8 +125,22 @@ module sb_bank #(
     .read_data   (rdata)
   );
 
+  // BANK CLOCK
+  // The arbiter and the write buffer hold while no port reads the bank, no fill word
+  // arrives and the buffer is empty. The macro keeps its own gate on clk.
+  logic bank_enable;
+
+  assign bank_enable = core_reset || any_read || fill_push || (|entry_valid);
+
+  sb_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (bank_enable),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk)
+  );
+
   // BUFFER UPDATE
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (core_reset) begin
       entry_valid <= '0;
       head <= '0;
@@ -143,7 +158,7 @@ module sb_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (fill_push) begin
       entry_row[tail] <= fill_row;
       entry_word[tail] <= fill_word;

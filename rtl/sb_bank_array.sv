@@ -75,6 +75,7 @@ module sb_bank_array (
   ) u_tracker (
     .clk            (clk),
     .core_reset     (core_reset),
+    .scan_en        (scan_en),
     .fill_valid     (fill_valid),
     .fill_beat      (fill_beat),
     .fill_slot      (fill_slot),
@@ -90,12 +91,12 @@ module sb_bank_array (
   logic [BANKS-1:0][PORTS-1:0] bank_grant;
   logic [PORTS-1:0]            streaming;
 
+  // Grants need a bank request, so the flags hold while no port requests and none is
+  // set. Reset is part of the enable, because synthesis gates no register whose reset
+  // overrides its enable.
   always_ff @(posedge clk) begin
-    if (core_reset) begin
-      streaming <= '0;
-    end
-    else begin
-      streaming <= port_grant;
+    if (core_reset || (|port_bank_req) || (|streaming)) begin
+      streaming <= core_reset ? '0 : port_grant;
     end
   end
 

@@ -4,8 +4,10 @@ module sb_desc_entry #(
 ) (
   input  logic                   clk,
   input  logic                   core_reset,
+  input  logic                   scan_en,
 
   // REGISTER WRITES
+  input  logic                   register_write,  // any write that the table takes
   input  logic                   write_base_low,
   input  logic                   write_base_high,
   input  logic                   write_stride,
@@ -43,66 +45,62 @@ module sb_desc_entry #(
   output logic [31:0]            read_data
 );
 
+  // ENTRY CLOCK
+  // An entry changes only on a register write, which includes the link from a later
+  // start on its port, or while its stream is prefetched or consumed.
+  logic entry_enable;
+  logic entry_clk;
+
+  assign entry_enable = core_reset || register_write || run || consuming;
+
+  sb_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (entry_enable),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
   // PROGRAMMED FIELDS
+  // Reset is part of each field's write enable, because synthesis gates no register
+  // whose reset overrides its enable.
   logic [36:0] base;      // 8-byte units
   logic [28:0] stride;    // 8-byte units, signed
   logic [23:0] count;
   logic        requested;
 
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      base <= '0;
-    end else if (write_base_low) begin
-      base[28:0] <= write_data[31:3];
-    end else if (write_base_high) begin
-      base[36:29] <= write_data[7:0];
+  always_ff @(posedge entry_clk) begin
+    if (core_reset || write_base_low) begin
+      base[28:0] <= core_reset ? '0 : write_data[31:3];
+    end
+    if (core_reset || write_base_high) begin
+      base[36:29] <= core_reset ? '0 : write_data[7:0];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      stride <= '0;
-    end else if (write_stride) begin
-      stride <= write_data[31:3];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      count <= '0;
-    end else if (write_count) begin
-      count <= write_data[23:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      port <= '0;
-    end else if (write_ctrl) begin
-      port <= write_data[2:0];
+  always_ff @(posedge entry_clk) begin
+    if (core_reset || write_ctrl) begin
+      port <= core_reset ? '0 : write_data[2:0];
     end
   end
 
   // COUNT and STRIDE are checked for zero as they are written, which keeps the START
   // check short.
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      count_zero <= 1'b1;
-    end else if (write_count) begin
-      count_zero <= write_data[23:0] == '0;
+  always_ff @(posedge entry_clk) begin
+    if (core_reset || write_stride) begin
+      stride <= core_reset ? '0 : write_data[31:3];
+      stride_zero <= core_reset || write_data[31:3] == '0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      stride_zero <= 1'b1;
-    end else if (write_stride) begin
-      stride_zero <= write_data[31:3] == '0;
+  always_ff @(posedge entry_clk) begin
+    if (core_reset || write_count) begin
+      count <= core_reset ? '0 : write_data[23:0];
+      count_zero <= core_reset || write_data[23:0] == '0;
     end
   end
 
   // ACTIVE AND REQUESTED
-  always_ff @(posedge clk) begin
+  always_ff @(posedge entry_clk) begin
     if (core_reset) begin
       active <= 1'b0;
     end else if (start) begin
@@ -112,7 +110,7 @@ module sb_desc_entry #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge entry_clk) begin
     if (core_reset) begin
       requested <= 1'b0;
     end else if (done) begin
@@ -123,7 +121,7 @@ module sb_desc_entry #(
   end
 
   // NEXT STREAM ON THE PORT
-  always_ff @(posedge clk) begin
+  always_ff @(posedge entry_clk) begin
     if (link) begin
       next_index <= link_index;
     end
@@ -166,7 +164,7 @@ module sb_desc_entry #(
   assign next_first = gather_valid ? gather_first : element[2:0];
   assign next_last = gather_valid ? gather_last + 3'd1 : 3'd0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge entry_clk) begin
     if (start) begin
       element <= base;
     end else if (advance) begin
@@ -174,7 +172,7 @@ module sb_desc_entry #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge entry_clk) begin
     if (start) begin
       remaining <= count;
     end else if (advance) begin
@@ -183,7 +181,7 @@ module sb_desc_entry #(
   end
 
   // The count checks are registered to keep the wide advance enable short.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge entry_clk) begin
     if (start) begin
       final_element <= count == 24'd1;
     end else if (advance) begin
@@ -191,7 +189,7 @@ module sb_desc_entry #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge entry_clk) begin
     if (core_reset) begin
       walking <= 1'b0;
     end else if (start) begin
@@ -202,7 +200,7 @@ module sb_desc_entry #(
   end
 
   // PARTIAL LINE
-  always_ff @(posedge clk) begin
+  always_ff @(posedge entry_clk) begin
     if (core_reset) begin
       gather_valid <= 1'b0;
     end else if (emit) begin
@@ -212,7 +210,7 @@ module sb_desc_entry #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge entry_clk) begin
     if (advance && !line_end) begin
       gather_first <= next_first;
       gather_last <= next_last;
@@ -220,7 +218,7 @@ module sb_desc_entry #(
   end
 
   // HOLDING REGISTER
-  always_ff @(posedge clk) begin
+  always_ff @(posedge entry_clk) begin
     if (core_reset) begin
       record_valid <= 1'b0;
     end else if (emit) begin
@@ -230,7 +228,7 @@ module sb_desc_entry #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge entry_clk) begin
     if (emit) begin
       record_line <= element[36:3];
       record_first <= next_first;

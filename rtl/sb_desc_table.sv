@@ -4,6 +4,7 @@ module sb_desc_table #(
 ) (
   input  logic                clk,
   input  logic                core_reset,
+  input  logic                scan_en,
   input  logic                axil_phase,
 
   // REGISTER BUS
@@ -144,6 +145,8 @@ module sb_desc_table #(
     ) u_entry (
       .clk             (clk),
       .core_reset      (core_reset),
+      .scan_en         (scan_en),
+      .register_write  (write_take),
       .write_base_low  (write_base_low[d]),
       .write_base_high (write_base_high[d]),
       .write_stride    (write_stride[d]),
@@ -221,40 +224,61 @@ module sb_desc_table #(
     assign consume_has_next[q] = consume_index[q] != last_index[q];
     assign consume_next[q] = next_index[consume_index[q]];
 
+    // The port's order changes only at a start, which is a register write, at the end of
+    // its stream or when its record is taken. The registers are local to the port because
+    // each port has a gated clock of its own.
+    logic                   order_clk;
+    logic                   busy;
+    logic [INDEX_WIDTH-1:0] consume;
+    logic [NUM_DESC-1:0]    prefetch;
+    logic [INDEX_WIDTH-1:0] last;
+
+    sb_clock_gate u_order_gate (
+      .clk         (clk),
+      .enable      (core_reset || write_take || stream_done[q] || pf_ack[q]),
+      .test_enable (scan_en),
+      .gated_clk   (order_clk)
+    );
+
     // A start that meets the end of the port's only stream takes over directly.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge order_clk) begin
       if (core_reset) begin
-        port_busy[q] <= 1'b0;
-        consume_index[q] <= '0;
+        busy <= 1'b0;
+        consume <= '0;
       end else if (consume_finish[q] && consume_has_next[q]) begin
-        consume_index[q] <= consume_next[q];
-      end else if (start_here[q] && (!port_busy[q] || consume_finish[q])) begin
-        port_busy[q] <= 1'b1;
-        consume_index[q] <= start_index;
+        consume <= consume_next[q];
+      end else if (start_here[q] && (!busy || consume_finish[q])) begin
+        busy <= 1'b1;
+        consume <= start_index;
       end else if (consume_finish[q]) begin
-        port_busy[q] <= 1'b0;
+        busy <= 1'b0;
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge order_clk) begin
       if (core_reset) begin
-        prefetch_select[q] <= '0;
+        prefetch <= '0;
       end else if (prefetch_finish[q] && prefetch_has_next[q]) begin
-        prefetch_select[q] <= NUM_DESC'(1) << prefetch_next[q];
+        prefetch <= NUM_DESC'(1) << prefetch_next[q];
       end else if (start_here[q] && (!prefetch_busy[q] || prefetch_finish[q])) begin
-        prefetch_select[q] <= start;
+        prefetch <= start;
       end else if (prefetch_finish[q]) begin
-        prefetch_select[q] <= '0;
+        prefetch <= '0;
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge order_clk) begin
       if (core_reset) begin
-        last_index[q] <= '0;
+        last <= '0;
       end else if (start_here[q]) begin
-        last_index[q] <= start_index;
+        last <= start_index;
       end
     end
+
+    assign port_busy[q] = busy;
+    assign consume_index[q] = consume;
+    assign prefetch_select[q] = prefetch;
+    assign last_index[q] = last;
   end
 
   // EVENT COUNTERS
@@ -267,13 +291,11 @@ module sb_desc_table #(
   for (genvar i = 0; i < 4; i++) begin : gen_counter
     assign counter_clear[i] = write_take && (write_block == '0) && (write_offset == 3'(4 + i));
 
+    // Reset and clear are part of the enable, because synthesis gates no register whose
+    // reset overrides its enable.
     always_ff @(posedge clk) begin
-      if (core_reset) begin
-        counter[i] <= '0;
-      end else if (counter_clear[i]) begin
-        counter[i] <= '0;
-      end else if (count_event[i]) begin
-        counter[i] <= counter[i] + 32'd1;
+      if (core_reset || counter_clear[i] || count_event[i]) begin
+        counter[i] <= (core_reset || counter_clear[i]) ? '0 : counter[i] + 32'd1;
       end
     end
   end

@@ -6,6 +6,7 @@ module sb_fill_tracker #(
 ) (
   input  logic                 clk,
   input  logic                 core_reset,
+  input  logic                 scan_en,
 
   // FILL BEATS
   input  logic                 fill_valid,
@@ -21,6 +22,8 @@ module sb_fill_tracker #(
   output logic                 complete_valid,
   output logic [SLOT_BITS-1:0] complete_slot
 );
+
+  logic tracker_clk;
 
   // LINE QUEUE
   logic [DEPTH-1:0]                line_valid;
@@ -38,7 +41,16 @@ module sb_fill_tracker #(
   assign push = fill_valid && fill_beat;
   assign oldest_done = line_valid[head] && !oldest_held;
 
-  always_ff @(posedge clk) begin
+  // TRACKER CLOCK
+  // The tracker holds while no line arrives, none is listed and no completion is shown.
+  sb_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (core_reset || push || (|line_valid) || complete_valid),
+    .test_enable (scan_en),
+    .gated_clk   (tracker_clk)
+  );
+
+  always_ff @(posedge tracker_clk) begin
     if (core_reset) begin
       line_valid <= '0;
       head <= '0;
@@ -56,7 +68,7 @@ module sb_fill_tracker #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tracker_clk) begin
     if (push) begin
       line_slot[tail] <= fill_slot;
     end
@@ -71,7 +83,7 @@ module sb_fill_tracker #(
 
   // COMPLETION REGISTER
   // Registered to keep the bank compare off the ports' slot-state paths.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tracker_clk) begin
     if (core_reset) begin
       complete_valid <= 1'b0;
     end
@@ -80,7 +92,7 @@ module sb_fill_tracker #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tracker_clk) begin
     if (oldest_done) begin
       complete_slot <= line_slot[head];
     end

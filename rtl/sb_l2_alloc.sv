@@ -116,13 +116,17 @@ module sb_l2_alloc #(
   always_ff @(posedge clk) begin
     if (core_reset) begin
       candidate_valid <= 1'b0;
-      priority_mask <= '1;
     end
     else begin
       candidate_valid <= |eligible;
-      if (|eligible) begin
-        priority_mask <= next_mask;
-      end
+    end
+  end
+
+  // Reset is part of the enable, because synthesis gates no register whose reset
+  // overrides its enable.
+  always_ff @(posedge clk) begin
+    if (core_reset || |eligible) begin
+      priority_mask <= core_reset ? '1 : next_mask;
     end
   end
 

@@ -2,6 +2,7 @@
 module sb_l2_link (
   input  logic             clk,
   input  logic             core_reset,
+  input  logic             scan_en,
 
   // L2 PINS
   output logic             l2_link_ready,
@@ -66,8 +67,10 @@ module sb_l2_link (
   localparam int WAYS             = 4;
   localparam int OUTSTANDING_BITS = 9;  // up to 256 slots in flight
 
+  logic l2_clk;
+
   // LINK READY
-  always_ff @(posedge clk) begin
+  always_ff @(posedge l2_clk) begin
     if (core_reset) begin
       l2_link_ready <= 1'b0;
     end
@@ -87,7 +90,7 @@ module sb_l2_link (
   logic [255:0] pin_fill_data;
   logic [255:0] slot_rotate;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge l2_clk) begin
     if (core_reset) begin
       pin_fill_valid <= 1'b0;
       fill_valid <= 1'b0;
@@ -98,7 +101,7 @@ module sb_l2_link (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge l2_clk) begin
     if (l2_fill_valid) begin
       pin_fill_beat <= l2_fill_beat;
       pin_fill_slot <= l2_fill_slot;
@@ -106,13 +109,18 @@ module sb_l2_link (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (alloc_valid) begin
-      slot_rotate[alloc_slot] <= alloc_rotate;
+  // The rotate bits load by port, so that synthesis gives each port's 32 bits one clock
+  // gate rather than leaving 256 single-bit enables ungated.
+  always_ff @(posedge l2_clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (alloc_valid && alloc_slot[7:5] == 3'(p)) begin
+        slot_rotate[32 * p +: 32] <= (slot_rotate[32 * p +: 32] & ~(32'd1 << alloc_slot[4:0]))
+                                     | (32'(alloc_rotate) << alloc_slot[4:0]);
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge l2_clk) begin
     if (pin_fill_valid) begin
       fill_beat <= pin_fill_beat;
       fill_slot <= pin_fill_slot;
@@ -129,7 +137,7 @@ module sb_l2_link (
   logic credit_held;
   logic send;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge l2_clk) begin
     if (core_reset) begin
       credit_in <= 1'b0;
       credits <= '0;
@@ -157,7 +165,7 @@ module sb_l2_link (
     .PORTS (PORTS),
     .WAYS  (WAYS)
   ) u_alloc (
-    .clk             (clk),
+    .clk             (l2_clk),
     .core_reset      (core_reset),
     .pf_valid        (pf_valid),
     .pf_line         (pf_line),
@@ -195,7 +203,7 @@ module sb_l2_link (
   assign refetch_take = refetch_ready && credit_held;
   assign send = refetch_take || grant;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge l2_clk) begin
     if (core_reset) begin
       l2_req_valid <= 1'b0;
       ev_refetch <= 1'b0;
@@ -208,7 +216,7 @@ module sb_l2_link (
 
   // Address and slot load whenever a request may go, so that neither decision
   // reaches their clock gate.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge l2_clk) begin
     if (refetch_ready) begin
       l2_req_addr <= refetch_line;
       l2_req_slot <= refetch_slot;
@@ -225,7 +233,7 @@ module sb_l2_link (
 
   assign fill_done = fill_valid && fill_beat;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge l2_clk) begin
     if (core_reset) begin
       outstanding <= '0;
     end
@@ -238,6 +246,22 @@ module sb_l2_link (
   end
 
   assign l2_idle = outstanding == '0 && !l2_req_valid;
+
+  // L2 UNIT CLOCK
+  // The unit holds while the link is up, no beat or credit arrives or is registered, no
+  // request is in the register, and no record or refetch waits for the allocator.
+  logic l2_enable;
+
+  assign l2_enable = core_reset || !l2_link_ready || l2_fill_valid || pin_fill_valid || fill_valid
+                     || l2_credit || credit_in || l2_req_valid || ev_refetch || refetch_ready
+                     || (|pf_valid) || offer || alloc_valid;
+
+  sb_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (l2_enable),
+    .test_enable (scan_en),
+    .gated_clk   (l2_clk)
+  );
 
   always_ff @(posedge clk) begin
     if (!core_reset) begin

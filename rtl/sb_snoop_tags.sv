@@ -62,6 +62,10 @@ module sb_snoop_tags (
     return index;
   endfunction
 
+  // GATED CLOCKS
+  logic snoop_clk;    // snoop queue and pipeline, last allocation write
+  logic refetch_clk;  // refetch queues
+
   // SNOOP QUEUE
   logic              head_valid;
   logic [33:0]       head_line;
@@ -75,7 +79,7 @@ module sb_snoop_tags (
     .LINE_BITS (34),
     .ID_BITS   (8)
   ) u_queue (
-    .clk        (clk),
+    .clk        (snoop_clk),
     .core_reset (core_reset),
     .snp_valid  (snp_valid),
     .snp_ready  (snp_ready),
@@ -97,7 +101,7 @@ module sb_snoop_tags (
   logic [7:0]  s1_id;
   logic [5:0]  s1_set;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge snoop_clk) begin
     if (core_reset) begin
       s1_valid <= 1'b0;
     end
@@ -106,7 +110,7 @@ module sb_snoop_tags (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge snoop_clk) begin
     if (head_pop) begin
       s1_line <= head_line;
       s1_id <= head_id;
@@ -173,7 +177,7 @@ module sb_snoop_tags (
   logic [27:0] last_tag;
   logic [7:0]  last_slot;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge snoop_clk) begin
     if (core_reset) begin
       last_valid <= 1'b0;
     end
@@ -182,7 +186,7 @@ module sb_snoop_tags (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge snoop_clk) begin
     if (alloc_valid) begin
       last_set <= alloc_set;
       last_way <= alloc_way;
@@ -197,7 +201,7 @@ module sb_snoop_tags (
   logic [7:0]  s2_id;
   logic [27:0] s2_tag;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge snoop_clk) begin
     if (core_reset) begin
       s2_valid <= 1'b0;
     end
@@ -206,7 +210,7 @@ module sb_snoop_tags (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge snoop_clk) begin
     if (s1_valid) begin
       s2_line <= s1_line;
       s2_id <= s1_id;
@@ -249,7 +253,7 @@ module sb_snoop_tags (
   logic [33:0]          s3_line;
   logic [7:0]           s3_id;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge snoop_clk) begin
     if (core_reset) begin
       s3_valid <= 1'b0;
       s3_hit <= '0;
@@ -260,7 +264,7 @@ module sb_snoop_tags (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge snoop_clk) begin
     if (s2_valid) begin
       s3_slot <= compare_slot;
       s3_line <= s2_line;
@@ -274,7 +278,7 @@ module sb_snoop_tags (
   // ACKNOWLEDGE AND EVENTS
   logic [WAYS-1:0] refetch_push;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge snoop_clk) begin
     if (core_reset) begin
       snp_ack_valid <= 1'b0;
       ev_snoop_hit <= 1'b0;
@@ -285,7 +289,7 @@ module sb_snoop_tags (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge snoop_clk) begin
     if (s3_valid) begin
       snp_ack_id <= s3_id;
     end
@@ -309,7 +313,7 @@ module sb_snoop_tags (
       .SLOT_BITS (8),
       .LINE_BITS (34)
     ) u_refetch (
-      .clk            (clk),
+      .clk            (refetch_clk),
       .core_reset     (core_reset),
       .push           (refetch_push[w]),
       .push_waiting   (hit_outcome[w] == OUTCOME_WAIT),
@@ -351,5 +355,31 @@ module sb_snoop_tags (
 
   assign refetch_ready = |way_ready;
   assign way_take = refetch_take ? way_pick : '0;
+
+  // SNOOP AND REFETCH CLOCKS
+  // The snoop queue and pipeline hold while no snoop is offered, queued or in flight.
+  // The allocation terms are for the last allocation write. The refetch queues change
+  // only on a registered hit, a ready entry or a fill completion.
+  logic snoop_enable;
+  logic refetch_enable;
+
+  assign snoop_enable = core_reset || snp_valid || head_valid || ev_snoop || !snp_ready
+                        || s1_valid || s2_valid || s3_valid || snp_ack_valid
+                        || alloc_valid || last_valid;
+  assign refetch_enable = core_reset || (|s3_hit) || refetch_ready || complete_valid;
+
+  sb_clock_gate u_snoop_gate (
+    .clk         (clk),
+    .enable      (snoop_enable),
+    .test_enable (scan_en),
+    .gated_clk   (snoop_clk)
+  );
+
+  sb_clock_gate u_refetch_gate (
+    .clk         (clk),
+    .enable      (refetch_enable),
+    .test_enable (scan_en),
+    .gated_clk   (refetch_clk)
+  );
 
 endmodule

@@ -98,13 +98,27 @@ module sb_snoop_way_bits #(
     end
   end
 
+  // ROW ENABLES
+  // A row holds the eight sets that share set bits 5:3. Synthesis gates each row's bits
+  // with its enable, so a row loads only on reset or when an allocation or a retirement
+  // names one of its sets.
+  logic [UPPERS-1:0] row_enable;
+
+  always_comb begin
+    for (int u = 0; u < UPPERS; u++) begin
+      row_enable[u] = core_reset || (alloc_valid && alloc_set[SET_BITS-1:LOWER_BITS] == UPPER_BITS'(u));
+      for (int p = 0; p < PORTS; p++) begin
+        row_enable[u] = row_enable[u] || (retire_valid[p] && retire_set[p][SET_BITS-1:LOWER_BITS] == UPPER_BITS'(u));
+      end
+    end
+  end
+
   // BITS
   always_ff @(posedge clk) begin
-    if (core_reset) begin
-      allocated <= '0;
-    end
-    else begin
-      allocated <= (allocated & ~clear_mask) | set_mask;
+    for (int s = 0; s < SETS; s++) begin
+      if (row_enable[s / LOWERS]) begin
+        allocated[s] <= core_reset ? '0 : (allocated[s] & ~clear_mask[s]) | set_mask[s];
+      end
     end
   end
 

@@ -4,6 +4,7 @@ module sb_stream_port #(
 ) (
   input  logic                clk,
   input  logic                core_reset,
+  input  logic                scan_en,
 
   // CORE
   input  logic                req_valid,
@@ -47,6 +48,8 @@ module sb_stream_port #(
 );
 
   localparam int SLOTS = 32;
+  localparam int GROUP_SLOTS = 8;
+  localparam int GROUPS = SLOTS / GROUP_SLOTS;
   localparam int BANKS = 8;
   localparam int WAYS = 4;
   localparam int REQUEST_LIMIT = 4;
@@ -60,6 +63,10 @@ module sb_stream_port #(
   localparam logic [1:0] OUTCOME_NONE       = 2'd0;
   localparam logic [1:0] OUTCOME_NOW        = 2'd1;
   localparam logic [1:0] OUTCOME_AFTER_FILL = 2'd2;
+
+  // GATED CLOCKS
+  logic              port_clk;
+  logic [GROUPS-1:0] group_clk;  // slot state, eight slots each
 
   // SLOT TABLE
   logic [SLOTS-1:0][1:0] slot_state;
@@ -141,52 +148,89 @@ module sb_stream_port #(
   end
 
   // SLOT STATE
-  // A hit on the slot whose last element moves to O squashes that element, so
-  // slot_retire is never set together with a hit and VALID goes to QUEUED.
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      slot_state <= '0;
-      slot_stale <= '0;
-    end
-    else begin
-      for (int i = 0; i < SLOTS; i++) begin
-        case (slot_state[i])
-          FREE: begin
-            if (slot_alloc[i]) begin
-              slot_state[i] <= PENDING;
-              slot_stale[i] <= 1'b0;
-            end
-          end
-          PENDING: begin
-            if (slot_complete[i]) begin
-              slot_state[i] <= (slot_stale[i] || slot_hit[i]) ? QUEUED : VALID;
-              slot_stale[i] <= 1'b0;
-            end
-            else if (slot_hit[i]) begin
-              slot_stale[i] <= 1'b1;
-            end
-          end
-          QUEUED: begin
-            if (slot_refetch[i]) begin
-              slot_state[i] <= PENDING;
-              slot_stale[i] <= slot_hit[i];
-            end
-          end
-          VALID: begin
-            if (slot_hit[i]) begin
-              slot_state[i] <= QUEUED;
-            end
-            else if (slot_retire[i]) begin
-              slot_state[i] <= FREE;
-            end
-          end
-        endcase
+  // Each group of eight slots has its own clock gate, enabled by the decode of this
+  // cycle's slot events. The retirement term leaves out the hit on M, which would
+  // lengthen the path from the registered hits to the gate.
+  logic [GROUPS-1:0] group_enable;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_group
+    localparam logic [4:0] GROUP_ID = {PORT_ID, 2'(g)};
+
+    logic [GROUP_SLOTS-1:0][1:0] state;
+    logic [GROUP_SLOTS-1:0]      stale;
+    logic                        hit;
+
+    always_comb begin
+      hit = 1'b0;
+      for (int w = 0; w < WAYS; w++) begin
+        hit = hit || (hit_valid[w] && hit_slot[w][7:3] == GROUP_ID);
       end
     end
+
+    assign group_enable[g] = core_reset
+                             || (alloc_valid && alloc_slot[7:3] == GROUP_ID)
+                             || (refetch_valid && refetch_slot[7:3] == GROUP_ID)
+                             || (complete_valid && complete_slot[7:3] == GROUP_ID)
+                             || hit
+                             || (m_valid && m_line_last && m_index[4:3] == 2'(g));
+
+    sb_clock_gate u_gate (
+      .clk         (port_clk),
+      .enable      (group_enable[g]),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk[g])
+    );
+
+    // A hit on the slot whose last element moves to O squashes that element, so
+    // slot_retire is never set together with a hit and VALID goes to QUEUED.
+    always_ff @(posedge group_clk[g]) begin
+      if (core_reset) begin
+        state <= '0;
+        stale <= '0;
+      end
+      else begin
+        for (int j = 0; j < GROUP_SLOTS; j++) begin
+          case (state[j])
+            FREE: begin
+              if (slot_alloc[GROUP_SLOTS * g + j]) begin
+                state[j] <= PENDING;
+                stale[j] <= 1'b0;
+              end
+            end
+            PENDING: begin
+              if (slot_complete[GROUP_SLOTS * g + j]) begin
+                state[j] <= (stale[j] || slot_hit[GROUP_SLOTS * g + j]) ? QUEUED : VALID;
+                stale[j] <= 1'b0;
+              end
+              else if (slot_hit[GROUP_SLOTS * g + j]) begin
+                stale[j] <= 1'b1;
+              end
+            end
+            QUEUED: begin
+              if (slot_refetch[GROUP_SLOTS * g + j]) begin
+                state[j] <= PENDING;
+                stale[j] <= slot_hit[GROUP_SLOTS * g + j];
+              end
+            end
+            VALID: begin
+              if (slot_hit[GROUP_SLOTS * g + j]) begin
+                state[j] <= QUEUED;
+              end
+              else if (slot_retire[GROUP_SLOTS * g + j]) begin
+                state[j] <= FREE;
+              end
+            end
+          endcase
+        end
+      end
+    end
+
+    assign slot_state[GROUP_SLOTS * g +: GROUP_SLOTS] = state;
+    assign slot_stale[GROUP_SLOTS * g +: GROUP_SLOTS] = stale;
   end
 
   // LINE RECORDS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     for (int i = 0; i < SLOTS; i++) begin
       if (slot_alloc[i]) begin
         slot_set[i] <= alloc_set;
@@ -254,18 +298,14 @@ module sb_stream_port #(
   // this cycle and must find it FREE, not holding a new line.
   assign ring_free = !ring_count[5] && !(retire_valid && ring_count[4:0] == 5'd31);
 
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      ring_head <= '0;
-      ring_next <= '0;
+  // Reset is part of the enable here and below, because synthesis gates no register
+  // whose reset overrides its enable.
+  always_ff @(posedge port_clk) begin
+    if (core_reset || alloc_here) begin
+      ring_next <= core_reset ? '0 : ring_next + 6'd1;
     end
-    else begin
-      if (alloc_here) begin
-        ring_next <= ring_next + 6'd1;
-      end
-      if (retire) begin
-        ring_head <= ring_head + 6'd1;
-      end
+    if (core_reset || retire) begin
+      ring_head <= core_reset ? '0 : ring_head + 6'd1;
     end
   end
 
@@ -281,7 +321,7 @@ module sb_stream_port #(
   assign squash = hit_m || (q_granted && hit_q);
   assign rollback = squash_mode && !m_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (core_reset) begin
       squash_mode <= 1'b0;
     end
@@ -318,14 +358,19 @@ module sb_stream_port #(
   // After a squash the returned Q element can lift the count to five.
   assign request_count_next = request_count + 3'(accept) + 3'(q_return) - 3'(q_load);
 
+  // The count runs on clk under its own enable, so that the request pin reaches only the
+  // small gate that synthesis puts on these flops and not the port gate. A request then
+  // opens the port clock through the count in the next cycle.
   always_ff @(posedge clk) begin
-    if (core_reset) begin
-      request_count <= '0;
-      req_ready <= 1'b0;
-    end
-    else begin
-      request_count <= request_count_next;
-      req_ready <= request_count_next < 3'(REQUEST_LIMIT);
+    if (core_reset || req_valid || !req_ready || request_count != '0 || q_valid) begin
+      if (core_reset) begin
+        request_count <= '0;
+        req_ready <= 1'b0;
+      end
+      else begin
+        request_count <= request_count_next;
+        req_ready <= request_count_next < 3'(REQUEST_LIMIT);
+      end
     end
   end
 
@@ -333,33 +378,37 @@ module sb_stream_port #(
   logic [2:0] commit_element;
   logic [2:0] commit_word;  // used when commit_element is not 0
 
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      commit_element <= '0;
-      commit_word <= '0;
-    end
-    else if (commit) begin
-      commit_element <= m_line_last ? 3'd0 : m_element + 3'd1;
-      commit_word <= m_word_next;
+  always_ff @(posedge port_clk) begin
+    if (core_reset || commit) begin
+      if (core_reset) begin
+        commit_element <= '0;
+        commit_word <= '0;
+      end
+      else begin
+        commit_element <= m_line_last ? 3'd0 : m_element + 3'd1;
+        commit_word <= m_word_next;
+      end
     end
   end
 
   // ISSUE POINTER UPDATE
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      issue_index <= '0;
-      issue_element <= '0;
-      issue_word <= '0;
-    end
-    else if (rollback) begin
-      issue_index <= ring_head[4:0];
-      issue_element <= commit_element;
-      issue_word <= commit_word;
-    end
-    else if (q_load) begin
-      issue_index <= issue_line_last ? issue_index + 5'd1 : issue_index;
-      issue_element <= issue_line_last ? 3'd0 : issue_element + 3'd1;
-      issue_word <= issue_word_now + slot_step[issue_index];
+  always_ff @(posedge port_clk) begin
+    if (core_reset || rollback || q_load) begin
+      if (core_reset) begin
+        issue_index <= '0;
+        issue_element <= '0;
+        issue_word <= '0;
+      end
+      else if (rollback) begin
+        issue_index <= ring_head[4:0];
+        issue_element <= commit_element;
+        issue_word <= commit_word;
+      end
+      else begin
+        issue_index <= issue_line_last ? issue_index + 5'd1 : issue_index;
+        issue_element <= issue_line_last ? 3'd0 : issue_element + 3'd1;
+        issue_word <= issue_word_now + slot_step[issue_index];
+      end
     end
   end
 
@@ -370,25 +419,22 @@ module sb_stream_port #(
   assign bank_req = q_bank_select & {BANKS{q_readable}};
   assign bank_row = {PORT_ID, q_index};
 
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      q_valid <= 1'b0;
-      q_slot_select <= '0;
-      q_bank_select <= '0;
-    end
-    else if (q_load) begin
-      q_valid <= 1'b1;
-      q_slot_select <= SLOTS'(1) << issue_index;
-      q_bank_select <= BANKS'(1) << issue_bank;
-    end
-    else if (q_granted || hit_m) begin
-      q_valid <= 1'b0;
-      q_slot_select <= '0;
-      q_bank_select <= '0;
+  always_ff @(posedge port_clk) begin
+    if (core_reset || q_load || q_granted || hit_m) begin
+      if (q_load && !core_reset) begin
+        q_valid <= 1'b1;
+        q_slot_select <= SLOTS'(1) << issue_index;
+        q_bank_select <= BANKS'(1) << issue_bank;
+      end
+      else begin
+        q_valid <= 1'b0;
+        q_slot_select <= '0;
+        q_bank_select <= '0;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (q_load) begin
       q_index <= issue_index;
       q_element <= issue_element;
@@ -399,7 +445,7 @@ module sb_stream_port #(
   end
 
   // STAGE M
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (core_reset) begin
       m_valid <= 1'b0;
     end
@@ -408,7 +454,7 @@ module sb_stream_port #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (q_granted) begin
       m_index <= q_index;
       m_bank_select <= q_bank_select;
@@ -431,7 +477,7 @@ module sb_stream_port #(
   end
 
   // STAGE O
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (core_reset) begin
       rsp_valid <= 1'b0;
       rsp_squash <= 1'b0;
@@ -446,17 +492,46 @@ module sb_stream_port #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (m_valid) begin
       rsp_data <= crossbar_data;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (retire) begin
       retire_set <= slot_set[m_index];
       retire_way <= slot_way[m_index];
     end
   end
+
+  // PORT CLOCK
+  // The port's flops hold while it has no request, no element in flight and no squash
+  // under way, and no event names one of its slots. Retirement, the stream end and a
+  // squashed response all come with rsp_valid, and a new request with the count.
+  logic port_busy;
+  logic port_event;
+  logic hit_here;
+  logic port_enable;
+
+  always_comb begin
+    hit_here = 1'b0;
+    for (int w = 0; w < WAYS; w++) begin
+      hit_here = hit_here || (hit_valid[w] && hit_slot[w][7:5] == PORT_ID);
+    end
+  end
+
+  assign port_busy = request_count != '0 || q_valid || m_valid || rsp_valid || squash_mode;
+  assign port_event = alloc_here || hit_here
+                      || (refetch_valid && refetch_slot[7:5] == PORT_ID)
+                      || (complete_valid && complete_slot[7:5] == PORT_ID);
+  assign port_enable = core_reset || port_busy || port_event;
+
+  sb_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (port_enable),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
 
 endmodule

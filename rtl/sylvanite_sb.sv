@@ -257,6 +257,7 @@ module sylvanite_sb #(
   ) u_desc_table (
     .clk          (clk),
     .core_reset   (core_reset),
+    .scan_en      (scan_en),
     .axil_phase   (axil_phase),
     .reg_wr_valid (reg_wr_valid),
     .reg_wr_addr  (reg_wr_addr),
@@ -286,6 +287,7 @@ module sylvanite_sb #(
     ) u_port (
       .clk            (clk),
       .core_reset     (core_reset),
+      .scan_en        (scan_en),
       .req_valid      (req_valid[p]),
       .req_ready      (req_ready[p]),
       .rsp_valid      (rsp_valid[p]),
@@ -386,6 +388,7 @@ module sylvanite_sb #(
   sb_l2_link u_l2 (
     .clk             (clk),
     .core_reset      (core_reset),
+    .scan_en         (scan_en),
     .l2_link_ready   (l2_link_ready),
     .l2_req_valid    (l2_req_valid),
     .l2_req_addr     (l2_req_addr),
