@@ -754,7 +754,92 @@ module sylvanite_sb_tb;
       boundary_phase(p, 40'h03_2000_0000 + 40'(p) * 40'h1_0000, 8, 8 * 12, -8, 0, 8);
       boundary_phase(p, 40'h03_3000_0000 + 40'(p) * 40'h1_0000 + 40'(p * 24), 64, 48, -1, 0, 1);
     end
+
+    watchdog = cycle + 40000;
+    u_l2.set_latency(16, 16);
+    for (int p = 0; p < NUM_PORTS; p++) mixed_strides(p);
     finish_run();
+  endtask
+
+  // SNOOPS INSIDE LINES OF MIXED STRIDES
+  // The port runs twelve streams of four lines each, one on every descriptor, with strides
+  // of 8, 24 and 16 bytes in turn. Slots 16 apart then hold lines of streams four apart,
+  // whose word steps differ. With the ring full and the core asking in every cycle, each
+  // snoop is timed so that its acknowledge falls in the cycle of an element whose
+  // predecessor lies in the same line. The replay starts inside the line, from the word
+  // after the last element delivered.
+  localparam int MIXED_LINES = 4;
+
+  function automatic longint mixed_stride(int index);
+    case (index % 3)
+      0:       return 8;
+      1:       return 24;
+      default: return 16;
+    endcase
+  endfunction
+
+  // first element from elements ahead on that shares its line with the one before it
+  function automatic bit inside_line_ahead(int port, int from, output int target, output logic [33:0] line);
+    logic [33:0] previous;
+    target = from;
+    while (sb_tb_scoreboard::line_ahead(port, target, line)) begin
+      void'(sb_tb_scoreboard::line_ahead(port, target - 1, previous));
+      if (previous == line) return 1;
+      target++;
+    end
+    return 0;
+  endfunction
+
+  task automatic mixed_strides(int port);
+    logic [39:0] base;
+    logic [33:0] line;
+    longint      stride;
+    longint      done;
+    longint      due;
+    longint      squashes;
+    longint      limit;
+    int          squash_from;
+    int          target;
+    int          replays;
+
+    for (int k = 0; k < NUM_DESC; k++) begin
+      base   = 40'h03_8000_0000 + 40'(port) * 40'h1_0000 + 40'(k * MIXED_LINES * 64);
+      stride = mixed_stride(k);
+      stream((port + k) % NUM_DESC, port, base, stride, int'((MIXED_LINES * 64 - 8) / stride) + 1);
+    end
+
+    replays = 0;
+    forever begin
+      `WAIT_FOR(u_l2.idle() && u_snoop.quiet() && cycle - u_l2.last_request > 24 &&
+                core_outstanding[port] == 0 && !core_raised[port], 2000, "the ring to fill")
+      if (!inside_line_ahead(port, 8, target, line)) break;
+      done        = sb_tb_scoreboard::delivered[port];
+      due         = cycle + 4 + target;
+      squashes    = sb_tb_scoreboard::squashed[port];
+      squash_from = -1;
+
+      // acknowledge in the cycle of the target element
+      core_set(port, CORE_EVERY);
+      remote_write(line, due - 5);
+
+      limit = cycle + 400;
+      while (sb_tb_scoreboard::delivered[port] <= done + target) begin
+        if (squash_from < 0 && sb_tb_scoreboard::squashed[port] > squashes)
+          squash_from = int'(sb_tb_scoreboard::delivered[port] - done);
+        if (cycle > limit) give_up($sformatf("mixed strides: port %0d did not replay element %0d", port, target));
+        @(negedge clk);
+      end
+      core_set(port, CORE_HOLD);
+      if (squash_from != target)
+        fail($sformatf("mixed strides: port %0d, line %h: expected the squash to start at element %0d ahead, seen %0d",
+                       port, line, target, squash_from));
+      replays++;
+    end
+
+    core_set(port, CORE_EVERY);
+    `WAIT_FOR(sb_tb_scoreboard::port_done(port), 2000, "the mixed streams to complete")
+    core_set(port, CORE_HOLD);
+    note($sformatf("mixed strides: port %0d replayed from inside a line %0d times", port, replays));
   endtask
 
   // SNOOPS ON EVERY WAY
