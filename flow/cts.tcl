@@ -60,6 +60,166 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# BALANCING THE CORE DOMAIN
+# The latency balancer reckons about 20 ps for each delay buffer it inserts, and each
+# takes 25 to 35 ps at SS. Gated branches that were 60 ps short got three or four, and
+# the core-domain flops spread over 97 ps at SS. The spread is corrected here in rounds,
+# from the SS arrivals. The free branch, which alone spreads over 30 ps, stays as built,
+# and the gated branches are fitted to it. Delay buffers above late gates come out, and a
+# late gate on a delay buffer moves to its input, as long as no flop below ends up
+# earlier than the earliest. Once nothing more can move, early gates get a tree buffer.
+set skew_window 45.0   ;# ps at SS
+set skew_margin 5.0    ;# ps, for the load that a move shifts
+set buffer_delay 30.0  ;# ps at SS, a tree buffer driving a few gates
+set axil_gate [sta::sta_to_db_inst [get_cells u_clock_reset/u_axil_gate/u_icg]]
+set core_flops {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { lappend core_flops $pin }
+}
+
+# Drivers from a clock net up to the port, nearest first.
+proc clock_path { net } {
+  if {[info exists ::clock_paths($net)]} { return $::clock_paths($net) }
+  set path {}
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set path [concat [list $inst] [clock_path [[$inst findITerm $input] getNet]]]
+  }
+  set ::clock_paths($net) $path
+  return $path
+}
+
+proc pin_name { inst pin } {
+  return [string map {\\ {}} [$inst getName]]/$pin
+}
+
+# Earliest and latest core-domain flop below each gate and delay buffer, and the delay of
+# each delay buffer, all read before the round's edits.
+proc measure_core_domain {} {
+  array unset ::clock_paths
+  estimate_parasitics -placement
+  sta::worst_slack -max
+  set ::low {}
+  set ::high {}
+  set ::above {}
+  set ::free {}
+  set ::earliest ""
+  set ::latest ""
+  foreach pin $::core_flops {
+    set path [clock_path [[sta::sta_to_db_pin $pin] getNet]]
+    if {$::axil_gate in $path} continue
+    set arrival [clock_arrival $pin slow max]
+    if {$::earliest eq "" || $arrival < $::earliest} { set ::earliest $arrival }
+    if {$::latest eq "" || $arrival > $::latest} { set ::latest $arrival }
+    set gate ""
+    foreach inst $path {
+      if {$gate eq "" && [string match ICG* [[$inst getMaster] getName]]} {
+        set gate $inst
+      } elseif {![string match delaybuf_* [$inst getName]]} {
+        continue
+      }
+      if {![dict exists $::low $inst]} {
+        dict set ::low $inst $arrival
+        dict set ::high $inst $arrival
+        dict set ::above $inst [lrange $path [expr {[lsearch -exact $path $inst] + 1}] end]
+      }
+      if {$arrival < [dict get $::low $inst]} { dict set ::low $inst $arrival }
+      if {$arrival > [dict get $::high $inst]} { dict set ::high $inst $arrival }
+    }
+    if {$gate eq ""} {
+      foreach inst $path { dict set ::free $inst 1 }
+    }
+  }
+  set ::delay {}
+  foreach inst [dict keys $::low] {
+    if {[string match delaybuf_* [$inst getName]]} {
+      dict set ::delay $inst [expr {[clock_arrival [get_pins [pin_name $inst Y]] slow max] \
+        - [clock_arrival [get_pins [pin_name $inst A]] slow max]}]
+    }
+  }
+}
+
+proc remove_clock_buffer { inst } {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach term [$output getITerms] {
+    if {[$term getInst] eq $inst} continue
+    $term disconnect
+    $term connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+set balance_buffers 0
+for {set round 1} {$round <= 12} {incr round} {
+  measure_core_domain
+  puts [format "balancing round %d: core-domain flops %.1f to %.1f ps at SS, spread %.1f ps" \
+    $round $earliest $latest [expr {$latest - $earliest}]]
+  set floor [expr {$earliest + $skew_margin}]
+  set held {}
+  set edits 0
+
+  # Delay buffers above late gates, latest first, one to a branch in each round.
+  foreach {inst top} [lsort -real -decreasing -stride 2 -index 1 $high] {
+    if {$top <= $earliest + $skew_window} break
+    if {![string match delaybuf_* [$inst getName]]} continue
+    if {[dict exists $held $inst] || [dict exists $free $inst]} continue
+    if {[dict get $low $inst] - [dict get $delay $inst] < $floor} continue
+    foreach other [dict keys $above] {
+      if {$inst in [dict get $above $other]} { dict set held $other 1 }
+    }
+    foreach other [dict get $above $inst] { dict set held $other 1 }
+    remove_clock_buffer $inst
+    incr edits
+  }
+
+  # Late gates off their delay buffer.
+  foreach {gate top} [lsort -real -decreasing -stride 2 -index 1 $high] {
+    if {$top <= $earliest + $skew_window} break
+    if {[dict exists $held $gate] || ![string match ICG* [[$gate getMaster] getName]]} continue
+    set term [$gate findITerm CLK]
+    set net [$term getNet]
+    set parent [[$net getFirstOutput] getInst]
+    if {![dict exists $delay $parent] || [dict exists $held $parent]} continue
+    if {[dict get $low $gate] - [dict get $delay $parent] < $floor} continue
+    $term disconnect
+    $term connect [[$parent findITerm A] getNet]
+    dict set held $parent 1
+    if {[llength [$net getITerms]] == 1} { remove_clock_buffer $parent }
+    incr edits
+  }
+  if {$edits} continue
+
+  # Early gates, one buffer for those on the same net.
+  set early {}
+  foreach {gate bottom} $low {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    if {$bottom >= $latest - $skew_window} continue
+    if {[dict get $high $gate] + $buffer_delay > $latest - $skew_margin} continue
+    dict lappend early [[[$gate findITerm CLK] getNet] getName] [get_pins [pin_name $gate CLK]]
+  }
+  if {![dict size $early]} break
+  dict for {name pins} $early {
+    set x 0
+    set y 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    insert_buffer -buffer_cell $clock_buffer -net [get_nets $name] -load_pins $pins \
+      -location [list [ord::dbu_to_microns [expr {$x / [llength $pins]}]] \
+        [ord::dbu_to_microns [expr {$y / [llength $pins]}]]] \
+      -buffer_name clkbuf_balance_$balance_buffers
+    incr balance_buffers
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
 # REGISTER TREE
 # Tree buffers reached from clk through tree buffers only, so that a gate hung on one
 # follows no other register group's enable. A leaf drives scan flops.
