@@ -76,9 +76,18 @@ set lines [concat $before [list "changed cells: [llength $changed], nets to rout
   "global route overflow: $overflow"]]
 
 # DETAILED ROUTE
+# Only when either session left a net without wires.
 if {$eco_corner eq "fast"} {
-  detailed_route -output_drc $reports/11_eco_violations.rpt -verbose 1
-  lappend lines "router violations: [detailed_route_num_drvs]"
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} { incr unrouted }
+  }
+  lappend lines "nets to route in detail: $unrouted"
+  if {$unrouted > 0} {
+    detailed_route -output_drc $reports/11_eco_violations.rpt -verbose 1
+    lappend lines "router violations: [detailed_route_num_drvs]"
+  }
   if {![design_is_routed]} { error "nets are left unrouted" }
 }
 write_db $::env(FLOW_DIR)/$eco_output.odb
