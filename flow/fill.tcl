@@ -1,5 +1,5 @@
 source flow/settings.tcl
-read_db $::env(FLOW_DIR)/11_eco.odb
+read_db $::env(FLOW_DIR)/$::env(FILL_INPUT).odb
 
 # FILL
 # Plain fillers only: the decap cells carry M1 obstructions that could touch the routed

@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 ORFS_RESULTS := $(FLOW_DIR)/orfs/results/asap7/sylvanite_sb/base
 ORFS_LOGS    := $(FLOW_DIR)/orfs/logs/asap7/sylvanite_sb/base
 
-OPENROAD = FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FLOW_SDC) FLOW_SYNTH_ODB=$(FLOW_DIR)/1_synth.odb \
+OPENROAD = FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FLOW_SDC) FILL_INPUT=$(FILL_INPUT) FLOW_SYNTH_ODB=$(FLOW_DIR)/1_synth.odb \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" openroad -no_init -no_splash -threads $(FLOW_THREADS)
 
 # A stage reruns when the content of its inputs changes, whatever their dates. Its hash
@@ -131,8 +131,12 @@ eco: route
 	$(call stage,11_eco_slow,flow/eco_slow.tcl,flow/eco_repair.tcl flow/corners.tcl $(FLOW_DIR)/11_drt.odb $(FLOW_DIR)/11_drt.spef)
 	$(call stage,11_eco,flow/eco_fast.tcl,flow/eco_repair.tcl flow/corners.tcl $(FLOW_DIR)/11_eco_slow.odb)
 
-final: eco
-	$(call stage,12_fill,flow/fill.tcl,flow/corners.tcl $(FLOW_DIR)/11_eco.odb)
+# ECO=0 takes the detailed route to fill as it stands, with its setup and hold misses.
+ECO        ?= 1
+FILL_INPUT := $(if $(filter 0,$(ECO)),11_drt,11_eco)
+
+final: $(if $(filter 0,$(ECO)),route,eco)
+	$(call stage,12_fill,flow/fill.tcl,flow/corners.tcl $(FLOW_DIR)/$(FILL_INPUT).odb)
 	$(call stage,final,flow/final.tcl,flow/corners.tcl $(FLOW_DIR)/12_fill.odb)
 	$(call corner_report,final,fast)
 	@hash=$$(cat $(FLOW_DIR)/final.def | sha256sum | cut -c1-64); \
