@@ -3,8 +3,9 @@ read_db $::env(FLOW_DIR)/$::env(FILL_INPUT).odb
 
 # FILL
 # Plain fillers only: the decap cells carry M1 obstructions that could touch the routed
-# M1 wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# M1 wires. Each threshold voltage needs its own fillers, which carry its implant.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose -report_file_name $::env(FLOW_DIR)/reports/12_fill_placement.rpt
 
