@@ -51,6 +51,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and the RTL ties scan_out low"
 
+# AXI4-Lite: every register is a 32-bit word, and the block answers only OKAY or SLVERR.
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
+reason = "registers are 32-bit words at word addresses, so the byte offset within a word is not decoded"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the responses are OKAY (00) and SLVERR (10) only, so the low bit of BRESP and RRESP is always 0"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "axil_rst_n"]
