@@ -83,14 +83,16 @@ that is only an upper bound).
      - medium
      - Macro clock pins are taken off the tree and driven from register-tree leaves; A0's
        hold buffers stay under 5% of cell area.
-     - hold-buffer share script after the tree and after routing (first full pass)
+     - hold-buffer share script after the tree and after routing: 3.21% and 3.65% on the
+       first full pass (runs, first_pass_route)
    * - R10
      - Sign-off adds the stated macro power on top of the macros' Liberty clock power, so
        the IR drop figure is about four times the plan's at the tag pairs.
      - low
      - The drop is reported as an upper bound; the wrappers gate each macro's clock with its
        enable; straps over the bank row and tag pairs are sized for the total.
-     - the first full pass's ``ir`` figure
+     - the first full pass's ``ir`` figure: 2.42% on VDD and 1.60% on VSS, against 3%
+       (runs, first_pass_route)
    * - 11
      - Look-ahead lines of one port fill all four ways of a set, and another port's next
        line in that set waits for a way that only a blocked core can free: two cores that

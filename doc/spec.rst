@@ -68,8 +68,9 @@ Units
      - 10
 
 The last column comes from synthesis of each unit alone (Yosys and ABC to the slow
-corner's libraries, no placement), so it is an estimate. The whole block gives 81,255
-cells at synthesis with ``NUM_DESC`` = 12 (runs, place_nd12). The ports hold 704 of their
+corner's libraries, no placement), so it is an estimate. The whole block gave 81,255
+cells at synthesis with ``NUM_DESC`` = 12 (runs, place_nd12), and 76,977 once every
+register group was clock-gated (runs, place_clock_gating). The ports hold 704 of their
 891 flops in slot state, read through 32:1 multiplexers, and the tag bank's 256
 allocation bits can each be cleared by any of eight retirements in a cycle. That is where
 the plan's estimate of about 50,000 cells was low.
@@ -550,6 +551,15 @@ Testbench runs and figures (the testbench defines its steady-state windows, each
 - ``stream_elements_per_cycle``: sustained workload (``+test=workload``), at least 4.0
 - ``port_elements_per_cycle``: no fills, unit and 64-byte stride, slowest port, at least 1.0
 - ``element_latency_cycles`` and ``snoop_ack_cycles``: latency run, at most 5
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 41594fe, which adds the clock gating that the first pass's
+idle-power figure called for, and the testbench cases for the mutants that it exposed.
+The first full pass through routing and sign-off ran on the RTL before it (commit
+d4676fd). From the freeze on, every RTL change names the report, review finding or failing
+test behind it, in its commit message and in the run record.
 
 Unit interfaces
 ---------------

@@ -44,10 +44,29 @@ tree the clocks are ideal.
      - not run
      - not run
      - 82,456 placed, 81,384 at synthesis
+   * - `first_pass_route`_
+     - d4676fd (RTL), 44b01c5 (flow)
+     - GDS, views, whole ``signoff`` run
+     - -22.5 (sign-off)
+     - -255.7
+     - FF -2.3 in func, -11.7 in shift (sign-off)
+     - 0
+     - 124 (M6.W.2)
+     - 95,922, 13,688 um2
+   * - `place_clock_gating`_
+     - db6e5b8
+     - detailed placement
+     - +66.8
+     - 0
+     - -5.2 (not repaired)
+     - not run
+     - not run
+     - 79,468 placed, 76,977 at synthesis
 
-The first full pass has reached global routing: `first_pass_progress`_ (commit d4676fd's
-RTL; setup WNS -64.0 ps and TNS -1.09 ns at SS after global route, hold -13.3 ps at SS,
-no overflow, no DRC run yet, 94,997 cells).
+The first pass's clock tree, repair and global route are in `first_pass_progress`_ (RTL of
+d4676fd), and its detailed route, ECO attempt, GDS and sign-off in `first_pass_route`_.
+The balanced clock tree and the routing-layer adjustments were tried on the same placed
+database in `cts_balance`_ (4 threads, up to global route).
 
 Testbench runs that changed the design are recorded too: `bench_bank_priority`_ and
 `bench_credits`_, and the mutant and coverage runs in `bench_mutants`_.
@@ -59,3 +78,6 @@ Testbench runs that changed the design are recorded too: `bench_bank_priority`_ 
 .. _bench_credits: bench_credits.rst
 .. _first_pass_progress: first_pass_progress.rst
 .. _bench_mutants: bench_mutants.rst
+.. _first_pass_route: first_pass_route.rst
+.. _place_clock_gating: place_clock_gating.rst
+.. _cts_balance: cts_balance.rst

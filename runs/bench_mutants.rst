@@ -6,7 +6,7 @@ RTL of commit fb9a480 with the testbench as it was then, and again on commit d46
 with the testbench of the following commit.
 
 =================================== ============== ============== ==============
-figure                              first run      after the tests credit case
+figure                              first run      after tests    credit case
 =================================== ============== ============== ==============
 mutants caught, all (bar 85%)       26 of 30       30 of 30       30 of 30
 mutants caught, control (bar 70%)   15 of 20       18 of 20       19 of 20

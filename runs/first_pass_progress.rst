@@ -52,3 +52,6 @@ lists the first paths by group rather than by slack. That is a gap in the report
 
 Open from this pass: the clock spread at SS, timing repair after global route, detailed
 route, fill, GDS, the final database, and every check of a whole ``signoff`` run.
+
+The pass went on from the database after hold repair on routed wires, through detailed
+routing to GDS and sign-off, in first_pass_route.
