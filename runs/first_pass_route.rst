@@ -6,7 +6,7 @@ hold repair on routed wires (``10_hold``, runs, first_pass_progress) through det
 routing, fill, the final database, GDS, the hand-off views and a whole ``signoff`` run.
 Flow scripts of commit 44b01c5, 8 threads. ``make views ECO=0`` took fill from the
 detailed route as it stood, because the ECO's own detailed route could not finish in the
-session (below).
+time left (below).
 
 .. image:: first_pass_route.png
 
@@ -31,8 +31,8 @@ minutes             47        62        50        31        4         4         
 
 Most first-iteration violations were on M2 (end-of-line keep-out 13,758, shorts 4,374,
 end-of-line 2,780) and M3. The route has 738,497 um of wire and 1,128,260 vias, none above
-M7. A stopped route of the same database in the previous session had reached the same
-counts, iteration by iteration. The global-route layer adjustments of runs, cts_balance,
+M7. An earlier route of the same database, stopped in its sixth iteration, had reached the
+same counts, iteration by iteration. The global-route layer adjustments of runs, cts_balance,
 which move a quarter of the M2 demand upward, are meant to shorten this.
 
 =============================== ================ ================ ================
