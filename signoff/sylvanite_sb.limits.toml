@@ -82,3 +82,10 @@ max = 5
 [[goal]]
 figure = "bench_element_latency_cycles"
 max = 5
+
+# OUTLINE
+# The frozen RTL at 54% starting utilization and 3:2 gives a die of about 33,150 um2;
+# the bound allows 1% for rounding to sites and rows.
+[[goal]]
+figure = "die_area_um2"
+max = 33500
