@@ -297,7 +297,18 @@ proc check_all {} {
     [expr {[llength $wrong] ? "[llength $wrong] wrong: [lrange $wrong 0 9]" : $sides}]
 
   # SCAN
-  set scan_enable [[$block findBTerm scan_en] getNet]
+  # Ports are buffered, and repair may give scan_en a buffer tree, so a test enable is
+  # traced back through buffers to its port.
+  proc source_port { net } {
+    while {$net ne "NULL"} {
+      set bterms [$net getBTerms]
+      if {[llength $bterms]} { return [[lindex $bterms 0] getName] }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return "" }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+  }
   set plain {}
   set scan_flops {}
   set stitched 0
@@ -305,7 +316,7 @@ proc check_all {} {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master]} {
       dict set scan_flops $inst 1
-      if {[[$inst findITerm SE] getNet] ne $scan_enable} { lappend plain "[$inst getName] SE" }
+      if {[source_port [[$inst findITerm SE] getNet]] ne "scan_en"} { lappend plain "[$inst getName] SE" }
       if {[[$inst findITerm SI] getNet] ne "NULL"} { incr stitched }
     } elseif {[regexp {^DFF|^DHL|^DLL} $master]} {
       lappend plain [$inst getName]
@@ -320,7 +331,7 @@ proc check_all {} {
     set name [string map {\\ {}} [$inst getName]]
     set expected [expr {$name eq "u_clock_reset/u_axil_gate/u_icg" ? "test_mode" : "scan_en"}]
     set net [[$inst findITerm SE] getNet]
-    if {$net eq "NULL" || [$net getName] ne $expected} { lappend gates_off $name }
+    if {[source_port $net] ne $expected} { lappend gates_off $name }
   }
   result [expr {[llength $gates_off] == 0}] "clock gate test enables" \
     "[llength $gates_off] gates not on their test enable: [lrange $gates_off 0 4]"

@@ -32,6 +32,7 @@ proc load_clocked_stage { odb } {
   read_sdc $::env(FLOW_SDC)
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   set_dont_use $::env(DONT_USE_CELLS)
+  set_placement_padding -global -left $::cell_padding -right $::cell_padding
 }
 
 # CLOCK ARRIVAL

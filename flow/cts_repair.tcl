@@ -4,6 +4,7 @@ read_db $::env(FLOW_DIR)/9_cts.odb
 read_sdc $::env(FLOW_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global -left $cell_padding -right $cell_padding
 set_wire_rc -clock -layer $clock_wire_layer
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -25,7 +26,7 @@ foreach {corner check} {slow max fast min} {
 # case analysis in both modes, it shows no slew, so it is freed while the nets are
 # repaired to get its buffer tree.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 

@@ -2,6 +2,11 @@ source flow/settings.tcl
 source flow/load.tcl
 load_stage $::env(FLOW_DIR)/7_global_place.odb
 
+# The first detailed route met 36,000 violations, two thirds of them on M2 between the
+# pins of abutting cells (end-of-line keep-out, spacing and shorts), spread wherever cells
+# stand. A free site on each side of every cell gives the router room for them.
+set_placement_padding -global -left $cell_padding -right $cell_padding
+
 detailed_placement
 optimize_mirroring
 

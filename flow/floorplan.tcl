@@ -40,12 +40,12 @@ puts [format "bank row: %.2f of %.2f um, %.2f um between pairs" \
   [expr {4 * $pair_width}] $core_width [expr {$core_width / 4 - $pair_width}]]
 
 # OUTLINE, ROWS AND TRACKS
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin \
-    [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+  -core_area [list $core_margin_x $core_margin_y \
+    [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
 source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 

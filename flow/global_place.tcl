@@ -10,6 +10,13 @@ global_placement -density $place_density -routability_driven -timing_driven
 
 source flow/scan_stitch.tcl
 
+# PORT BUFFERS
+# Every port meets a buffer first. buffer_ports passes over inputs held by case analysis,
+# so the test inputs are freed while it runs.
+unset_case_analysis [get_ports {test_mode scan_en}]
+buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design

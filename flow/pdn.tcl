@@ -9,22 +9,24 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# M1 rails, doubled on M2 as in the kit's own grid, an M5 and M6 mesh and M8 and M9
-# straps. The M9 straps are the block's supply pins.
+# M1 rails, doubled on M2 as in the kit's own grid, an M5 and M6 mesh, M7 and M8 straps
+# and the M9 straps that are the block's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.56 -pitch 21.6 -offset 7.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.5 -pitch 21.6 -offset 2.1
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# M5 reaches the M8 straps, which run parallel to M6. Both M8 straps of a pitch lie
-# between two M6 pairs, so that the via stacks clear the M6 stripes. The stock via arrays
-# break the V6 and V8 spacing rules, so the cuts get a wider pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+# M6 reaches M8 through the M7 straps. A direct M5 to M8 stack left M6 pads as tall as
+# the M8 strap, over M6's width limit. The stock via arrays break the V6 to V8 spacing
+# rules, so the cuts get a wider pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID

@@ -1,7 +1,8 @@
 # FLOORPLAN
 set core_utilization 0.54  ;# cells and macros at synthesis over the core area
 set core_aspect      1.5   ;# width over height
-set core_margin      2.16  ;# die edge to core edge, 8 rows
+set core_margin_y    1.62  ;# die edge to core edge, 6 rows
+set core_margin_x    2.43  ;# 45 sites, 1.5 times the rows' margin, so that die and core are both 3:2
 
 # MACROS
 set bank_channel     11.0  ;# between the pin edges of a bank pair
@@ -28,12 +29,14 @@ set scan_chains 16
 
 # PLACEMENT
 set place_density 0.62
+set cell_padding  1     ;# sites each side in detailed placement, for pin access on M2
 set tap_distance  25
 
 # CLOCK TREE
-set clock_buffer     BUFx12_ASAP7_75t_SL
+set clock_buffer     BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 
 # TIMING REPAIR
-set hold_margin     6     ;# ps beyond the SDC's hold uncertainty
+set slew_margin     35    ;# percent under the SDC's max transition, which leaves B0's 100 ps met
+set hold_margin     12    ;# ps beyond the SDC's hold uncertainty: routing and B0's 5 ps more
 set hold_area_limit 0.05  ;# hold buffers, of the cell area
