@@ -3,6 +3,7 @@ source flow/corners.tcl
 read_db $::env(FLOW_DIR)/8_detail_place.odb
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global -left $cell_padding -right $cell_padding
 
 # The tree is built from clk alone. With axil_clk declared on its gate's output, the
 # latency balancer finds no path to the register block (CTS-0179) and delays that whole
@@ -60,169 +61,153 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# CLOCK EDGES
+# An ICGx1 gives a 167 ps edge at SS into 11.5 fF, and a gate that drives its few flops
+# directly gave the worst clock pins at TT. A gate whose edge at SS is over 80 ps, about
+# 55 ps at TT, moves up a size until it is not.
+set gate_edge 80.0   ;# ps at SS
+set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+set resized 0
+for {set step 1} {$step < [llength $gate_sizes]} {incr step} {
+  estimate_parasitics -placement
+  set slow_gates {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(ICGx[0-9A-Za-z]+)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt]} continue
+    if {$inst in $macro_gates} continue
+    if {[get_property [get_pins [string map {\\ {}} [$inst getName]]/GCLK] slew_max] > $gate_edge} {
+      lappend slow_gates [list $inst $size $vt]
+    }
+  }
+  if {![llength $slow_gates]} break
+  foreach gate $slow_gates {
+    lassign $gate inst size vt
+    set index [lsearch -exact $gate_sizes $size]
+    if {$index < 0 || $index == [llength $gate_sizes] - 1} continue
+    $inst swapMaster [[ord::get_db] findMaster [lindex $gate_sizes [expr {$index + 1}]]_ASAP7_75t_$vt]
+    incr resized
+  }
+}
+puts "clock gates resized for their edge: $resized"
+
 # BALANCING THE CORE DOMAIN
-# The latency balancer reckons about 20 ps for each delay buffer it inserts, and each
-# takes 25 to 35 ps at SS. Gated branches that were 60 ps short got three or four, and
-# the core-domain flops spread over 97 ps at SS. The spread is corrected here in rounds,
-# from the SS arrivals. The free branch, which alone spreads over 30 ps, stays as built,
-# and the gated branches are fitted to it. Delay buffers above late gates come out, and a
-# late gate on a delay buffer moves to its input, as long as no flop below ends up
-# earlier than the earliest. Once nothing more can move, early gates get a tree buffer.
-set skew_window 45.0   ;# ps at SS
-set skew_margin 5.0    ;# ps, for the load that a move shifts
-set buffer_delay 30.0  ;# ps at SS, a tree buffer driving a few gates
+# Every flop sits behind one clock gate or on the free clock, and the flops below one gate
+# arrive within a few ps of each other. The groups spread, since the gates' subtrees
+# differ in depth and length. Each group early of the latest by more than the window gets
+# delay cells at its input, from the SS arrivals: the gate's clock pin, or for flops that
+# a tree buffer drives directly, a new driver for those flops.
+set skew_window 20.0   ;# ps at SS
+set pad_cells {HB4xp67_ASAP7_75t_L 58 HB3xp67_ASAP7_75t_L 46 HB2xp67_ASAP7_75t_L 35 HB1xp67_ASAP7_75t_L 25}
+set driver_delay 30.0  ;# ps at SS, a new driver for up to a few dozen flops
 set axil_gate [sta::sta_to_db_inst [get_cells u_clock_reset/u_axil_gate/u_icg]]
 set core_flops {}
 foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
   if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { lappend core_flops $pin }
 }
 
-# Drivers from a clock net up to the port, nearest first.
-proc clock_path { net } {
-  if {[info exists ::clock_paths($net)]} { return $::clock_paths($net) }
-  set path {}
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL"} {
-    set inst [$driver getInst]
-    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-    set path [concat [list $inst] [clock_path [[$inst findITerm $input] getNet]]]
-  }
-  set ::clock_paths($net) $path
-  return $path
-}
-
 proc pin_name { inst pin } {
   return [string map {\\ {}} [$inst getName]]/$pin
 }
 
-# Earliest and latest core-domain flop below each gate and delay buffer, and the delay of
-# each delay buffer, all read before the round's edits.
-proc measure_core_domain {} {
-  array unset ::clock_paths
+# The gate above a flop, or the cell that drives its clock pin if no gate is.
+proc clock_group { term } {
+  set net [$term getNet]
+  set first [[$net getFirstOutput] getInst]
+  set inst $first
+  while {1} {
+    if {[string match ICG* [[$inst getMaster] getName]]} { return [list gate $inst] }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} { return [list driver $first] }
+    set inst [$driver getInst]
+  }
+}
+
+# Mean SS arrival and clock pins of each group.
+proc measure_groups {} {
   estimate_parasitics -placement
   sta::worst_slack -max
-  set ::low {}
-  set ::high {}
-  set ::above {}
-  set ::free {}
-  set ::earliest ""
-  set ::latest ""
+  set groups {}
   foreach pin $::core_flops {
-    set path [clock_path [[sta::sta_to_db_pin $pin] getNet]]
-    if {$::axil_gate in $path} continue
+    set term [sta::sta_to_db_pin $pin]
+    set group [clock_group $term]
     set arrival [clock_arrival $pin slow max]
-    if {$::earliest eq "" || $arrival < $::earliest} { set ::earliest $arrival }
-    if {$::latest eq "" || $arrival > $::latest} { set ::latest $arrival }
-    set gate ""
-    foreach inst $path {
-      if {$gate eq "" && [string match ICG* [[$inst getMaster] getName]]} {
-        set gate $inst
-      } elseif {![string match delaybuf_* [$inst getName]]} {
-        continue
-      }
-      if {![dict exists $::low $inst]} {
-        dict set ::low $inst $arrival
-        dict set ::high $inst $arrival
-        dict set ::above $inst [lrange $path [expr {[lsearch -exact $path $inst] + 1}] end]
-      }
-      if {$arrival < [dict get $::low $inst]} { dict set ::low $inst $arrival }
-      if {$arrival > [dict get $::high $inst]} { dict set ::high $inst $arrival }
-    }
-    if {$gate eq ""} {
-      foreach inst $path { dict set ::free $inst 1 }
-    }
+    dict lappend groups $group [list $pin $arrival]
   }
-  set ::delay {}
-  foreach inst [dict keys $::low] {
-    if {[string match delaybuf_* [$inst getName]]} {
-      dict set ::delay $inst [expr {[clock_arrival [get_pins [pin_name $inst Y]] slow max] \
-        - [clock_arrival [get_pins [pin_name $inst A]] slow max]}]
-    }
+  set ::group_arrival {}
+  set ::group_pins {}
+  set ::latest 0.0
+  set ::earliest 1e9
+  dict for {group flops} $groups {
+    set times [lmap flop $flops { lindex $flop 1 }]
+    dict set ::group_arrival $group [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict set ::group_pins $group [lmap flop $flops { lindex $flop 0 }]
+    set ::latest [expr {max($::latest, [tcl::mathfunc::max {*}$times])}]
+    set ::earliest [expr {min($::earliest, [tcl::mathfunc::min {*}$times])}]
   }
 }
 
-proc remove_clock_buffer { inst } {
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  foreach term [$output getITerms] {
-    if {[$term getInst] eq $inst} continue
-    $term disconnect
-    $term connect $input
+proc pad_chain { delay } {
+  set chain {}
+  while {$delay > 12.0} {
+    set pick [lindex $::pad_cells end-1]
+    set pick_delay [lindex $::pad_cells end]
+    foreach {cell cell_delay} $::pad_cells {
+      if {$cell_delay <= $delay + 12.0} { set pick $cell; set pick_delay $cell_delay; break }
+    }
+    lappend chain $pick
+    set delay [expr {$delay - $pick_delay}]
   }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
+  return $chain
 }
 
-set balance_buffers 0
-for {set round 1} {$round <= 12} {incr round} {
-  measure_core_domain
-  puts [format "balancing round %d: core-domain flops %.1f to %.1f ps at SS, spread %.1f ps" \
-    $round $earliest $latest [expr {$latest - $earliest}]]
-  set floor [expr {$earliest + $skew_margin}]
-  set held {}
+set pads 0
+proc insert_pad { cell pins inst } {
+  lassign [$inst getLocation] x y
+  set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+  insert_buffer -buffer_cell $cell -net [get_nets [string map {\\ {}} [$net getName]]] -load_pins $pins \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkpad_$::pads
+  incr ::pads
+  return [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  measure_groups
+  puts [format "balancing round %d: core-domain flops %.1f to %.1f ps at SS, spread %.1f ps, %d groups" \
+    $round $earliest $latest [expr {$latest - $earliest}] [dict size $group_arrival]]
+  # The target stays that of the first round, and pads are sized to 90% of the need,
+  # since a cell's delay with its wire exceeds the table's.
+  if {$round == 1} { set target [expr {$latest - $skew_window / 2}] }
   set edits 0
-
-  # Delay buffers above late gates, latest first, one to a branch in each round.
-  foreach {inst top} [lsort -real -decreasing -stride 2 -index 1 $high] {
-    if {$top <= $earliest + $skew_window} break
-    if {![string match delaybuf_* [$inst getName]]} continue
-    if {[dict exists $held $inst] || [dict exists $free $inst]} continue
-    if {[dict get $low $inst] - [dict get $delay $inst] < $floor} continue
-    foreach other [dict keys $above] {
-      if {$inst in [dict get $above $other]} { dict set held $other 1 }
+  dict for {group arrival} $group_arrival {
+    lassign $group kind inst
+    set early [expr {$target - $arrival}]
+    if {$early <= $skew_window / 2} continue
+    if {$kind eq "gate"} {
+      set pins [list [get_pins [pin_name $inst CLK]]]
+    } else {
+      set pins [dict get $group_pins $group]
+      set driver [expr {[llength $pins] > 8 ? $clock_buffer : "BUFx4_ASAP7_75t_L"}]
+      set pins [list [get_pins [pin_name [insert_pad $driver $pins $inst] A]]]
+      set early [expr {$early - $driver_delay}]
     }
-    foreach other [dict get $above $inst] { dict set held $other 1 }
-    remove_clock_buffer $inst
+    foreach cell [pad_chain [expr {0.9 * $early}]] {
+      insert_pad $cell $pins $inst
+    }
     incr edits
   }
-
-  # Late gates off their delay buffer.
-  foreach {gate top} [lsort -real -decreasing -stride 2 -index 1 $high] {
-    if {$top <= $earliest + $skew_window} break
-    if {[dict exists $held $gate] || ![string match ICG* [[$gate getMaster] getName]]} continue
-    set term [$gate findITerm CLK]
-    set net [$term getNet]
-    set parent [[$net getFirstOutput] getInst]
-    if {![dict exists $delay $parent] || [dict exists $held $parent]} continue
-    if {[dict get $low $gate] - [dict get $delay $parent] < $floor} continue
-    $term disconnect
-    $term connect [[$parent findITerm A] getNet]
-    dict set held $parent 1
-    if {[llength [$net getITerms]] == 1} { remove_clock_buffer $parent }
-    incr edits
-  }
-  if {$edits} continue
-
-  # Early gates, one buffer for those on the same net.
-  set early {}
-  foreach {gate bottom} $low {
-    if {![string match ICG* [[$gate getMaster] getName]]} continue
-    if {$bottom >= $latest - $skew_window} continue
-    if {[dict get $high $gate] + $buffer_delay > $latest - $skew_margin} continue
-    dict lappend early [[[$gate findITerm CLK] getNet] getName] [get_pins [pin_name $gate CLK]]
-  }
-  if {![dict size $early]} break
-  dict for {name pins} $early {
-    set x 0
-    set y 0
-    foreach pin $pins {
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
-      incr x $pin_x
-      incr y $pin_y
-    }
-    insert_buffer -buffer_cell $clock_buffer -net [get_nets $name] -load_pins $pins \
-      -location [list [ord::dbu_to_microns [expr {$x / [llength $pins]}]] \
-        [ord::dbu_to_microns [expr {$y / [llength $pins]}]]] \
-      -buffer_name clkbuf_balance_$balance_buffers
-    incr balance_buffers
-  }
+  if {!$edits} break
+  detailed_placement
 }
+measure_groups
+puts [format "balanced: core-domain flops %.1f to %.1f ps at SS, spread %.1f ps, %d delay cells" \
+  $earliest $latest [expr {$latest - $earliest}] $pads]
 detailed_placement
 estimate_parasitics -placement
 
 # REGISTER TREE
 # Tree buffers reached from clk through tree buffers only, so that a gate hung on one
-# follows no other register group's enable. A leaf drives scan flops.
+# follows no other register group's enable. A leaf drives scan flops, register clock
+# gates or their delay cells, since with every register group gated few buffers drive
+# flops.
 set clock_net [[$block findBTerm clk] getNet]
 proc ungated { net } {
   global clock_net
@@ -243,7 +228,7 @@ foreach inst [$block getInsts] {
   if {$net eq "NULL" || ![ungated [[$inst findITerm A] getNet]]} continue
   lappend tree $inst
   foreach term [$net getITerms] {
-    if {[string match SDF* [[[$term getInst] getMaster] getName]]} {
+    if {[regexp {^(SDF|ICG|HB)} [[[$term getInst] getMaster] getName]] && [$term isInputSignal]} {
       dict set leaves $inst 1
       break
     }
@@ -291,7 +276,7 @@ foreach gate $macro_gates {
   set macro [get_cells -of_objects $macro_pin]
   set nearest [lsort -real -index 1 [lmap buffer $tree { list $buffer [distance $gate $buffer] }]]
   set nearest [lmap candidate [lrange $nearest 0 39] { lindex $candidate 0 }]
-  set first ""
+  set first [lindex $nearest 0]
   foreach buffer $nearest {
     if {[dict exists $leaves $buffer]} { set first $buffer; break }
   }
@@ -320,6 +305,25 @@ foreach gate $macro_gates {
   $term connect [[$best findITerm Y] getNet]
   lappend rows [list $gate $macro_pin $best $target]
 }
+
+# MACRO CLOCK PADS
+# The flops are later than any tree buffer once padded, so a macro hung on the latest
+# buffer that suits it can still be clocked 50 ps before its feeding flops at FF and 100
+# ps at SS, which costs the address paths their setup. Delay cells before the macro's
+# gate bring it to within the margin of its target at FF.
+set macro_margin 10.0  ;# ps at FF
+set fast_pad_cells {HB4xp67_ASAP7_75t_L 34 HB3xp67_ASAP7_75t_L 27 HB2xp67_ASAP7_75t_L 21 HB1xp67_ASAP7_75t_L 14}
+sta::worst_slack -max
+foreach row $rows {
+  lassign $row gate macro_pin buffer target
+  set early [expr {$target - $macro_margin - [clock_arrival $macro_pin fast min]}]
+  set ::pad_cells $fast_pad_cells
+  foreach cell [pad_chain [expr {0.9 * $early}]] {
+    insert_pad $cell [list [get_pins [pin_name $gate CLK]]] $gate
+  }
+}
+detailed_placement
+estimate_parasitics -placement
 
 # MACRO CLOCK ARRIVALS
 # A leaf drives no further tree buffer.

@@ -54,6 +54,58 @@ foreach inst [$block getInsts] {
 }
 puts "clock gate test enables moved to scan_en: $gates"
 
+# CLOCK GATES IN ONE LEVEL
+# The RTL gates each unit and some groups within it, and synthesis gates register groups
+# below those, so most flops sat behind two or three gates. A gate's enable is launched by
+# flops under the whole tree below it, while its clock pin sat 230 ps earlier at SS, and
+# the unit gates' enables missed setup by up to 158 ps after the tree was built. Each
+# gate that a gate drives now takes the clock ahead of its parent, with the two enables
+# ANDed, so that every flop sits behind one gate and every gate's clock pin is a sink of
+# the same tree. Both gates open on scan_en, which makes the pair one gate in shift too.
+# The axil_clk gate stays, since its output is a generated clock.
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set flattened 0
+set moved 1
+while {$moved} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set clock [$inst findITerm CLK]
+    set driver [[$clock getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set parent [$driver getInst]
+    if {![string match ICG* [[$parent getMaster] getName]] || $parent eq $axil_gate} continue
+    if {[[$parent findITerm SE] getNet] ne [[$inst findITerm SE] getNet]} {
+      error "[$inst getName] and its parent gate open on different test enables"
+    }
+    set name enable_and_$flattened
+    set gate [odb::dbInst_create $block $and_master $name]
+    set net [odb::dbNet_create $block $name]
+    set enable [$inst findITerm ENA]
+    [$gate findITerm A] connect [[$parent findITerm ENA] getNet]
+    [$gate findITerm B] connect [$enable getNet]
+    [$gate findITerm Y] connect $net
+    $enable disconnect
+    $enable connect $net
+    $clock disconnect
+    $clock connect [[$parent findITerm CLK] getNet]
+    incr flattened
+    set moved 1
+  }
+}
+
+# Gates left driving nothing go.
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || $inst eq $axil_gate} continue
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
+  odb::dbInst_destroy $inst
+  if {$output ne "NULL"} { odb::dbNet_destroy $output }
+  incr removed
+}
+puts "clock gates moved ahead of their parent: $flattened, left without a load and removed: $removed"
+
 # SCAN OUTPUTS
 # The RTL ties scan_out low. Each output gets a net of its own until stitching.
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
