@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
 # REPAIR
 global_route -start_incremental
 if {$eco_corner eq "slow"} {
-  repair_design
+  repair_design -slew_margin $slew_margin
   repair_timing -setup
 }
 unset_case_analysis [get_ports scan_en]

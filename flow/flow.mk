@@ -110,12 +110,15 @@ place-reports: place
 cts: place
 	$(call stage,9_cts,flow/cts.tcl,flow/corners.tcl $(FLOW_DIR)/8_detail_place.odb)
 	$(call stage,9_repair,flow/cts_repair.tcl,flow/corners.tcl $(FLOW_DIR)/9_cts.odb)
-	$(call stage,9_hold_fast,flow/hold_fast.tcl,flow/hold_repair.tcl flow/corners.tcl $(FLOW_DIR)/9_repair.odb)
+	$(call stage,9_vt,flow/vt_recover.tcl,flow/corners.tcl $(FLOW_DIR)/9_repair.odb)
+	$(call stage,9_hold_fast,flow/hold_fast.tcl,flow/hold_repair.tcl flow/corners.tcl $(FLOW_DIR)/9_vt.odb)
 	$(call stage,9_hold_slow,flow/hold_slow.tcl,flow/hold_repair.tcl flow/corners.tcl $(FLOW_DIR)/9_hold_fast.odb)
+	$(call stage,9_shift_fast,flow/shift_fast.tcl,flow/hold_shift.tcl flow/corners.tcl $(FLOW_DIR)/9_hold_slow.odb)
+	$(call stage,9_shift_slow,flow/shift_slow.tcl,flow/hold_shift.tcl flow/corners.tcl $(FLOW_DIR)/9_shift_fast.odb)
 
 # ROUTING
 route: cts
-	$(call stage,10_grt,flow/global_route.tcl,flow/corners.tcl $(FLOW_DIR)/9_hold_slow.odb)
+	$(call stage,10_grt,flow/global_route.tcl,flow/corners.tcl $(FLOW_DIR)/9_shift_slow.odb)
 	$(call stage,10_hold,flow/route_hold.tcl,flow/corners.tcl $(FLOW_DIR)/10_grt.odb)
 	$(call corner_report,10_hold,slow)
 	$(call stage,11_drt,flow/detail_route.tcl,flow/corners.tcl $(FLOW_DIR)/10_hold.odb)

@@ -1,7 +1,7 @@
 set corner_names slow
 source flow/settings.tcl
 source flow/corners.tcl
-load_clocked_stage $::env(FLOW_DIR)/9_hold_slow.odb
+load_clocked_stage $::env(FLOW_DIR)/9_shift_slow.odb
 set reports $::env(FLOW_DIR)/reports
 
 # LAYERS
@@ -37,7 +37,7 @@ foreach check {max min} {
 # REPAIR ON ROUTED WIRES
 # Cells that repair adds or resizes are legalized and their nets routed again. Hold is
 # repaired here at SS and in the next stage at FF.
-repair_design
+repair_design -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 route -end_incremental -verbose
