@@ -1,0 +1,22 @@
+# ROUTE PROBE
+# The detailed router's first iteration alone, on a global-routed database, to show where
+# its violations sit before the later iterations repair them. PROBE_STAGE names the
+# database (10_hold by default); the report and database go to reports/ and probe_drt0.odb.
+source flow/settings.tcl
+source flow/load.tcl
+set stage [expr {[info exists ::env(PROBE_STAGE)] ? $::env(PROBE_STAGE) : "10_hold"}]
+load_stage $::env(FLOW_DIR)/$stage.odb
+if {![grt::have_routes]} { error "$stage.odb holds no global routes" }
+set reports $::env(FLOW_DIR)/reports
+detailed_route -droute_end_iter 0 -output_drc $reports/probe_drt0_violations.rpt -verbose 1
+puts "probe: [detailed_route_num_drvs] violations after the first iteration"
+write_db $::env(FLOW_DIR)/probe_drt0.odb
+
+# Macro outlines for the picture of the violations.
+set stream [open $reports/probe_drt0_macros.txt w]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  puts $stream "[$inst getName] [lmap corner [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $corner }]"
+}
+close $stream
