@@ -23,6 +23,16 @@ module sb_l2_alloc #(
   output logic [5:0]             alloc_query_set,
   input  logic [WAYS-1:0]        way_free,
 
+  // EVICTION
+  input  logic [PORTS-1:0]       core_waiting,
+  input  logic [PORTS-1:0][4:0]  head_index,
+  output logic                   evict_request,
+  output logic [5:0]             evict_set,
+  input  logic                   evict_valid,
+  input  logic [7:0]             evict_slot,
+  input  logic [33:0]            evict_line,
+  output logic                   rehome_pending,
+
   // REQUEST ARBITRATION
   input  logic                   credit_held,
   input  logic                   refetch_ready,
@@ -41,7 +51,8 @@ module sb_l2_alloc #(
   output logic [2:0]             alloc_last,
   output logic [2:0]             alloc_step,
   output logic                   alloc_rotate,
-  output logic                   alloc_ends
+  output logic                   alloc_ends,
+  output logic                   alloc_rehome
 );
 
   localparam int PORT_BITS = $clog2(PORTS);
@@ -74,6 +85,9 @@ module sb_l2_alloc #(
   logic                 candidate_valid;
   logic [PORT_BITS-1:0] candidate_port;
   logic [5:0]           candidate_set;
+  logic                 candidate_rehome;  // the candidate is an evicted head
+  logic [PORTS-1:0]     home_valid;        // the port's head was evicted
+  logic [PORTS-1:0][33:0] home_line;
   logic [PORTS-1:0]     priority_mask;  // ports after the last pick
   logic [PORTS-1:0]     busy;
   logic [PORTS-1:0]     eligible;
@@ -81,6 +95,7 @@ module sb_l2_alloc #(
   logic [PORTS-1:0]     pick;
   logic [PORT_BITS-1:0] pick_port;
   logic [33:0]          pick_line;
+  logic                 pick_rehome;
   logic [PORTS-1:0]     next_mask;
 
   always_comb begin
@@ -93,7 +108,8 @@ module sb_l2_alloc #(
     end
   end
 
-  assign eligible = pf_valid & ring_free & ~busy;
+  // An evicted head is offered before the port's next record.
+  assign eligible = ((pf_valid & ring_free) | home_valid) & ~busy;
   assign masked = eligible & priority_mask;
   assign pick = (|masked) ? lowest_one(masked) : lowest_one(eligible);
 
@@ -102,9 +118,11 @@ module sb_l2_alloc #(
     pick_line = '0;
     for (int p = 0; p < PORTS; p++) begin
       pick_port = pick_port | (PORT_BITS'(p) & {PORT_BITS{pick[p]}});
-      pick_line = pick_line | (pf_line[p] & {34{pick[p]}});
+      pick_line = pick_line | ((home_valid[p] ? home_line[p] : pf_line[p]) & {34{pick[p]}});
     end
   end
+
+  assign pick_rehome = (pick & home_valid) != '0;
 
   always_comb begin
     next_mask = '0;
@@ -134,6 +152,7 @@ module sb_l2_alloc #(
     if (|eligible) begin
       candidate_port <= pick_port;
       candidate_set <= set_index(pick_line);
+      candidate_rehome <= pick_rehome;
     end
   end
 
@@ -167,13 +186,41 @@ module sb_l2_alloc #(
     end
   end
 
-  // The last free way of a set is kept for a port whose ring is empty.
-  assign ways_ok = ring_empty[candidate_port] ? free != '0 : free_count >= (WAY_BITS + 1)'(2);
+  // The last free way of a set is kept for the line that a port needs next: the next
+  // record of an empty ring, or an evicted head whose core waits for it. An evicted
+  // head whose core waits on nothing does not take the last way, which would hand
+  // back the way that its eviction freed for a waiting port.
+  logic next_line;
+
+  assign next_line = candidate_rehome ? core_waiting[candidate_port] : ring_empty[candidate_port];
+  assign ways_ok = next_line ? free != '0 : free_count >= (WAY_BITS + 1)'(2);
 
   assign offer = candidate_valid;
   assign grant = candidate_valid && credit_held && !refetch_ready && ways_ok;
-  assign grant_line = pf_line[candidate_port];
-  assign grant_slot = {candidate_port, ring_tail[candidate_port]};
+  assign grant_line = candidate_rehome ? home_line[candidate_port] : pf_line[candidate_port];
+  assign grant_slot = {candidate_port, candidate_rehome ? head_index[candidate_port] : ring_tail[candidate_port]};
+
+  // EVICTION REQUEST
+  // A next line that finds its set full while its core waits asks the tag bank to
+  // evict the head line of a port whose core waits on nothing.
+  logic starving;
+
+  assign starving = candidate_valid && free == '0 && next_line && core_waiting[candidate_port];
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      evict_request <= 1'b0;
+    end
+    else begin
+      evict_request <= starving;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (starving) begin
+      evict_set <= candidate_set;
+    end
+  end
 
   // ALLOCATION REGISTERS
   // The record is loaded whenever a candidate is judged, so that the grant, which
@@ -186,7 +233,7 @@ module sb_l2_alloc #(
     else begin
       alloc_valid <= grant;
       pf_ack <= '0;
-      if (grant) begin
+      if (grant && !candidate_rehome) begin
         pf_ack[candidate_port] <= 1'b1;
       end
     end
@@ -203,6 +250,45 @@ module sb_l2_alloc #(
       alloc_step <= pf_step[candidate_port];
       alloc_rotate <= pf_rotate[candidate_port];
       alloc_ends <= pf_ends[candidate_port];
+      alloc_rehome <= candidate_rehome;
+    end
+  end
+
+  // EVICTED HEADS
+  // The tag bank hands over the line of each head that it evicts. The port's head
+  // cannot move while it is QUEUED, so the head index names the slot at the grant.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      home_valid <= '0;
+    end
+    else begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (evict_valid && evict_slot[7:5] == PORT_BITS'(p)) begin
+          home_valid[p] <= 1'b1;
+        end
+        else if (grant && candidate_rehome && candidate_port == PORT_BITS'(p)) begin
+          home_valid[p] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (evict_valid && evict_slot[7:5] == PORT_BITS'(p)) begin
+        home_line[p] <= evict_line;
+      end
+    end
+  end
+
+  assign rehome_pending = home_valid != '0;
+
+  // Only a VALID head is evicted, so a port loses at most one line at a time, and
+  // that line stays its head until it has a way again.
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      assert (!(evict_valid && home_valid[evict_slot[7:5]]));
+      assert (!(evict_valid && evict_slot[4:0] != head_index[evict_slot[7:5]]));
     end
   end
 

@@ -32,6 +32,15 @@ module sb_l2_link (
   output logic [5:0]       alloc_query_set,
   input  logic [3:0]       way_free,
 
+  // EVICTION
+  input  logic [7:0]       core_waiting,
+  input  logic [7:0][4:0]  head_index,
+  output logic             evict_request,
+  output logic [5:0]       evict_set,
+  input  logic             evict_valid,
+  input  logic [7:0]       evict_slot,
+  input  logic [33:0]      evict_line,
+
   // ALLOCATION EVENT
   output logic             alloc_valid,
   output logic [7:0]       alloc_slot,
@@ -110,10 +119,13 @@ module sb_l2_link (
   end
 
   // The rotate bits load by port, so that synthesis gives each port's 32 bits one clock
-  // gate rather than leaving 256 single-bit enables ungated.
+  // gate rather than leaving 256 single-bit enables ungated. An evicted head keeps its
+  // bit when it gets a way again.
+  logic alloc_rehome;
+
   always_ff @(posedge l2_clk) begin
     for (int p = 0; p < PORTS; p++) begin
-      if (alloc_valid && alloc_slot[7:5] == 3'(p)) begin
+      if (alloc_valid && !alloc_rehome && alloc_slot[7:5] == 3'(p)) begin
         slot_rotate[32 * p +: 32] <= (slot_rotate[32 * p +: 32] & ~(32'd1 << alloc_slot[4:0]))
                                      | (32'(alloc_rotate) << alloc_slot[4:0]);
       end
@@ -160,6 +172,7 @@ module sb_l2_link (
   logic        grant;
   logic [33:0] grant_line;
   logic [7:0]  grant_slot;
+  logic        rehome_pending;
 
   sb_l2_alloc #(
     .PORTS (PORTS),
@@ -180,6 +193,14 @@ module sb_l2_link (
     .ring_tail       (ring_tail),
     .alloc_query_set (alloc_query_set),
     .way_free        (way_free),
+    .core_waiting    (core_waiting),
+    .head_index      (head_index),
+    .evict_request   (evict_request),
+    .evict_set       (evict_set),
+    .evict_valid     (evict_valid),
+    .evict_slot      (evict_slot),
+    .evict_line      (evict_line),
+    .rehome_pending  (rehome_pending),
     .credit_held     (credit_held),
     .refetch_ready   (refetch_ready),
     .offer           (offer),
@@ -195,7 +216,8 @@ module sb_l2_link (
     .alloc_last      (alloc_last),
     .alloc_step      (alloc_step),
     .alloc_rotate    (alloc_rotate),
-    .alloc_ends      (alloc_ends)
+    .alloc_ends      (alloc_ends),
+    .alloc_rehome    (alloc_rehome)
   );
 
   // REQUEST REGISTER
@@ -249,12 +271,14 @@ module sb_l2_link (
 
   // L2 UNIT CLOCK
   // The unit holds while the link is up, no beat or credit arrives or is registered, no
-  // request is in the register, and no record or refetch waits for the allocator.
+  // request is in the register, and no record, evicted head or refetch waits for the
+  // allocator.
   logic l2_enable;
 
   assign l2_enable = core_reset || !l2_link_ready || l2_fill_valid || pin_fill_valid || fill_valid
                      || l2_credit || credit_in || l2_req_valid || ev_refetch || refetch_ready
-                     || (|pf_valid) || offer || alloc_valid;
+                     || (|pf_valid) || offer || alloc_valid
+                     || evict_valid || evict_request || rehome_pending;
 
   sb_clock_gate u_gate (
     .clk         (clk),

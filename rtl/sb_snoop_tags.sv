@@ -26,6 +26,15 @@ module sb_snoop_tags (
   input  logic [7:0][5:0] retire_set,
   input  logic [7:0][1:0] retire_way,
 
+  // EVICTION
+  input  logic            evict_request,
+  input  logic [5:0]      evict_set,
+  input  logic [7:0][4:0] head_index,
+  input  logic [7:0]      head_evictable,
+  output logic            evict_valid,
+  output logic [7:0]      evict_slot,
+  output logic [33:0]     evict_line,
+
   // HITS
   output logic [3:0]      hit_valid,
   output logic [3:0][7:0] hit_slot,
@@ -51,6 +60,7 @@ module sb_snoop_tags (
   localparam int REFETCH_DEPTH = 4;
   localparam int USED_BITS     = $clog2(REFETCH_DEPTH + 1);
 
+  localparam logic [1:0] OUTCOME_NOW  = 2'd1;
   localparam logic [1:0] OUTCOME_WAIT = 2'd2;
 
   // Line bits 5:0 XOR line bits 6 to 11 in reverse order.
@@ -60,6 +70,16 @@ module sb_snoop_tags (
       index[i] = line[i] ^ line[11 - i];
     end
     return index;
+  endfunction
+
+  // Line of a tag entry: the set holds the low six line bits folded with the
+  // tag's low six.
+  function automatic logic [33:0] entry_line(input logic [27:0] tag, input logic [5:0] set);
+    logic [5:0] low;
+    for (int i = 0; i < 6; i++) begin
+      low[i] = set[i] ^ tag[5 - i];
+    end
+    return {tag, low};
   endfunction
 
   // GATED CLOCKS
@@ -96,17 +116,28 @@ module sb_snoop_tags (
   assign head_pop = head_valid && &refetch_room;
 
   // STAGE S1
-  logic        s1_valid;
+  // An eviction probe reads a set through the snoop stages when no snoop is ready to
+  // move, one probe at a time. It carries its set as a line whose upper set bits are
+  // zero, so that set_index gives the set back.
+  logic        s1_valid;   // snoop or probe
+  logic        s1_probe;
   logic [33:0] s1_line;
   logic [7:0]  s1_id;
   logic [5:0]  s1_set;
+  logic        probe_take;
+  logic        s2_probe;
+  logic        s3_probe;
+
+  assign probe_take = evict_request && !head_pop && !s1_probe && !s2_probe && !s3_probe;
 
   always_ff @(posedge snoop_clk) begin
     if (core_reset) begin
       s1_valid <= 1'b0;
+      s1_probe <= 1'b0;
     end
     else begin
-      s1_valid <= head_pop;
+      s1_valid <= head_pop || probe_take;
+      s1_probe <= probe_take;
     end
   end
 
@@ -114,6 +145,9 @@ module sb_snoop_tags (
     if (head_pop) begin
       s1_line <= head_line;
       s1_id <= head_id;
+    end
+    else if (probe_take) begin
+      s1_line <= {28'd0, evict_set};
     end
   end
 
@@ -148,19 +182,23 @@ module sb_snoop_tags (
   logic [7:0]      s2_set_upper;  // one-hot set bits 5:3
   logic [7:0]      s2_set_lower;  // one-hot set bits 2:0
 
+  // The eviction clears its way as a ninth retirement.
+  logic [5:0] evicted_set;
+  logic [1:0] evicted_way;
+
   sb_snoop_way_bits #(
     .SETS  (SETS),
     .WAYS  (WAYS),
-    .PORTS (PORTS)
+    .PORTS (PORTS + 1)
   ) u_way_bits (
     .clk           (clk),
     .core_reset    (core_reset),
     .alloc_valid   (alloc_valid),
     .alloc_set     (alloc_set),
     .alloc_way     (alloc_way),
-    .retire_valid  (retire_valid),
-    .retire_set    (retire_set),
-    .retire_way    (retire_way),
+    .retire_valid  ({evict_valid, retire_valid}),
+    .retire_set    ({evicted_set, retire_set}),
+    .retire_way    ({evicted_way, retire_way}),
     .query_set     (alloc_query_set),
     .query_bits    (query_bits),
     .compare_upper (s2_set_upper),
@@ -204,9 +242,11 @@ module sb_snoop_tags (
   always_ff @(posedge snoop_clk) begin
     if (core_reset) begin
       s2_valid <= 1'b0;
+      s2_probe <= 1'b0;
     end
     else begin
       s2_valid <= s1_valid;
+      s2_probe <= s1_probe;
     end
   end
 
@@ -253,27 +293,81 @@ module sb_snoop_tags (
   logic [33:0]          s3_line;
   logic [7:0]           s3_id;
 
+  // VICTIM
+  // A probe takes the lowest way of a full set whose line is the VALID head of a
+  // port with no request, and only when no hit acts in this cycle, since such a hit
+  // could be changing that head. The owner's state cannot change before the act in
+  // S3, so the probe acts there like a snoop hit on that one way.
+  logic [WAYS-1:0]       victim_ok;
+  logic [WAYS-1:0]       victim;
+  logic [33:0]           victim_line;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      victim_ok[w] = head_evictable[stored_slot[w][7:5]]
+                     && head_index[stored_slot[w][7:5]] == stored_slot[w][4:0];
+    end
+  end
+
+  always_comb begin
+    victim = '0;
+    if (&compare_bits && s3_hit == '0) begin
+      for (int w = WAYS - 1; w >= 0; w--) begin
+        if (victim_ok[w]) begin
+          victim = '0;
+          victim[w] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    victim_line = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      victim_line = victim_line | (entry_line(stored_tag[w], s2_set) & {34{victim[w]}});
+    end
+  end
+
   always_ff @(posedge snoop_clk) begin
     if (core_reset) begin
       s3_valid <= 1'b0;
+      s3_probe <= 1'b0;
       s3_hit <= '0;
     end
     else begin
       s3_valid <= s2_valid;
-      s3_hit <= s2_valid ? compare_hit : '0;
+      s3_probe <= s2_probe;
+      s3_hit <= s2_probe ? victim : s2_valid ? compare_hit : '0;
     end
   end
 
   always_ff @(posedge snoop_clk) begin
     if (s2_valid) begin
       s3_slot <= compare_slot;
-      s3_line <= s2_line;
+      s3_line <= s2_probe ? victim_line : s2_line;
       s3_id <= s2_id;
     end
   end
 
   assign hit_valid = s3_hit;
   assign hit_slot = s3_slot;
+
+  // EVICTION
+  // The victim's port answers the probe's hit as a snoop hit on a VALID slot, but
+  // nothing is queued for a refetch and nothing is acknowledged. The line goes to the
+  // allocator, which fetches it again once the slot has a way.
+  always_comb begin
+    evict_slot = '0;
+    evicted_way = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      evict_slot = evict_slot | (s3_slot[w] & {8{s3_hit[w]}});
+      evicted_way = evicted_way | (2'(w) & {2{s3_hit[w]}});
+    end
+  end
+
+  assign evict_valid = s3_probe && s3_hit != '0;
+  assign evict_line = s3_line;
+  assign evicted_set = set_index(s3_line);
 
   // ACKNOWLEDGE AND EVENTS
   logic [WAYS-1:0] refetch_push;
@@ -284,7 +378,7 @@ module sb_snoop_tags (
       ev_snoop_hit <= 1'b0;
     end
     else begin
-      snp_ack_valid <= s3_valid;
+      snp_ack_valid <= s3_valid && !s3_probe;
       ev_snoop_hit <= |refetch_push;
     end
   end
@@ -306,7 +400,7 @@ module sb_snoop_tags (
   logic [WAYS-1:0]                way_pick;
 
   for (genvar w = 0; w < WAYS; w++) begin : gen_refetch
-    assign refetch_push[w] = hit_valid[w] && hit_outcome[w] != '0;
+    assign refetch_push[w] = hit_valid[w] && hit_outcome[w] != '0 && !s3_probe;
 
     sb_snoop_refetch #(
       .DEPTH     (REFETCH_DEPTH),
@@ -365,7 +459,7 @@ module sb_snoop_tags (
 
   assign snoop_enable = core_reset || snp_valid || head_valid || ev_snoop || !snp_ready
                         || s1_valid || s2_valid || s3_valid || snp_ack_valid
-                        || alloc_valid || last_valid;
+                        || alloc_valid || last_valid || evict_request;
   assign refetch_enable = core_reset || (|s3_hit) || refetch_ready || complete_valid;
 
   sb_clock_gate u_snoop_gate (
@@ -381,5 +475,14 @@ module sb_snoop_tags (
     .test_enable (scan_en),
     .gated_clk   (refetch_clk)
   );
+
+  // The owner of a probe's hit found its slot VALID.
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      for (int w = 0; w < WAYS; w++) begin
+        assert (!(s3_probe && hit_valid[w] && hit_outcome[w] != OUTCOME_NOW));
+      end
+    end
+  end
 
 endmodule

@@ -41,6 +41,9 @@ module sb_stream_port #(
   output logic                ring_free,
   output logic                ring_empty,
   output logic [4:0]          ring_tail,
+  output logic [4:0]          head_index,
+  output logic                head_evictable,
+  output logic                core_waiting,
   output logic                retire_valid,
   output logic [5:0]          retire_set,
   output logic [1:0]          retire_way,
@@ -207,7 +210,7 @@ module sb_stream_port #(
               end
             end
             QUEUED: begin
-              if (slot_refetch[GROUP_SLOTS * g + j]) begin
+              if (slot_refetch[GROUP_SLOTS * g + j] || slot_alloc[GROUP_SLOTS * g + j]) begin
                 state[j] <= PENDING;
                 stale[j] <= slot_hit[GROUP_SLOTS * g + j];
               end
@@ -230,11 +233,15 @@ module sb_stream_port #(
   end
 
   // LINE RECORDS
+  // An allocation that names a QUEUED slot gives an evicted head a way again. Only
+  // the way changes, since the line and its record stay.
   always_ff @(posedge port_clk) begin
     for (int i = 0; i < SLOTS; i++) begin
       if (slot_alloc[i]) begin
         slot_set[i] <= alloc_set;
         slot_way[i] <= alloc_way;
+      end
+      if (slot_alloc[i] && slot_state[i] == FREE) begin
         slot_first[i] <= alloc_first;
         slot_last[i] <= alloc_last;
         slot_step[i] <= alloc_step;
@@ -287,11 +294,14 @@ module sb_stream_port #(
   logic [5:0] ring_next;   // wrap bit and index of the tail
   logic [5:0] ring_count;
   logic       alloc_here;
+  logic       alloc_tail;
 
   assign alloc_here = alloc_valid && alloc_slot[7:5] == PORT_ID;
+  assign alloc_tail = alloc_here && slot_state[alloc_slot[4:0]] == FREE;
   assign ring_count = ring_next - ring_head;
   assign ring_tail = ring_next[4:0];
   assign ring_empty = ring_count == '0;
+  assign head_index = ring_head[4:0];
 
   // The slot retired at the previous edge is not offered yet. Its way keeps its
   // allocation bit until the next edge, so a snoop hit can still name the slot in
@@ -301,7 +311,7 @@ module sb_stream_port #(
   // Reset is part of the enable here and below, because synthesis gates no register
   // whose reset overrides its enable.
   always_ff @(posedge port_clk) begin
-    if (core_reset || alloc_here) begin
+    if (core_reset || alloc_tail) begin
       ring_next <= core_reset ? '0 : ring_next + 6'd1;
     end
     if (core_reset || retire) begin
@@ -505,6 +515,13 @@ module sb_stream_port #(
     end
   end
 
+  // EVICTABLE HEAD
+  // A core that has no request here waits on nothing that this port holds, so
+  // the allocator may take the way of the port's head line for another port's
+  // next line. The head is then fetched again like a snooped line.
+  assign core_waiting = request_count != '0 || q_valid || m_valid || squash_mode;
+  assign head_evictable = !core_waiting && slot_readable[ring_head[4:0]];
+
   // PORT CLOCK
   // The port's flops hold while it has no request, no element in flight and no squash
   // under way, and no event names one of its slots. Retirement, the stream end and a
@@ -533,5 +550,16 @@ module sb_stream_port #(
     .test_enable (scan_en),
     .gated_clk   (port_clk)
   );
+
+  // An allocation takes the FREE tail or gives a QUEUED head its way back, and no
+  // snoop can still name that slot through its old way.
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        assert (!(slot_alloc[i] && slot_state[i] != FREE && slot_state[i] != QUEUED));
+        assert (!(slot_alloc[i] && slot_hit[i]));
+      end
+    end
+  end
 
 endmodule

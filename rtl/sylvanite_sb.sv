@@ -166,6 +166,16 @@ module sylvanite_sb #(
   logic [7:0]        ring_free;
   logic [7:0]        ring_empty;
   logic [7:0][4:0]   ring_tail;
+  logic [7:0][4:0]   head_index;
+  logic [7:0]        head_evictable;
+  logic [7:0]        core_waiting;
+
+  // EVICTION
+  logic              evict_request;
+  logic [5:0]        evict_set;
+  logic              evict_valid;
+  logic [7:0]        evict_slot;
+  logic [33:0]       evict_line;
 
   // ALLOCATION EVENT
   logic              alloc_valid;
@@ -316,6 +326,9 @@ module sylvanite_sb #(
       .ring_free      (ring_free[p]),
       .ring_empty     (ring_empty[p]),
       .ring_tail      (ring_tail[p]),
+      .head_index     (head_index[p]),
+      .head_evictable (head_evictable[p]),
+      .core_waiting   (core_waiting[p]),
       .retire_valid   (retire_valid[p]),
       .retire_set     (retire_set[p]),
       .retire_way     (retire_way[p]),
@@ -370,6 +383,13 @@ module sylvanite_sb #(
     .retire_valid    (retire_valid),
     .retire_set      (retire_set),
     .retire_way      (retire_way),
+    .evict_request   (evict_request),
+    .evict_set       (evict_set),
+    .head_index      (head_index),
+    .head_evictable  (head_evictable),
+    .evict_valid     (evict_valid),
+    .evict_slot      (evict_slot),
+    .evict_line      (evict_line),
     .hit_valid       (hit_valid),
     .hit_slot        (hit_slot),
     .hit_outcome     (hit_outcome),
@@ -411,6 +431,13 @@ module sylvanite_sb #(
     .ring_tail       (ring_tail),
     .alloc_query_set (alloc_query_set),
     .way_free        (way_free),
+    .core_waiting    (core_waiting),
+    .head_index      (head_index),
+    .evict_request   (evict_request),
+    .evict_set       (evict_set),
+    .evict_valid     (evict_valid),
+    .evict_slot      (evict_slot),
+    .evict_line      (evict_line),
     .alloc_valid     (alloc_valid),
     .alloc_slot      (alloc_slot),
     .alloc_set       (alloc_set),
