@@ -98,12 +98,16 @@ that is only an upper bound).
        line in that set waits for a way that only a blocked core can free: two cores that
        wait on each other hang.
      - high
-     - The last free way of a set is kept for a port whose ring is empty, that is, for the
-       line its core needs next (spec, Allocation). Still open: five or more ports whose
-       next lines share one set, with the four that hold ways all waiting on the fifth,
-       would still hang. Only evicting a line that no waiting core needs would close it.
-     - bench run ``sets`` (two cores on a 256 KB stride); set-reservation model, which
-       hangs without the rule
+     - The last free way of a set is kept for the line a port needs next (spec,
+       Allocation). That left a hang: four ways held by lines of cores that all wait on
+       another core whose next line is in the same set. A waiting port whose next line
+       finds its set full now takes the way of the VALID head of a port whose core has no
+       request, and that head gets a way and is fetched again later (spec, Eviction of an
+       idle head).
+     - bench run ``sets`` (two cores on a 256 KB stride); bench run ``sets_five`` (four
+       cores waiting on a fifth), not yet written; set-reservation model with five ports,
+       which completes every run in 3,269,031 states with the eviction and finds the hang
+       without it (spec, Verification)
    * - 12
      - An asynchronous assertion of ``axil_rst_n`` or ``rst_n`` changes register-block
        outputs inside the setup window of descriptor flops that are not in reset.

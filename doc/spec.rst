@@ -46,13 +46,13 @@ Units
      - 7,200
    * - snoop tag bank
      - 4 ``fakeregfile_64x64`` (one per way) behind two-port wrappers, snoop queue, 4-way
-       compare, way allocation bits, registered hits, refetch queues
+       compare, way allocation bits, registered hits, refetch queues, eviction probe
      - ``u_tags``
      - 4,000
      - 6,200
    * - L2 request and fill
      - credit counter, allocator, refetch-over-prefetch arbiter, request register, fill
-       beat registers, each slot's rotate bit
+       beat registers, each slot's rotate bit, the lines of evicted heads
      - ``u_l2``
      - 3,000
      - 1,800
@@ -156,6 +156,9 @@ snoop hit                  PENDING, not stale        stale set, refetch queued t
 snoop hit                  PENDING and stale, QUEUED unchanged
 refetch sent               QUEUED                    PENDING
 retirement                 VALID                     FREE
+eviction                   VALID, the head of a      QUEUED without a way, line to the allocator
+                           port with no request
+way given back             QUEUED without a way      PENDING, request sent
 ========================== ========================= ==============================================
 
 Events that meet one slot in the same cycle:
@@ -241,11 +244,11 @@ Allocation
 The allocator in the L2 unit takes one line record a cycle from the ports' prefetching
 descriptors, round robin, when all of these hold:
 
-- the port's ring has a free slot
+- the port's ring has a free slot, unless the line is an evicted head (below)
 - a credit is held
 - no refetch is waiting
-- the line's set has a free way, and, unless the port's ring is empty, at least two free
-  ways
+- the line's set has a free way, and, unless the port needs the line next (see below), at
+  least two free ways
 
 It takes the lowest free way, writes the tag and slot into that way's macro, sets the way's
 allocation bit, writes the line record into the slot at the ring's tail with state PENDING,
@@ -260,12 +263,111 @@ more than one port at unit stride needs and more than the L2's one line every tw
 can feed to a port at a large stride.
 
 A prefetch that finds its set full waits and is offered again. The last free way of a set
-is kept for a port whose ring is empty, that is, for the line that its core needs next.
-Look-ahead lines can therefore never fill a set and block another port's next line, which
-would otherwise hang two cores that wait on each other. Sets fill when more than three
-streams' look-ahead lines share a set, for example eight streams on one 256 KB stride, or
-four or more streams on 4 KB strides whose bases agree in byte bits 17:12. Throughput is lost
-only when the rings can no longer hold enough look-ahead to cover the L2's latency.
+is kept for the line that a port needs next: the next line of a port whose ring is empty,
+or an evicted head (below) whose core waits for it. Look-ahead lines can therefore never
+fill a set and block another port's next line, which would otherwise hang two cores that
+wait on each other. Sets fill when more than three streams' look-ahead lines share a set,
+for example eight streams on one 256 KB stride, or four or more streams on 4 KB strides
+whose bases agree in byte bits 17:12. Throughput is lost only when the rings can no longer
+hold enough look-ahead to cover the L2's latency.
+
+Eviction of an idle head
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reservation does not keep a set from filling with lines that no core will read soon.
+Four ways can hold the lines of cores that all wait on another core, for example at a
+barrier, and that core's next line may fall in the same set. Its port then never gets a
+way (design review, row 11). Three waiting cores are enough when one of them holds a
+look-ahead line there as well.
+
+A port whose core waits may therefore take the way of a line that no waiting core needs.
+A core waits while its port holds an accepted request, has an element in Q or M, or is in
+squash mode (``core_waiting``). The rule:
+
+- When the allocator judges a port's next line, finds no free way in its set, and the
+  port's core waits, it asks the tag bank to evict a line of that set.
+- The tag bank takes the lowest way whose line is VALID and is the head of a port whose
+  core does not wait (``head_evictable``). If there is none, nothing happens, and the
+  allocator asks again the next time it judges that line.
+- The victim's port sees a snoop hit on a VALID slot, so the slot becomes QUEUED. Nothing
+  is queued for a refetch and nothing is acknowledged. The way's bit clears, and the line
+  goes to the allocator, which keeps one line for each port.
+- The waiting port takes the freed way by an ordinary allocation.
+- The allocator offers an evicted head before the port's next record. It takes a way like
+  any allocation, the last free one only if the head's core waits. It writes the tag and
+  slot, sets the way's bit, and sends the request with a credit. The port sets the slot
+  PENDING and records the new way. Its tail, the slot's line record and the L2 unit's
+  rotate bit stay as they were, and the descriptor is not acknowledged.
+
+Only a VALID head is taken. A PENDING or QUEUED line has a fill or a refetch under way and
+becomes VALID without help, and the allocator asks again until it does. A VALID slot has
+neither, so no fill can land in the slot after the eviction and no refetch entry names it.
+Because only heads are taken, each port has at most one line without a way, and that line
+stays its head until it is read: the head does not move while it is not VALID. The
+allocator therefore keeps only the line, and takes the slot from the port's head index
+when it gives the way back. Nothing is lost by taking heads only, because a full set
+always holds a head or a line just retired. The last free way goes only to a next line,
+and such a line is its port's head until it is retired.
+
+The probe runs through the snoop stages:
+
+=========== ==========================================================================
+edge, cycle action
+=========== ==========================================================================
+cycle c     the allocator judges a waiting port's next line, and its set is full
+e(c+1)      the request and its set are registered
+cycle c+1   the probe moves to S1 if no snoop moves there and no probe is in S1 to S3
+cycle c+2   tag macros read (S2). A way is taken if the set is full, no hit acts in
+            this cycle, and its slot is the head of a port whose head is evictable
+cycle c+3   act (S3): a hit on that way alone, answered by the port as for a snoop
+e(c+4)      slot QUEUED, the way's bit cleared as a ninth retirement, line in the
+            allocator
+cycle c+4   the freed way can be judged free, and the earliest allocation of it is
+            presented in cycle c+5
+=========== ==========================================================================
+
+A probe never delays a snoop, since it moves to S1 only when the snoop queue's head does
+not. It produces no acknowledge, no refetch and no event count.
+
+Data. The victim's port had no request, element in flight or squash mode in cycle c+2,
+and a request taken in cycle c+2 loads Q at e(c+4) at the earliest, so no element of the
+victim is in Q, M or O when it is evicted and nothing is squashed. The commit pointer
+stays on the head, so the port goes on from the element after the last one delivered,
+read from the new fill. No element is delivered twice, lost or out of order, and the
+interface's rule that only a snooped line is squashed still holds. A snoop of the line
+while the slot has no way finds no tag and is acknowledged at once, which is correct
+because the slot holds nothing readable and the new request follows the tag write, as
+for any allocation (see Tag writes racing a snoop). A snoop that read the tags before
+e(c+4) still hits the old way and finds the slot QUEUED with no refetch sent, which
+changes nothing. The way given back is written at least two cycles after the last snoop
+that could still name the slot through its old way, so an allocation never meets a hit on
+its own slot. The RTL asserts this.
+
+Events in the same cycle:
+
+- Retirement. The victim's port has no element in M in cycles c+2 and c+3, so it retires
+  nothing then. The eviction clears its way through a lane of its own.
+- Snoop hit. A hit that acts in cycle c+2 could be changing the victim, so the probe
+  takes no way in that cycle. In cycle c+3 the probe itself is in S3. A later hit on the
+  old way finds the slot QUEUED or no tag at all.
+- Fill completion and refetch never name a VALID slot.
+- Allocation. The way's bit is set until e(c+4), so no allocation takes that way before
+  cycle c+5, and a bit is never set and cleared at the same edge.
+
+Progress. An eviction needs a waiting core on one side and a core with no request on the
+other, so two waiting ports never evict each other. The evicting port's line is the one
+its core waits for, and the core goes on waiting until it has an element of that line, so
+the line cannot be evicted before it has delivered. An evicted head whose core does not
+wait cannot take the last free way, so it cannot take back the way that its eviction
+freed. An eviction happens only in a full set and frees one way, so once a set has been
+full it has two free ways again only after a delivery. An idle evicted head, which needs
+two, stays without a way until then, and each eviction uses up one VALID head of an idle
+port. Without a delivery such a head appears only where an empty ring takes a last way,
+once for each port, so the evictions between two deliveries are bounded. A port whose core
+waits on a full set either evicts, or finds every head there belonging to a waiting port,
+still being filled or being retired, and those make progress by themselves. The
+set-reservation model checks both points (see Verification): it finds no cycle of states
+without a delivery, and at most four evictions between two deliveries.
 
 Retirement
 ~~~~~~~~~~
@@ -486,14 +588,16 @@ register block, the event counters and the gates themselves are clocked.
      - beat 1 of a fill, a listed line, a completion shown
    * - snoop
      - snoop queue, S1 to S3, acknowledge, last allocation write
-     - a snoop offered, queued or in flight, ``snp_ready`` low, an allocation
+     - a snoop offered, queued or in flight, ``snp_ready`` low, an allocation, an eviction
+       request
    * - refetch
      - the four refetch queues
      - a registered hit, a ready entry, a fill completion
    * - L2 unit
      - pin and fill registers, credits, allocator, request register, rotate bits
      - link not yet ready, a fill beat or credit at the pins or registered, a request in
-       the register, a line record or refetch waiting, a candidate or allocation
+       the register, a line record, evicted head or refetch waiting, a candidate or
+       allocation, an eviction request or its result
 
 Each enable is a superset of the unit's events, so a unit sees exactly the edges that
 change its state on the free clock. Its terms are registers or short decodes of them,
@@ -552,6 +656,32 @@ Testbench runs and figures (the testbench defines its steady-state windows, each
 - ``port_elements_per_cycle``: no fills, unit and 64-byte stride, slowest port, at least 1.0
 - ``element_latency_cycles`` and ``snoop_ack_cycles``: latency run, at most 5
 
+The eviction of an idle head needs a bench run of its own, ``sets_five``: four cores each
+read the head of their stream in one set and then wait for a fifth core, whose next line
+falls in the same set, and the held lines are written remotely while they have no way.
+That run is not yet in the bench. Until it is, the ``sets`` run is the only one that
+evicts (runs, rtl_eviction).
+
+The set-reservation model (``make model-set-reserve``) has five ports streaming lines of
+one set of four ways. Cores 0 to 3 each hold back one element until core 4 has read one of
+its own. It leaves out snoops, refetches, credits and timing, and takes the probe as one
+step. Run with ``MODEL_THREADS=3`` on commit 41f73d1:
+
+=================== ================================== =========== ========
+allocator           result                             states      time
+=================== ================================== =========== ========
+with the eviction   no error, at most four evictions   3,269,031   103 s
+                    between two deliveries
+without it          deadlock: port 0 holds its head    about       under
+                    and a look-ahead line, ports 1     20,000      1 s
+                    and 2 their heads, port 4 waits
+=================== ================================== =========== ========
+
+The second row is ``make model-set-reserve-hang``, which fails unless the checker finds
+the deadlock. The snoop pipeline model does not include the eviction, so its races with
+snoops (Eviction of an idle head) are argued here and checked by assertions in the RTL,
+not by a model.
+
 RTL freeze
 ~~~~~~~~~~
 
@@ -560,6 +690,14 @@ idle-power figure called for, and the testbench cases for the mutants that it ex
 The first full pass through routing and sign-off ran on the RTL before it (commit
 d4676fd). From the freeze on, every RTL change names the report, review finding or failing
 test behind it, in its commit message and in the run record.
+
+======= ============================================================= ====================
+commit  change                                                        reason
+======= ============================================================= ====================
+49296d4 a waiting port whose next line finds its set full evicts the  design review,
+        VALID head of a port with no request (Eviction of an idle     row 11
+        head)
+======= ============================================================= ====================
 
 Unit interfaces
 ---------------
@@ -591,12 +729,22 @@ signal                         from, to      meaning
                                table
 ``ring_free``, ``ring_empty``, port, L2 unit ring has a free slot, ring holds no allocated
 ``ring_tail``                                slot, index of the next slot to allocate
+``core_waiting``               port, L2 unit the port holds an accepted request, has an
+                                             element in Q or M, or is in squash mode
+``head_index``,                port, tags,   ring index of the head; the head is VALID and
+``head_evictable``             L2 unit       ``core_waiting`` is low
+``evict_request``, ``_set``    L2 unit, tags registered: a waiting port's next line found
+                                             set ``evict_set`` full, so the tags probe it
+``evict_valid``, ``_slot``,    tags, L2 unit cycle 3 of a probe: slot ``evict_slot`` loses
+``_line``                                    its way, and ``evict_line`` is its line
 ``alloc_*``                    L2 unit,      allocation of slot ``alloc_slot`` (port
                                ports, tags   ``alloc_slot[7:5]``, ring index
                                              ``alloc_slot[4:0]``) with its line record and
                                              tag entry; the tags write the macro and set the
                                              allocation bit, the port writes the slot as
-                                             PENDING and advances its tail
+                                             PENDING and advances its tail; an allocation
+                                             of a QUEUED slot gives an evicted head its way
+                                             back, and the port writes only the way
 ``alloc_query_set``,           L2 unit, tags combinational: allocation bits of a set, inverted
 ``way_free``
 ``refetch_ready``, ``_slot``,  tags, L2 unit a ready refetch entry
@@ -604,7 +752,8 @@ signal                         from, to      meaning
 ``refetch_take``               L2 unit,      the refetch was sent in this cycle: the tags drop
                                tags, ports   the entry, the port sets the slot PENDING
 ``hit_valid``, ``hit_slot``    tags, ports   cycle 3 of a snoop: the ways that hit, after the
-                                             re-evaluation, and their slots
+                                             re-evaluation, and their slots; of a probe: the
+                                             evicted way and its slot
 ``hit_outcome``                ports, tags   combinational answer of the owning port for each
                                              hit way: 0 none, 1 refetch now (slot was VALID),
                                              2 refetch when the fill is in (slot was PENDING
