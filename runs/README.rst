@@ -69,7 +69,8 @@ The balanced clock tree and the routing-layer adjustments were tried on the same
 database in `cts_balance`_ (4 threads, up to global route).
 
 Testbench runs that changed the design are recorded too: `bench_bank_priority`_ and
-`bench_credits`_, and the mutant and coverage runs in `bench_mutants`_.
+`bench_credits`_, and the mutant and coverage runs in `bench_mutants`_. The RTL change for
+design review row 11, the eviction of an idle head, is in `rtl_eviction`_.
 
 .. _place_nd16: place_nd16.rst
 .. _place_nd12: place_nd12.rst
@@ -78,6 +79,7 @@ Testbench runs that changed the design are recorded too: `bench_bank_priority`_ 
 .. _bench_credits: bench_credits.rst
 .. _first_pass_progress: first_pass_progress.rst
 .. _bench_mutants: bench_mutants.rst
+.. _rtl_eviction: rtl_eviction.rst
 .. _first_pass_route: first_pass_route.rst
 .. _place_clock_gating: place_clock_gating.rst
 .. _cts_balance: cts_balance.rst
