@@ -344,6 +344,12 @@ This table gives the outcome wherever two requests can meet on one address or re
    * - prefetch against refetch
      - A refetch is sent before any prefetch that is waiting in the same cycle. Both need
        a credit.
+   * - a full set against a waiting core
+     - When a core waits for a line whose set is full, the buffer may drop the next line
+       of a port whose core has no request outstanding, and request that line again for
+       the same slot when it has a way for it. The L2 then sees a second request for a
+       line without a snoop between them. The elements that the core had not yet read
+       come from the second fill, and none carries squash.
    * - AXI4-Lite write against a running stream
      - A write to BASE_LO, BASE_HI, STRIDE, COUNT or CTRL of an active descriptor is
        refused with SLVERR and has no effect. A write that meets the completion of that

@@ -263,8 +263,8 @@ more than one port at unit stride needs and more than the L2's one line every tw
 can feed to a port at a large stride.
 
 A prefetch that finds its set full waits and is offered again. The last free way of a set
-is kept for the line that a port needs next: the next line of a port whose ring is empty,
-or an evicted head (below) whose core waits for it. Look-ahead lines can therefore never
+is kept for the line that a port needs next, which is the next line of a port whose ring
+is empty, or an evicted head (below) whose core waits for it. Look-ahead lines can therefore never
 fill a set and block another port's next line, which would otherwise hang two cores that
 wait on each other. Sets fill when more than three streams' look-ahead lines share a set,
 for example eight streams on one 256 KB stride, or four or more streams on 4 KB strides
@@ -303,11 +303,17 @@ Only a VALID head is taken. A PENDING or QUEUED line has a fill or a refetch und
 becomes VALID without help, and the allocator asks again until it does. A VALID slot has
 neither, so no fill can land in the slot after the eviction and no refetch entry names it.
 Because only heads are taken, each port has at most one line without a way, and that line
-stays its head until it is read: the head does not move while it is not VALID. The
+stays its head until it is read, since the head moves only past a VALID slot. The
 allocator therefore keeps only the line, and takes the slot from the port's head index
 when it gives the way back. Nothing is lost by taking heads only, because a full set
 always holds a head or a line just retired. The last free way goes only to a next line,
 and such a line is its port's head until it is retired.
+
+The eviction reuses the snoop path for the invalidation, and the allocation path for the
+new request, but not the refetch queues. An evicted line may wait long for a way, and an
+entry held in a refetch queue for that time would take the room that the snoop queue needs
+to move a snoop on (see Refetch). A refetch also keeps the slot's way, which an evicted
+head no longer has.
 
 The probe runs through the snoop stages:
 
@@ -326,8 +332,10 @@ cycle c+4   the freed way can be judged free, and the earliest allocation of it 
             presented in cycle c+5
 =========== ==========================================================================
 
-A probe never delays a snoop, since it moves to S1 only when the snoop queue's head does
-not. It produces no acknowledge, no refetch and no event count.
+A probe moves to S1 only when the snoop queue's head does not, so it takes no stage from a
+snoop. Its hit in S3 counts against its way's refetch queue like a snoop's, which can hold
+a snoop back for that one cycle when the queue has an entry. A probe produces no
+acknowledge, no refetch and no event count.
 
 Data. The victim's port had no request, element in flight or squash mode in cycle c+2,
 and a request taken in cycle c+2 loads Q at e(c+4) at the earliest, so no element of the
