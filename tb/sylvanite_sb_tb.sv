@@ -1740,6 +1740,70 @@ module sylvanite_sb_tb;
     cores(CORE_HOLD);
   endtask
 
+  // ONE SET, CORES AT A BARRIER
+  // Every port from 0 to last streams on a 256 KB stride from bases that differ only
+  // above bit 17, so all their lines share one set. Cores 0 to last - 1 read their first
+  // element and then wait until core last has read BARRIER_COUNT elements, as at a
+  // software barrier, and after that every core reads to the end. The waiting ports can
+  // hold every way of the set with lines that only their own cores will read.
+  localparam int BARRIER_COUNT = 16;
+  localparam int BARRIER_LIMIT = 4000;  // cycles from the last start
+  localparam int BARRIER_LINES = 24;
+
+  function automatic logic [39:0] barrier_base(int last, int port);
+    return 40'h0b_0000_0340 + 40'(last) * 40'h100_0000 + 40'(port) * 40'h8_0000_0000;
+  endfunction
+
+  task automatic barrier_set(string name, int last);
+    longint origin [NUM_PORTS];
+    longint started;
+    string  read;
+    string  fetched;
+    int     lines;
+
+    u_l2.set_latency(16, 40);
+    for (int p = 0; p <= last; p++) desc_program(p, barrier_base(last, p), SET_STRIDE, BARRIER_LINES);
+    for (int p = 0; p <= last; p++) begin
+      origin[p]     = sb_tb_scoreboard::delivered[p];
+      core_limit[p] = origin[p] + 1;
+      core_set(p, p == last ? CORE_EVERY : CORE_UPTO);
+    end
+    for (int p = 0; p <= last; p++) desc_start(p, p, barrier_base(last, p), SET_STRIDE, BARRIER_LINES);
+    started = cycle;
+
+    // A barrier that times out is reported and then let go, so that the run still ends
+    // and every stream is checked to its last element.
+    while (sb_tb_scoreboard::delivered[last] - origin[last] < BARRIER_COUNT && cycle < started + BARRIER_LIMIT)
+      @(negedge clk);
+    if (sb_tb_scoreboard::delivered[last] - origin[last] >= BARRIER_COUNT) begin
+      $display("FIGURE %0s_barrier_cycles %0d", name, cycle - started);
+    end else begin
+      read    = "";
+      fetched = "";
+      for (int p = 0; p <= last; p++) begin
+        lines = 0;
+        for (int i = 0; i < BARRIER_LINES; i++)
+          if (u_l2.requests_of(line_of(barrier_base(last, p), SET_STRIDE, i)) > 0) lines++;
+        read    = $sformatf("%0s %0d", read, sb_tb_scoreboard::delivered[p] - origin[p]);
+        fetched = $sformatf("%0s %0d", fetched, lines);
+      end
+      fail($sformatf("%0s: core %0d starved, %0d of %0d elements in %0d cycles while cores 0 to %0d wait for it at the barrier (elements read by cores 0 to %0d:%0s, lines fetched:%0s)",
+                     name, last, sb_tb_scoreboard::delivered[last] - origin[last], BARRIER_COUNT, BARRIER_LIMIT,
+                     last - 1, last, read, fetched));
+    end
+
+    cores(CORE_EVERY);
+    `WAIT_FOR(sb_tb_scoreboard::all_done(), 4000, $sformatf("%0s: the streams to end after the barrier", name))
+    cores(CORE_HOLD);
+  endtask
+
+  task automatic test_sets_five();
+    watchdog = cycle + 20000;
+    barrier_set("sets_five", 4);
+    barrier_set("sets_eight", NUM_PORTS - 1);
+    finish_run();
+  endtask
+
   // IDLE
   // The window is the 4,096 cycles after every stream has been delivered, with snoops
   // still arriving every few cycles.
@@ -1804,6 +1868,7 @@ module sylvanite_sb_tb;
       "axil_reset":        test_axil_reset();
       "regs":              test_regs();
       "sets":              test_sets();
+      "sets_five":         test_sets_five();
       "idle":              test_idle();
       default:             give_up($sformatf("unknown test %s", test));
     endcase
