@@ -58,8 +58,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=nofill_unit",
-      "+test=nofill_stride64",
+      "+test=nofill",
       "+test=latency",
       "+test=snoop_boundary",
       "+test=snoop_outstanding",

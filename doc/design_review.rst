@@ -63,7 +63,7 @@ that is only an upper bound).
      - Bank ``(w + port + r * s[2:0]) mod 8`` with a per-slot rotate bit, a 256-bit fill
        rotator, and four-word write buffers under a read-first schedule (spec, Bank mapping
        and Bank schedule).
-     - bench runs ``workload``, ``nofill_unit`` and ``nofill_stride64``; reference model
+     - bench runs ``workload`` and ``nofill`` (unit and 64-byte stride); reference model
        bank schedule
    * - R7
      - Eight banks and four 14 um channels need 189.76 um against a core of about 190 um,
@@ -130,7 +130,7 @@ that is only an upper bound).
      - high
      - The rotation applies only to slots of streams with a stride of 64 bytes or more; a
        unit-stride stream then steps one bank per element across crossings.
-     - bench run ``nofill_unit`` with misaligned starts
+     - bench run ``nofill``, unit stride with misaligned starts
    * - 16
      - A hit on a PENDING slot in the cycle in which its fill completes queued a waiting
        refetch that no later completion would release.
@@ -153,7 +153,7 @@ that is only an upper bound).
        elements per cycle without fills.
      - medium
      - A port granted in the previous cycle goes first at every bank (spec, Bank schedule).
-     - bench runs ``nofill_unit`` and ``nofill_stride64``; reference model bank schedule
+     - bench run ``nofill`` at unit and 64-byte stride; reference model bank schedule
    * - 19
      - The sustained 4.0 needs more credits than the L2's bandwidth-delay product: with 32
        credits and latencies of 16 to 40 cycles the workload gave 3.94, because ready

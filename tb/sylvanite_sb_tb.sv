@@ -571,7 +571,7 @@ module sylvanite_sb_tb;
     return (pass * (NUM_DESC - NUM_PORTS) + port) % NUM_DESC;
   endfunction
 
-  task automatic test_nofill(bit big_stride);
+  task automatic resident_lines(bit big_stride);
     localparam int LINES = 24;
     localparam int HELD  = 2 * NUM_PORTS - NUM_DESC;
     longint      window   [NUM_PORTS];
@@ -589,7 +589,7 @@ module sylvanite_sb_tb;
     real         slowest;
     real         rate;
 
-    watchdog = big_stride ? 400000 : 100000;
+    watchdog = cycle + (big_stride ? 400000 : 100000);
     u_l2.set_latency(16, 16);
     stride = big_stride ? 64 : 8;
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -649,8 +649,8 @@ module sylvanite_sb_tb;
     slowest = 2.0;
     for (int p = 0; p < NUM_PORTS; p++) begin
       rate = real'(elements[p]) / real'(window[p]);
-      note($sformatf("resident lines: port %0d %0d elements in %0d window cycles over %0d passes, %0.4f per cycle",
-                     p, elements[p], window[p], pass, rate));
+      note($sformatf("resident lines, stride %0d: port %0d %0d elements in %0d window cycles over %0d passes, %0.4f per cycle",
+                     stride, p, elements[p], window[p], pass, rate));
       if (rate < slowest) slowest = rate;
     end
     if (big_stride)
@@ -658,10 +658,16 @@ module sylvanite_sb_tb;
     else
       $display("FIGURE port_elements_per_cycle %0.4f", slowest);
     if (slowest < 1.0) begin
-      fail($sformatf("resident lines: expected at least 1.0 element per cycle on every port, slowest %0.4f", slowest));
+      fail($sformatf("resident lines, stride %0d: expected at least 1.0 element per cycle on every port, slowest %0.4f",
+                     stride, slowest));
       for (int p = 0; p < NUM_PORTS; p++)
-        if (late[p] != "") fail({"resident lines: first late element of ", late[p]});
+        if (late[p] != "") fail($sformatf("resident lines, stride %0d: first late element of %0s", stride, late[p]));
     end
+  endtask
+
+  task automatic test_nofill();
+    resident_lines(0);
+    resident_lines(1);
     finish_run();
   endtask
 
@@ -1858,8 +1864,7 @@ module sylvanite_sb_tb;
     power_on_reset();
     case (test)
       "workload":          test_workload();
-      "nofill_unit":       test_nofill(0);
-      "nofill_stride64":   test_nofill(1);
+      "nofill":            test_nofill();
       "latency":           test_latency();
       "snoop_boundary":    test_snoop_boundary();
       "snoop_outstanding": test_snoop_outstanding();
