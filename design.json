@@ -67,6 +67,7 @@
       "+test=axil_reset",
       "+test=regs",
       "+test=sets",
+      "+test=sets_five",
       "+test=idle"
     ]
   },

@@ -103,7 +103,9 @@ that is only an upper bound).
        next lines share one set, with the four that hold ways all waiting on the fifth,
        would still hang. Only evicting a line that no waiting core needs would close it.
      - bench run ``sets`` (two cores on a 256 KB stride); set-reservation model, which
-       hangs without the rule
+       hangs without the rule. The open case is bench run ``sets_five`` (five ports, then
+       all eight, on one set, with every core but the last at a barrier), which fails on
+       the frozen RTL.
    * - 12
      - An asynchronous assertion of ``axil_rst_n`` or ``rst_n`` changes register-block
        outputs inside the setup window of descriptor flops that are not in reset.
