@@ -63,7 +63,7 @@ that is only an upper bound).
      - Bank ``(w + port + r * s[2:0]) mod 8`` with a per-slot rotate bit, a 256-bit fill
        rotator, and four-word write buffers under a read-first schedule (spec, Bank mapping
        and Bank schedule).
-     - bench runs ``workload``, ``nofill_unit`` and ``nofill_stride64``; reference model
+     - bench runs ``workload`` and ``nofill`` (unit and 64-byte stride); reference model
        bank schedule
    * - R7
      - Eight banks and four 14 um channels need 189.76 um against a core of about 190 um,
@@ -104,8 +104,9 @@ that is only an upper bound).
        finds its set full now takes the way of the VALID head of a port whose core has no
        request, and that head gets a way and is fetched again later (spec, Eviction of an
        idle head).
-     - bench run ``sets`` (two cores on a 256 KB stride); bench run ``sets_five`` (four
-       cores waiting on a fifth), not yet written; set-reservation model with five ports,
+     - bench run ``sets`` (two cores on a 256 KB stride); bench run ``sets_five`` (five
+       ports, then all eight, on one set, with every core but the last at a barrier), which
+       fails on the frozen RTL and passes with the eviction; set-reservation model with five ports,
        which completes every run in 3,269,031 states with the eviction and finds the hang
        without it (spec, Verification)
    * - 12
@@ -134,7 +135,7 @@ that is only an upper bound).
      - high
      - The rotation applies only to slots of streams with a stride of 64 bytes or more; a
        unit-stride stream then steps one bank per element across crossings.
-     - bench run ``nofill_unit`` with misaligned starts
+     - bench run ``nofill``, unit stride with misaligned starts
    * - 16
      - A hit on a PENDING slot in the cycle in which its fill completes queued a waiting
        refetch that no later completion would release.
@@ -157,7 +158,7 @@ that is only an upper bound).
        elements per cycle without fills.
      - medium
      - A port granted in the previous cycle goes first at every bank (spec, Bank schedule).
-     - bench runs ``nofill_unit`` and ``nofill_stride64``; reference model bank schedule
+     - bench run ``nofill`` at unit and 64-byte stride; reference model bank schedule
    * - 19
      - The sustained 4.0 needs more credits than the L2's bandwidth-delay product: with 32
        credits and latencies of 16 to 40 cycles the workload gave 3.94, because ready

@@ -571,7 +571,7 @@ module sylvanite_sb_tb;
     return (pass * (NUM_DESC - NUM_PORTS) + port) % NUM_DESC;
   endfunction
 
-  task automatic test_nofill(bit big_stride);
+  task automatic resident_lines(bit big_stride);
     localparam int LINES = 24;
     localparam int HELD  = 2 * NUM_PORTS - NUM_DESC;
     longint      window   [NUM_PORTS];
@@ -589,7 +589,7 @@ module sylvanite_sb_tb;
     real         slowest;
     real         rate;
 
-    watchdog = big_stride ? 400000 : 100000;
+    watchdog = cycle + (big_stride ? 400000 : 100000);
     u_l2.set_latency(16, 16);
     stride = big_stride ? 64 : 8;
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -649,8 +649,8 @@ module sylvanite_sb_tb;
     slowest = 2.0;
     for (int p = 0; p < NUM_PORTS; p++) begin
       rate = real'(elements[p]) / real'(window[p]);
-      note($sformatf("resident lines: port %0d %0d elements in %0d window cycles over %0d passes, %0.4f per cycle",
-                     p, elements[p], window[p], pass, rate));
+      note($sformatf("resident lines, stride %0d: port %0d %0d elements in %0d window cycles over %0d passes, %0.4f per cycle",
+                     stride, p, elements[p], window[p], pass, rate));
       if (rate < slowest) slowest = rate;
     end
     if (big_stride)
@@ -658,10 +658,16 @@ module sylvanite_sb_tb;
     else
       $display("FIGURE port_elements_per_cycle %0.4f", slowest);
     if (slowest < 1.0) begin
-      fail($sformatf("resident lines: expected at least 1.0 element per cycle on every port, slowest %0.4f", slowest));
+      fail($sformatf("resident lines, stride %0d: expected at least 1.0 element per cycle on every port, slowest %0.4f",
+                     stride, slowest));
       for (int p = 0; p < NUM_PORTS; p++)
-        if (late[p] != "") fail({"resident lines: first late element of ", late[p]});
+        if (late[p] != "") fail($sformatf("resident lines, stride %0d: first late element of %0s", stride, late[p]));
     end
+  endtask
+
+  task automatic test_nofill();
+    resident_lines(0);
+    resident_lines(1);
     finish_run();
   endtask
 
@@ -1740,6 +1746,70 @@ module sylvanite_sb_tb;
     cores(CORE_HOLD);
   endtask
 
+  // ONE SET, CORES AT A BARRIER
+  // Every port from 0 to last streams on a 256 KB stride from bases that differ only
+  // above bit 17, so all their lines share one set. Cores 0 to last - 1 read their first
+  // element and then wait until core last has read BARRIER_COUNT elements, as at a
+  // software barrier, and after that every core reads to the end. The waiting ports can
+  // hold every way of the set with lines that only their own cores will read.
+  localparam int BARRIER_COUNT = 16;
+  localparam int BARRIER_LIMIT = 4000;  // cycles from the last start
+  localparam int BARRIER_LINES = 24;
+
+  function automatic logic [39:0] barrier_base(int last, int port);
+    return 40'h0b_0000_0340 + 40'(last) * 40'h100_0000 + 40'(port) * 40'h8_0000_0000;
+  endfunction
+
+  task automatic barrier_set(string name, int last);
+    longint origin [NUM_PORTS];
+    longint started;
+    string  read;
+    string  fetched;
+    int     lines;
+
+    u_l2.set_latency(16, 40);
+    for (int p = 0; p <= last; p++) desc_program(p, barrier_base(last, p), SET_STRIDE, BARRIER_LINES);
+    for (int p = 0; p <= last; p++) begin
+      origin[p]     = sb_tb_scoreboard::delivered[p];
+      core_limit[p] = origin[p] + 1;
+      core_set(p, p == last ? CORE_EVERY : CORE_UPTO);
+    end
+    for (int p = 0; p <= last; p++) desc_start(p, p, barrier_base(last, p), SET_STRIDE, BARRIER_LINES);
+    started = cycle;
+
+    // A barrier that times out is reported and then let go, so that the run still ends
+    // and every stream is checked to its last element.
+    while (sb_tb_scoreboard::delivered[last] - origin[last] < BARRIER_COUNT && cycle < started + BARRIER_LIMIT)
+      @(negedge clk);
+    if (sb_tb_scoreboard::delivered[last] - origin[last] >= BARRIER_COUNT) begin
+      $display("FIGURE %0s_barrier_cycles %0d", name, cycle - started);
+    end else begin
+      read    = "";
+      fetched = "";
+      for (int p = 0; p <= last; p++) begin
+        lines = 0;
+        for (int i = 0; i < BARRIER_LINES; i++)
+          if (u_l2.requests_of(line_of(barrier_base(last, p), SET_STRIDE, i)) > 0) lines++;
+        read    = $sformatf("%0s %0d", read, sb_tb_scoreboard::delivered[p] - origin[p]);
+        fetched = $sformatf("%0s %0d", fetched, lines);
+      end
+      fail($sformatf("%0s: core %0d starved, %0d of %0d elements in %0d cycles while cores 0 to %0d wait for it at the barrier (elements read by cores 0 to %0d:%0s, lines fetched:%0s)",
+                     name, last, sb_tb_scoreboard::delivered[last] - origin[last], BARRIER_COUNT, BARRIER_LIMIT,
+                     last - 1, last, read, fetched));
+    end
+
+    cores(CORE_EVERY);
+    `WAIT_FOR(sb_tb_scoreboard::all_done(), 4000, $sformatf("%0s: the streams to end after the barrier", name))
+    cores(CORE_HOLD);
+  endtask
+
+  task automatic test_sets_five();
+    watchdog = cycle + 20000;
+    barrier_set("sets_five", 4);
+    barrier_set("sets_eight", NUM_PORTS - 1);
+    finish_run();
+  endtask
+
   // IDLE
   // The window is the 4,096 cycles after every stream has been delivered, with snoops
   // still arriving every few cycles.
@@ -1794,8 +1864,7 @@ module sylvanite_sb_tb;
     power_on_reset();
     case (test)
       "workload":          test_workload();
-      "nofill_unit":       test_nofill(0);
-      "nofill_stride64":   test_nofill(1);
+      "nofill":            test_nofill();
       "latency":           test_latency();
       "snoop_boundary":    test_snoop_boundary();
       "snoop_outstanding": test_snoop_outstanding();
@@ -1804,6 +1873,7 @@ module sylvanite_sb_tb;
       "axil_reset":        test_axil_reset();
       "regs":              test_regs();
       "sets":              test_sets();
+      "sets_five":         test_sets_five();
       "idle":              test_idle();
       default:             give_up($sformatf("unknown test %s", test));
     endcase
