@@ -1803,10 +1803,40 @@ module sylvanite_sb_tb;
     cores(CORE_HOLD);
   endtask
 
+  // A WAY BEING FREED
+  // Port 0 holds three lines of one set and reads none of them. Port 1 streams through the
+  // fourth way, and its core always waits, so each of its lines is judged as a next line
+  // from the cycle in which the line before it retires. In that cycle the way's bit is
+  // still set and the allocator asks for an eviction, but the probe finds the set no longer
+  // full and must take nothing. Each of port 0's lines is therefore fetched once.
+  localparam int FREED_LINES = 16;
+
+  task automatic freed_way();
+    logic [39:0] held;
+    logic [33:0] line;
+
+    held = 40'h0c_0000_0100;
+    stream(0, 0, held, SET_STRIDE, 3);
+    `WAIT_FOR(u_l2.idle() && cycle - u_l2.last_request > 8, 1000, "port 0's three lines")
+    stream(1, 1, held + 40'h8_0000_0000, SET_STRIDE, FREED_LINES);
+    core_set(1, CORE_EVERY);
+    `WAIT_FOR(sb_tb_scoreboard::port_done(1), 4000, "port 1's stream through the fourth way")
+    core_set(0, CORE_EVERY);
+    `WAIT_FOR(sb_tb_scoreboard::all_done(), 1000, "port 0's three lines to be read")
+    cores(CORE_HOLD);
+    for (int i = 0; i < 3; i++) begin
+      line = line_of(held, SET_STRIDE, i);
+      if (u_l2.requests_of(line) != 1)
+        fail($sformatf("sets_five: port 0's line %h fetched %0d times while port 1 streamed through the set's fourth way, expected once",
+                       line, u_l2.requests_of(line)));
+    end
+  endtask
+
   task automatic test_sets_five();
     watchdog = cycle + 20000;
     barrier_set("sets_five", 4);
     barrier_set("sets_eight", NUM_PORTS - 1);
+    freed_way();
     finish_run();
   endtask
 
