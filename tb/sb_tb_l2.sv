@@ -45,6 +45,7 @@ module sb_tb_l2 (
   longint fills;
   longint last_request;
   longint request_cycle [logic [33:0]];   // cycle of the latest request of each line
+  logic [7:0] request_slot [logic [33:0]]; // slot of the latest request of each line
   bit     credits_held;    // returned credits wait for release_credits
   int     to_release;
   longint starved_slots;   // free fill slots with no request ready to fill them
@@ -185,6 +186,7 @@ module sb_tb_l2 (
       sharer[req_addr]    = 1;
       request_count[req_addr] = request_count.exists(req_addr) ? request_count[req_addr] + 1 : 1;
       request_cycle[req_addr] = cycle;
+      request_slot[req_addr]  = req_slot;
       entry.line    = req_addr;
       entry.slot    = req_slot;
       entry.version = version_of(req_addr);

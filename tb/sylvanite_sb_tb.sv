@@ -1832,11 +1832,68 @@ module sylvanite_sb_tb;
     end
   endtask
 
+  // PORT 5'S HEAD AS THE ONLY VICTIM
+  // Port 6 holds three lines of one set, the first with its fill held at the L2, and port 5
+  // takes the fourth way with the first line of a unit-stride stream. After sets_eight port
+  // 5's ring stands at slot 24, so its head is in the upper half of the ring. Port 7 then
+  // streams through the set on a 256 KB stride. Port 5's head is the only line there that
+  // can be evicted, so core 7 must get its elements while port 6's fill is still held. The
+  // evicted line is written remotely while it has no way. Port 5's stream then goes on
+  // through the other 24 slots of its ring on a second descriptor, and core 5 reads it all
+  // while port 7 still allocates lines of the other stride class.
+  localparam int VICTIM_LINES = 24;
+  localparam int VICTIM_COUNT = 8;
+  localparam int VICTIM_LIMIT = 1000;
+
+  task automatic only_victim();
+    logic [39:0] held;
+    logic [39:0] head;
+    logic [33:0] line;
+    longint      origin;
+    longint      started;
+
+    held = 40'h0c_0000_0200;
+    head = held + 40'h8_0000_0000;
+    line = head[39:6];
+    u_l2.hold(held[39:6], 1);
+    stream(6, 6, held, SET_STRIDE, 3);
+    `WAIT_FOR(u_l2.requests_of(line_of(held, SET_STRIDE, 2)) == 1 && u_l2.only_held(), 1000, "port 6's three lines")
+    stream(5, 5, head, 8, 64);
+    `WAIT_FOR(u_l2.requests_of(line + 7) == 1 && u_l2.only_held(), 1000, "port 5's eight lines")
+    if (!u_l2.request_slot[line][4])
+      fail($sformatf("sets_five: port 5's head line is in slot %h, expected the upper half of its ring", u_l2.request_slot[line]));
+
+    origin = sb_tb_scoreboard::delivered[7];
+    stream(7, 7, held + 40'h10_0000_0000, SET_STRIDE, VICTIM_LINES);
+    core_set(7, CORE_EVERY);
+    started = cycle;
+    while (sb_tb_scoreboard::delivered[7] - origin < VICTIM_COUNT && cycle < started + VICTIM_LIMIT)
+      @(negedge clk);
+    if (sb_tb_scoreboard::delivered[7] - origin < VICTIM_COUNT)
+      fail($sformatf("sets_five: core 7 starved, %0d of %0d elements in %0d cycles, while port 5's head (slot %h) was the only line of the set that it could evict",
+                     sb_tb_scoreboard::delivered[7] - origin, VICTIM_COUNT, VICTIM_LIMIT, u_l2.request_slot[line]));
+
+    remote_write(line, 0);
+    `WAIT_FOR(u_snoop.quiet(), 100, "the snoop on port 5's evicted line")
+    void'(u_l2.release_line(held[39:6], cycle + 1));
+    stream(8, 5, head + 40'h200, 8, 8 * 24);
+    core_set(5, CORE_EVERY);
+    `WAIT_FOR(sb_tb_scoreboard::port_done(5), 2000, "port 5's stream")
+    if (sb_tb_scoreboard::port_done(7))
+      fail("sets_five: port 7's stream ended before port 5's, so port 5 was not read while port 7 allocated");
+    if (u_l2.requests_of(line) != 2)
+      fail($sformatf("sets_five: port 5's evicted line %h fetched %0d times, expected twice", line, u_l2.requests_of(line)));
+    cores(CORE_EVERY);
+    `WAIT_FOR(sb_tb_scoreboard::all_done(), 2000, "the streams of ports 6 and 7")
+    cores(CORE_HOLD);
+  endtask
+
   task automatic test_sets_five();
     watchdog = cycle + 20000;
     barrier_set("sets_five", 4);
     barrier_set("sets_eight", NUM_PORTS - 1);
     freed_way();
+    only_victim();
     finish_run();
   endtask
 
