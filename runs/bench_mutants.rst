@@ -51,3 +51,88 @@ lock,design,bench,mutants`` with ``-j 2``, on the RTL of commit d4676fd and the 
 of the commit that adds the credit case. In that run the tool set the counter mutant above aside (it
 draws another in its place), and the stale-mark mutant of port 4 survived again, for the
 reason given.
+
+After the eviction change
+-------------------------
+
+``signoff run signoff/sylvanite_sb.toml --only lock,design,bench,coverage,mutants -j 3``, on
+commit 0df74a5 (the RTL of commit 49296d4) and again on commit 50565c6, which adds two cases
+to the ``sets_five`` run. The RTL is the same in both. The second run took 7 min 3 s::
+
+  PASS  coverage     3 of 3 items passed, 163 s
+  PASS  bench        15 of 15 items passed, 164 s
+  PASS  mutants      2 of 2 items passed, 421 s
+
+=================================== ============== ==============
+figure                              0df74a5        50565c6
+=================================== ============== ==============
+mutants caught, all (bar 85%)       28 of 30       30 of 30
+mutants caught, control (bar 70%)   17 of 20       18 of 20
+line coverage (bar 90%)             920 of 920     920 of 920
+branch coverage (bar 90%)           403 of 403     403 of 403
+``sets_five`` run, cycles           4,954          6,830
+``sets_five`` run, wall time        0.10 s         0.11 s
+twelve runs, simulation time        5.6 s          5.6 s
+=================================== ============== ==============
+
+The first run left five survivors, 9, 21, 90, 99 and 101 in the tool's numbering. Three of
+them now fail ``sets_five``, and every other run's end line is unchanged.
+
+- 9, the tag bank's victim condition (``&compare_bits && s3_hit == '0``) stuck at 1. A
+  probe then takes a head even when the set is no longer full.
+- 21, bit 4 of port 5's head index stuck at 0 where ``head_evictable`` reads the head's
+  state. With its head in slots 16 to 31, port 5 reports the state of the slot 16 below.
+- 99, port 5's line-record write of the rotate bit, inverted. The mutated netlist applies it
+  to slot 11 alone. That bit then takes the rotate bit of the latest record judged by the
+  allocator, of whichever port, at every edge of port 5's clock but the one that allocates
+  the slot. It is the port's own copy that goes wrong, not the L2 unit's, so the fill lands
+  in the right banks and the port reads from the wrong ones.
+
+The new cases:
+
+- A way being freed. Port 0 holds three lines of one set and reads none of them. Port 1
+  streams 16 lines through the fourth way, and its core always waits. Each of its lines is
+  judged as a next line from the cycle in which the line before it retires, while that
+  way's bit is still set, so the allocator asks for an eviction and the probe, a few cycles
+  later, finds the set no longer full (specification, Eviction of an idle head). The case
+  checks that each of port 0's lines is fetched once. With mutant 9 port 0's head was
+  evicted and fetched twice.
+- Port 5's head as the only victim. Port 6 holds three lines of one set, the first with its
+  fill held at the L2, and port 5 takes the fourth way with the first line of a unit-stride
+  stream. After ``sets_eight`` port 5's ring stands at slot 24, which the case checks from
+  the request's slot. Port 7 then streams 24 lines through the set, and core 7 must get 8
+  elements within 1,000 cycles while port 6's fill is still held. With mutant 21 it got
+  none. The evicted line is then written remotely while it has no way, and must be fetched
+  a second time with the new data. Port 5 goes on through slots 0 to 23 on a second
+  descriptor, and core 5 reads all 32 lines while port 7 still allocates. With mutant 99
+  port 5 returned the wrong words of its line in slot 11.
+
+Before the sign-off run we built the bench by hand against the tool's mutated netlist, with
+its Verilator command and in the build folder. On ``+seed`` 1 to 12, mutants 9, 21 and 99
+each failed ``sets_five`` on every seed, and the design with no mutant passed on every seed.
+A monitor on the probes, in a build of that folder only, showed on seed 1 nine probes in
+the first case that found the set no longer full while port 0's head was evictable. In the
+second case it showed two evictions, of port 5's slot 24 while port 6's fill was held, and
+later of port 6's head, once that fill was in and core 6 had not yet asked.
+
+One path of mutant 9 is still not covered. The mutant also lets a probe take a head on
+which a snoop hit acts while the probe reads the tags. No run times a remote write against
+a probe, so that path is checked only by the tag bank's assertion that a probe's hit finds
+a VALID slot, and the mutant runs read the RTL without assertions.
+
+Two control mutants survive, and we found no input that shows them:
+
+- 90, ``write_block == '0`` stuck at 1 in the clear of an event counter. The mutated netlist
+  applies it to the clear of SNOOP_HITS alone, so any write that the table takes at offset
+  0x14 of its block would clear SNOOP_HITS. The register block passes on only writes to the
+  counters (0x010 to 0x01C) and to descriptor registers at offsets 0x00 to 0x10, and refuses
+  the rest itself. The only write at offset 0x14 that reaches the table is therefore a write
+  to SNOOP_HITS, which clears it anyway. This is not the change explained under the first
+  run above (a counter cleared by a refused write), although both runs of this section name
+  it 90.
+- 101, port 6's clock enable held open (the request count, Q, M and O terms of
+  ``port_busy`` stuck at 1). Every flop behind the port gate loads only under a condition
+  that is already one of the gate's terms, or is loaded with the value it holds while the
+  port is idle. The banks grant only a port that asks, so M is never loaded from an empty
+  Q, and the slot-group gates keep their own enables. The mutant costs clock power and
+  changes no output. The tool left it undecided.
