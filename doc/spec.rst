@@ -630,6 +630,14 @@ Four flops stay on the free clock: the two stages of the core reset synchronizer
 ``axil_phase`` and ``reg_wr_refused``, a single flop whose own gate would cost as much as
 it saves.
 
+The layout keeps the gates' logic but not their nesting. Before placement, every gate that
+another gate drives takes its parent's clock, with the two enables ANDed, so that every
+flop sits behind exactly one gate and every gate's clock pin is a sink of one tree. A
+gate's enable is launched by flops at the bottom of the tree and checked at the gate's
+own clock pin, which nesting put 230 ps earlier at SS. The ``axil_clk`` gate keeps its
+gates below it, since its output is a generated clock. The two forms are equal cycle by
+cycle: a flop loads at an edge exactly when every enable on its path was high before it.
+
 Sizes and margins
 -----------------
 
@@ -653,6 +661,12 @@ Sizes and margins
 - Tag word: 28 tag bits and 8 slot bits of 64.
 - Pins: 544 south (core ports), 311 L2 and 53 snoop north, 108 AXI4-Lite and 37 clock,
   reset and test west.
+- Outline: the core is sized for 54% utilization of the cells and macros at synthesis, at
+  3:2. The die is 3:2 too, so its margins are 1.5 times as wide at the sides as at top and
+  bottom: 1.62 um (30 sites) and 1.08 um (4 rows). With the eviction of an idle head, the
+  cells and macros at synthesis take 17,540 um2, so the core is 220.75 x 147.15 um and the
+  die 223.99 x 149.31 um (33,444 um2, under the 33,500 um2 goal). Margins of 2.43 and
+  1.62 um would have given 33,930 um2.
 
 Verification
 ------------
@@ -664,11 +678,12 @@ Testbench runs and figures (the testbench defines its steady-state windows, each
 - ``port_elements_per_cycle``: no fills, unit and 64-byte stride, slowest port, at least 1.0
 - ``element_latency_cycles`` and ``snoop_ack_cycles``: latency run, at most 5
 
-The eviction of an idle head needs a bench run of its own, ``sets_five``: four cores each
-read the head of their stream in one set and then wait for a fifth core, whose next line
-falls in the same set, and the held lines are written remotely while they have no way.
-That run is not yet in the bench. Until it is, the ``sets`` run is the only one that
-evicts (runs, rtl_eviction).
+The eviction of an idle head has a bench run of its own, ``sets_five``. Five ports, then
+all eight, stream through one set while every core but the last waits at a barrier for the
+last core's 16th element, and a barrier not reached within 4,000 cycles fails the run. Two
+further cases free a way while a probe is due, and make port 5's head in slot 24 the only
+victim, with that line written remotely while it has no way (runs, bench_mutants). With
+the eviction the barriers are reached after 662 and 790 cycles.
 
 The set-reservation model (``make model-set-reserve``) has five ports streaming lines of
 one set of four ways. Cores 0 to 3 each hold back one element until core 4 has read one of
