@@ -638,6 +638,19 @@ own clock pin, which nesting put 230 ps earlier at SS. The ``axil_clk`` gate kee
 gates below it, since its output is a generated clock. The two forms are equal cycle by
 cycle: a flop loads at an edge exactly when every enable on its path was high before it.
 
+Threshold voltages
+------------------
+
+At SS (100 C), where the idle ratio is taken, an SLVT cell leaks about six times as much
+as its LVT twin and an LVT cell seven times as much as its RVT twin (``DFFHQNx1``: 68.7,
+10.8 and 1.6 nW). Synthesis maps with LVT first, so flops and tree buffers are LVT, and
+uses RVT and SLVT where it needs them. After the tree's timing repair, every logic cell and
+flop whose setup slack at SS exceeds a threshold moves to RVT, in rounds from 300 down to
+70 ps, and an SLVT cell that can't moves to LVT. A moved cell whose pins are left under 40
+ps of slack moves back. Tree buffers, delay cells and clock gates keep their threshold, so
+that the tree's balance stands. The margin is kept for routing, and later timing repair
+may take a cell back to a lower threshold.
+
 Sizes and margins
 -----------------
 

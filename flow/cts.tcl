@@ -98,6 +98,7 @@ puts "clock gates resized for their edge: $resized"
 set skew_window 20.0   ;# ps at SS
 set pad_cells {HB4xp67_ASAP7_75t_L 58 HB3xp67_ASAP7_75t_L 46 HB2xp67_ASAP7_75t_L 35 HB1xp67_ASAP7_75t_L 25}
 set driver_delay 30.0  ;# ps at SS, a new driver for up to a few dozen flops
+set pad_back     30.0  ;# ps at SS past the target before a group gives a cell back
 set axil_gate [sta::sta_to_db_inst [get_cells u_clock_reset/u_axil_gate/u_icg]]
 set core_flops {}
 foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
@@ -114,7 +115,10 @@ proc clock_group { term } {
   set first [[$net getFirstOutput] getInst]
   set inst $first
   while {1} {
-    if {[string match ICG* [[$inst getMaster] getName]]} { return [list gate $inst] }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      # The axil_clk gate also drives gates, so a pad at its clock pin would move those.
+      return [expr {$inst eq $::axil_gate ? [list driver $first] : [list gate $inst]}]
+    }
     set driver [[[$inst findITerm A] getNet] getFirstOutput]
     if {$driver eq "NULL"} { return [list driver $first] }
     set inst [$driver getInst]
@@ -169,28 +173,72 @@ proc insert_pad { cell pins inst } {
   return [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
 }
 
-for {set round 1} {$round <= 3} {incr round} {
+# Delay cells driving a new driver see its larger input, which slows them.
+set loaded_pad_cells {HB4xp67_ASAP7_75t_L 80 HB3xp67_ASAP7_75t_L 66 HB2xp67_ASAP7_75t_L 53 HB1xp67_ASAP7_75t_L 42}
+set gate_pad_cells $pad_cells
+
+proc remove_pad { inst } {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach term [$output getITerms] {
+    if {[$term getInst] eq $inst} continue
+    $term disconnect
+    $term connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# A group is known across rounds by its first flop, and keeps the list of its delay cells,
+# so that one which overshoots gives back its last.
+set group_pads {}
+for {set round 1} {$round <= 4} {incr round} {
   measure_groups
   puts [format "balancing round %d: core-domain flops %.1f to %.1f ps at SS, spread %.1f ps, %d groups" \
     $round $earliest $latest [expr {$latest - $earliest}] [dict size $group_arrival]]
   # The target stays that of the first round, and pads are sized to 90% of the need,
   # since a cell's delay with its wire exceeds the table's.
   if {$round == 1} { set target [expr {$latest - $skew_window / 2}] }
+  # Late groups give back a delay cell first, then early ones get theirs. The estimator
+  # must see the removals before the next insertion.
   set edits 0
+  set ids {}
+  dict for {group arrival} $group_arrival {
+    set id [lindex [lsort [lmap pin [dict get $group_pins $group] { get_full_name $pin }]] 0]
+    dict set ids $group $id
+    if {$target - $arrival < -$pad_back && [dict exists $group_pads $id]
+        && [llength [dict get $group_pads $id]]} {
+      remove_pad [lindex [dict get $group_pads $id] end]
+      dict set group_pads $id [lrange [dict get $group_pads $id] 0 end-1]
+      incr edits
+    }
+  }
+  estimate_parasitics -placement
   dict for {group arrival} $group_arrival {
     lassign $group kind inst
+    set id [dict get $ids $group]
     set early [expr {$target - $arrival}]
     if {$early <= $skew_window / 2} continue
+    # A gate's group is padded at the gate's clock pin. Up to eight flops without one are
+    # padded each at its own pin, and more get a new driver beside them.
+    set flops [dict get $group_pins $group]
     if {$kind eq "gate"} {
-      set pins [list [get_pins [pin_name $inst CLK]]]
+      set loads [list [list [get_pins [pin_name $inst CLK]] $inst]]
+      set ::pad_cells $gate_pad_cells
+    } elseif {[llength $flops] <= 8} {
+      set loads [lmap flop $flops { list $flop [[sta::sta_to_db_pin $flop] getInst] }]
+      set ::pad_cells $gate_pad_cells
     } else {
-      set pins [dict get $group_pins $group]
-      set driver [expr {[llength $pins] > 8 ? $clock_buffer : "BUFx4_ASAP7_75t_L"}]
-      set pins [list [get_pins [pin_name [insert_pad $driver $pins $inst] A]]]
+      set driver [insert_pad $clock_buffer $flops [[sta::sta_to_db_pin [lindex $flops 0]] getInst]]
+      set loads [list [list [get_pins [pin_name $driver A]] $driver]]
       set early [expr {$early - $driver_delay}]
+      set ::pad_cells $loaded_pad_cells
     }
-    foreach cell [pad_chain [expr {0.9 * $early}]] {
-      insert_pad $cell $pins $inst
+    foreach load $loads {
+      lassign $load pin near
+      foreach cell [pad_chain [expr {0.9 * $early}]] {
+        dict lappend group_pads $id [insert_pad $cell [list $pin] $near]
+      }
     }
     incr edits
   }

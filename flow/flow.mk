@@ -59,7 +59,8 @@ define corner_report
 	fi
 endef
 
-.PHONY: synth floorplan place place-reports cts route eco final views ci-flow check-floorplan check-floorplan-demo
+.PHONY: synth floorplan place place-reports cts route eco final views ci-flow check-floorplan check-floorplan-demo \
+  layout-image route-probe
 
 # SYNTHESIS
 # ORFS judges its own steps by date, so it runs afresh whenever the hash changes.
@@ -176,6 +177,25 @@ views: final
 	    || { tail -20 $(FLOW_DIR)/logs/views_$$step.log; echo "views: $$step failed"; exit 1; }; \
 	done
 	@ls $(FLOW_DIR)/views
+
+# PICTURES AND PROBES
+# The layout picture of the README, from the final database unless LAYOUT_STAGE names
+# another stage.
+LAYOUT_STAGE ?= final
+layout-image:
+	@LAYOUT_STAGE=$(LAYOUT_STAGE) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit flow/layout_image.tcl \
+	  > $(FLOW_DIR)/logs/layout_image.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/layout_image.log; echo "layout-image: failed"; exit 1; }
+	@echo "layout-image: $(FLOW_DIR)/reports/layout.png"
+
+# The detailed router's first iteration alone on the global route, with a picture of
+# where its violations sit (about 45 minutes at 8 threads).
+route-probe:
+	@$(OPENROAD) -exit flow/route_probe.tcl > $(FLOW_DIR)/logs/route_probe.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/route_probe.log; echo "route-probe: failed"; exit 1; }
+	@die=$$(awk '/^die/ {print $$2"x"$$4}' $(FLOW_DIR)/reports/route_probe_die.txt); \
+	python3 flow/drc_map.py $(FLOW_DIR)/reports/probe_drt0_violations.rpt \
+	  $(FLOW_DIR)/reports/probe_drt0_macros.txt $$die $(FLOW_DIR)/reports/probe_drt0.png
 
 # CHECKS
 check-floorplan:

@@ -20,3 +20,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   puts $stream "[$inst getName] [lmap corner [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $corner }]"
 }
 close $stream
+set die [[ord::get_db_block] getDieArea]
+set stream [open $reports/route_probe_die.txt w]
+puts $stream "die [ord::dbu_to_microns [$die xMax]] x [ord::dbu_to_microns [$die yMax]]"
+close $stream

@@ -1,8 +1,8 @@
 # FLOORPLAN
 set core_utilization 0.54  ;# cells and macros at synthesis over the core area
 set core_aspect      1.5   ;# width over height
-set core_margin_y    1.62  ;# die edge to core edge, 6 rows
-set core_margin_x    2.43  ;# 45 sites, 1.5 times the rows' margin, so that die and core are both 3:2
+set core_margin_y    1.08  ;# die edge to core edge, 4 rows
+set core_margin_x    1.62  ;# 30 sites, 1.5 times the rows' margin, so that die and core are both 3:2
 
 # MACROS
 set bank_channel     11.0  ;# between the pin edges of a bank pair
