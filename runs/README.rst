@@ -62,11 +62,22 @@ tree the clocks are ideal.
      - not run
      - not run
      - 79,468 placed, 76,977 at synthesis
+   * - `tree_eviction`_
+     - 49296d4 (RTL), 8e3331f (flow)
+     - clock tree, repair, threshold recovery, hold in func and shift
+     - -0.5
+     - -0.7
+     - FF +4.6, SS +14.3; shift FF +26.4
+     - not run
+     - not run
+     - 102,818, 14,790 um2 (81,145 at synthesis)
 
 The first pass's clock tree, repair and global route are in `first_pass_progress`_ (RTL of
 d4676fd), and its detailed route, ECO attempt, GDS and sign-off in `first_pass_route`_.
 The balanced clock tree and the routing-layer adjustments were tried on the same placed
-database in `cts_balance`_ (4 threads, up to global route).
+database in `cts_balance`_ (4 threads, up to global route). Where the first detailed-route iteration
+fails is in `route_probe`_. The clock tree of the clock-gated RTL, with one level of gates
+and delay cells in place of the balancing rounds, is in `cts_one_level`_.
 
 Testbench runs that changed the design are recorded too: `bench_bank_priority`_ and
 `bench_credits`_, and the mutant and coverage runs in `bench_mutants`_. The RTL change for
@@ -83,3 +94,6 @@ design review row 11, the eviction of an idle head, is in `rtl_eviction`_.
 .. _first_pass_route: first_pass_route.rst
 .. _place_clock_gating: place_clock_gating.rst
 .. _cts_balance: cts_balance.rst
+.. _route_probe: route_probe.rst
+.. _cts_one_level: cts_one_level.rst
+.. _tree_eviction: tree_eviction.rst

@@ -64,3 +64,7 @@ the snoop hit decode into slot-group gates, and ``l2_credit`` through the L2 uni
 The specification lets ``snp_valid``, ``l2_fill_valid`` and ``l2_credit`` reach the gates
 from the pins, and the report is the reason for the RTL change that would register them
 first.
+
+One level of gates has a cost that this comparison does not show: in idle, the free tree
+now reaches every gate, and the idle ratio after the tree rose to 32.1% (runs,
+tree_eviction). That record gives the way back to nested gates.

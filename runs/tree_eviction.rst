@@ -1,0 +1,117 @@
+The RTL with the eviction through the tree and hold repair
+==========================================================
+
+The RTL of commit 49296d4 (the frozen RTL with the eviction of an idle head) was taken from
+synthesis through the clock tree, timing repair, the threshold-voltage recovery, hold
+repair at FF and SS in func, and hold repair in shift, with the flow of commit 8e3331f:
+``make cts``, 8 threads. This is the first run with the 3:2 die, the M7 straps, the port
+buffers, the cell padding, one level of clock gates and the slew and hold margins for B0.
+
+Outline and placement
+---------------------
+
+``checks/outline.tcl`` on the placed database::
+
+  PASS die aspect: 1.5002, +0.01% from 1.5, limit 1%
+  PASS core aspect: 1.5002, +0.01% from 1.5, limit 1%
+  PASS starting utilization: 54.00% (17540.5 um2 of cells and macros at synthesis in 32483.7 um2 of core), target 54%
+
+- Synthesis: 81,145 cells (76,965 at the freeze). Die 223.99 x 149.31 um, 33,444 um2.
+- ``buffer_ports``: 395 input and 645 output buffers (BUFx2, resized by repair).
+- Placed: setup WNS +38.1 ps at SS with ideal clocks on the frozen RTL's database, which
+  differs from this one only by the eviction; the placement report of this run was not
+  read.
+- The power grid reports ``PDN-0110`` 73 times: one M5 stripe at x = 78.46 um lands half
+  on a bank's M4 supply pin, where no M4 to M5 via fits. Every shape is connected
+  (``PSM-0040``). The M6.W.2 markers of the first pass are not yet checked, since no GDS
+  has been made with the M7 straps.
+
+Stages
+------
+
+============== ======= =============== =========== =========== ======== ==============
+stage          time    setup WNS, TNS  hold WNS    hold WNS    cells    hold buffers
+                       at SS (ps)      at FF (ps)  at SS (ps)
+============== ======= =============== =========== =========== ======== ==============
+9_cts          500 s   -164.4, -10,817 -165.8      -142.2      91,124   0
+9_repair       1,899 s -9.5, -39.4     -166.6      -142.6      93,230   0
+9_vt           749 s   -5.6, -17.0     not timed   -68.5       95,791   0
+9_hold_fast    707 s   not timed       +4.6        not timed   102,809  7,018, 3.46%
+9_hold_slow    314 s   -0.5, -0.7      not timed   +14.3       102,818  7,018, 3.46%
+9_shift_fast   46 s    (shift) +752.6  +26.4       not timed   102,818  none added
+9_shift_slow   43 s    (shift) +488.5  not timed   +69.2       102,818  none added
+============== ======= =============== =========== =========== ======== ==============
+
+- Hold repair at FF found 4,707 endpoints under the 12 ps margin and added 7,018 buffers.
+  Legalization then cost 7.4 ps (12.0 ps at the end of repair, 4.6 ps after
+  ``detailed_placement``, whose HPWL grew 6%).
+- Shift mode had no hold miss left at FF or SS once the register block's flops were
+  balanced with the rest.
+
+Threshold voltages
+------------------
+
+From ``9_vt``::
+
+  vt recovery: to R above 300 ps:  22400 moved,   227 of them back, WNS -9.7 ps
+  vt recovery: to R above  70 ps:   2409 moved,  2110 of them back, WNS -10.5 ps
+  vt recovery: to L above  50 ps:    273 moved,   137 of them back, WNS -10.5 ps
+  cells by threshold before: L 38481 R 54231 SL 6056
+  cells by threshold after: L 16860 R 82686 SL 1783
+
+The stage's own leakage line (2.820 to 2.170 mW) includes the twelve macros, 1.548 mW
+(``report_power -instances``). Standard-cell leakage at SS fell from 1.27 to 0.62 mW. Of
+the 0.62 mW, the 4,586 tree buffers take 0.278 mW, the 656 delay cells 0.001 mW and the
+remaining 95,719 cells 0.345 mW. The tree's LVT buffers are now the largest single part.
+
+Own checks on ``9_shift_slow.odb``::
+
+  PASS slvt_share: SLVT share 1.8% of standard cells, limit 35%
+  PASS hold_buffers: A0 hold buffers 3.46% of cell area, limit under 5%
+
+Clock skew
+----------
+
+``checks/clock_skew.tcl`` on ``9_shift_slow.odb``, without parasitics::
+
+  slow max 594.4 ps at gen_port[2].u_port/q_slot_select[25]$_SDFFCE_PN0P_/CLK
+  slow min 509.2 ps at u_desc_table/gen_desc[6].u_entry/record_line[8]$_DFFE_PP_/CLK
+  FAIL slow register skew: spread 85.2 ps, limit 80.0 ps
+  FAIL slow macro u_banks/gen_bank[2].u_bank/u_sram/u_macro/clk: 481.8 ps, 1126 feeding flops 510.3 to 594.4 ps, largest offset 112.6 ps, limit 80.0 ps
+  PASS fast register skew: spread 60.0 ps, limit 80.0 ps
+
+The tree stage balanced the flops to 67 ps at SS, and the repair, threshold and hold
+stages that followed widened it to 85 ps. Banks 1 to 5 are clocked 94 to 113 ps before
+their latest feeding flop at SS. Their gates were padded from the FF arrivals alone, where
+they sit within 17 ps of their earliest feeding flop, and the SS offsets were not looked
+at. The tag macros pass.
+
+Idle power
+----------
+
+``checks/idle_power`` on the placed database and on ``9_shift_slow.odb``, at SS, without
+parasitics::
+
+  placed:    idle: standard cells 1.6166 mW (internal 0.3940, switching 0.0622, leakage 1.1604)
+             workload: standard cells 7.5338 mW (internal 4.6518, switching 1.8545, leakage 1.0275)
+             FAIL idle_power: idle over workload standard-cell power 21.46%, limit 15%
+  with tree: idle: standard cells 3.9989 mW (internal 2.0801, switching 1.1160, leakage 0.8028)
+             workload: standard cells 12.4587 mW (internal 8.4653, switching 3.2935, leakage 0.7000)
+             FAIL idle_power: idle over workload standard-cell power 32.10%, limit 15%
+
+The threshold-voltage stage cut idle leakage from 1.16 to 0.80 mW, but the tree added
+2.7 mW of internal and switching power in idle. With one level of gates, every one of the
+633 gates takes its clock from the free tree, which reaches them through about 280 LVT
+buffers and 656 delay cells, and all of that toggles in idle. With the gates nested, only
+the unit gates and the snoop path's tree toggle in idle, and the gates below a closed unit
+gate see no edge. One level of gates bought the enables their setup at the cost of the idle
+bound, and the flow at this commit still makes it. The nested tree needs the unit gates' enables to
+arrive early, which means registering their terms from the pins (``l2_credit``,
+``l2_fill_valid``, ``snp_valid``) and the long decodes one cycle ahead, an RTL change whose
+reason is this record and cts_one_level.
+
+Not run
+-------
+
+Global and detailed routing, the own checks other than outline and clock skew, and
+``signoff`` were not run on this database when this record was written.
