@@ -110,8 +110,28 @@ arrive early, which means registering their terms from the pins (``l2_credit``,
 ``l2_fill_valid``, ``snp_valid``) and the long decodes one cycle ahead, an RTL change whose
 reason is this record and cts_one_level.
 
+Global route
+------------
+
+``make route`` went on from ``9_shift_slow`` (``10_grt`` and ``10_hold``, then the
+detailed route, below)::
+
+  global route overflow: 0                          (10_grt, and 0 again in 10_hold)
+  before repair, setup: WNS -70.3 ps, TNS -2321.2 ps  (10_grt, SS)
+  slow  setup WNS    -26.3 ps  TNS     -237.7 ps      (10_hold, SS alone)
+  fast  hold WNS      5.6 ps  TNS        0.0 ps       (10_hold, FF)
+  hold buffers 7650, area 557.7 um2, 3.70% of the cell area
+  slow insertion at 15309 flops: mean 469.4 ps, 442.0 to 519.1 ps, spread 77.1 ps
+
+Global-route demand after ``10_grt`` was 57.3% of M2, 51.8% of M3, 44.2% of M4, 23.8% of
+M5, 32.2% of M6 and 4.2% of M7. Timing repair on the global routes reached +0.3 ps before
+the changed nets were routed again, and the reroute left -61.4 ps in that session, -26.3
+ps when SS is timed alone. At ``10_hold`` the misses run from the tag unit's registered
+hit (``u_tags/hit_slot``) through the slot decode to the slot-group gates' enables, the
+path of the first pass, and from the ports' ``q_slot_select`` to further gates.
+
 Not run
 -------
 
-Global and detailed routing, the own checks other than outline and clock skew, and
-``signoff`` were not run on this database when this record was written.
+The own checks other than outline, clock skew, SLVT share, hold buffers and idle power,
+and ``signoff``, were not run on this RTL when this record was written.
