@@ -5,6 +5,7 @@
 set corner_names $::env(REPORT_CORNER)
 source flow/settings.tcl
 source flow/corners.tcl
+set_thread_count $::env(FLOW_THREADS)
 set stage $::env(REPORT_STAGE)
 set corner $::env(REPORT_CORNER)
 load_clocked_stage $::env(FLOW_DIR)/$stage.odb

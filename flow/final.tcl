@@ -1,6 +1,7 @@
 set corner_names slow
 source flow/settings.tcl
 source flow/corners.tcl
+set_thread_count $::env(FLOW_THREADS)
 load_clocked_stage $::env(FLOW_DIR)/12_fill.odb
 set reports $::env(FLOW_DIR)/reports
 global_connect

@@ -1,9 +1,11 @@
 # SETTINGS
 FLOW_DIR       := build/flow
+A0_DIR         := $(FLOW_DIR)
+B0_SDC_FILES   := $(wildcard constraints/sylvanite_sb_b0_*.sdc)
 NUM_DESC       ?= 12
 FLOW_RTL       ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FLOW_SDC       := constraints/sylvanite_sb_func.sdc
-FLOW_SDC_FILES := $(wildcard constraints/sylvanite_sb_*.sdc)
+FLOW_SDC_FILES := $(filter-out $(B0_SDC_FILES),$(wildcard constraints/sylvanite_sb_*.sdc))
 SIGNOFF_CONFIG ?= signoff/sylvanite_sb.toml
 FLOORPLAN_SETTINGS ?= flow/settings.tcl
 
@@ -17,11 +19,12 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
   WORK_HOME=$(FLOW_DIR)/orfs NUM_CORES=$(FLOW_THREADS) NUM_DESC=$(NUM_DESC) FLOW_RTL="$(FLOW_RTL)" \
   DONT_USE_CELLS="$(DONT_USE_CELLS)"
-ORFS_RESULTS := $(FLOW_DIR)/orfs/results/asap7/sylvanite_sb/base
-ORFS_LOGS    := $(FLOW_DIR)/orfs/logs/asap7/sylvanite_sb/base
+ORFS_RESULTS = $(FLOW_DIR)/orfs/results/asap7/sylvanite_sb/base
+ORFS_LOGS    = $(FLOW_DIR)/orfs/logs/asap7/sylvanite_sb/base
 
 OPENROAD = FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FLOW_SDC) FILL_INPUT=$(FILL_INPUT) FLOW_SYNTH_ODB=$(FLOW_DIR)/1_synth.odb \
-  DONT_USE_CELLS="$(DONT_USE_CELLS)" openroad -no_init -no_splash -threads $(FLOW_THREADS)
+  A0_DIR=$(A0_DIR) FLOW_THREADS=$(FLOW_THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+  openroad -no_init -no_splash -threads $(FLOW_THREADS)
 
 # A stage reruns when the content of its inputs changes, whatever their dates. Its hash
 # covers its scripts, the database before it, the constraints and the settings.
@@ -59,7 +62,8 @@ define corner_report
 	fi
 endef
 
-.PHONY: synth floorplan place place-reports cts route eco final views ci-flow check-floorplan check-floorplan-demo
+.PHONY: synth floorplan place place-reports cts route eco final views b0 b0-views ci-flow check-floorplan \
+  check-floorplan-demo
 
 # SYNTHESIS
 # ORFS judges its own steps by date, so it runs afresh whenever the hash changes.
@@ -124,21 +128,7 @@ route: cts
 # FILL, DATABASE AND GDS
 # ORFS streams the GDS from its own results folder, where the LEF paths of its KLayout
 # technology count from the DEF. The fakeregfile has no layout, like the fakeram.
-# ECO
-# Setup and hold left after detailed routing are repaired on the routed database, one
-# corner a session.
-eco: route
-	$(call stage,11_eco_slow,flow/eco_slow.tcl,flow/eco_repair.tcl flow/corners.tcl $(FLOW_DIR)/11_drt.odb $(FLOW_DIR)/11_drt.spef)
-	$(call stage,11_eco,flow/eco_fast.tcl,flow/eco_repair.tcl flow/corners.tcl $(FLOW_DIR)/11_eco_slow.odb)
-
-# ECO=0 takes the detailed route to fill as it stands, with its setup and hold misses.
-ECO        ?= 1
-FILL_INPUT := $(if $(filter 0,$(ECO)),11_drt,11_eco)
-
-final: $(if $(filter 0,$(ECO)),route,eco)
-	$(call stage,12_fill,flow/fill.tcl,flow/corners.tcl $(FLOW_DIR)/$(FILL_INPUT).odb)
-	$(call stage,final,flow/final.tcl,flow/corners.tcl $(FLOW_DIR)/12_fill.odb)
-	$(call corner_report,final,fast)
+define stream_gds
 	@hash=$$(cat $(FLOW_DIR)/final.def | sha256sum | cut -c1-64); \
 	if [ -f $(FLOW_DIR)/final.gds ] && [ "$$(cat $(FLOW_DIR)/final.gds.hash 2>/dev/null)" = "$$hash" ]; then \
 	  echo "gds: inputs unchanged"; \
@@ -158,6 +148,24 @@ final: $(if $(filter 0,$(ECO)),route,eco)
 	  echo "gds: $$(( $$(date +%s) - start )) s"; \
 	  echo $$hash > $(FLOW_DIR)/final.gds.hash; \
 	fi
+endef
+
+# ECO
+# Setup and hold left after detailed routing are repaired on the routed database, one
+# corner a session.
+eco: route
+	$(call stage,11_eco_slow,flow/eco_slow.tcl,flow/eco_repair.tcl flow/corners.tcl $(FLOW_DIR)/11_drt.odb $(FLOW_DIR)/11_drt.spef)
+	$(call stage,11_eco,flow/eco_fast.tcl,flow/eco_repair.tcl flow/corners.tcl $(FLOW_DIR)/11_eco_slow.odb)
+
+# ECO=0 takes the detailed route to fill as it stands, with its setup and hold misses.
+ECO        ?= 1
+FILL_INPUT := $(if $(filter 0,$(ECO)),11_drt,11_eco)
+
+final: $(if $(filter 0,$(ECO)),route,eco)
+	$(call stage,12_fill,flow/fill.tcl,flow/corners.tcl $(FLOW_DIR)/$(FILL_INPUT).odb)
+	$(call stage,final,flow/final.tcl,flow/corners.tcl $(FLOW_DIR)/12_fill.odb)
+	$(call corner_report,final,fast)
+	$(stream_gds)
 	@QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit flow/route_image.tcl \
 	  > $(FLOW_DIR)/logs/route_image.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/route_image.log; echo "final: image failed"; exit 1; }
@@ -166,13 +174,47 @@ final: $(if $(filter 0,$(ECO)),route,eco)
 # HAND-OFF VIEWS
 # Abstract, netlists, parasitics, GDS, the SDC of each mode and a timing view of each
 # corner, in build/flow/views.
-views: final
+define write_views
 	@for step in lib-slow lib-fast sdc-func sdc-shift; do \
 	  echo "views: $$step, log in $(FLOW_DIR)/logs/views_$$step.log"; \
 	  VIEW_STEP=$$step $(OPENROAD) -exit flow/views.tcl > $(FLOW_DIR)/logs/views_$$step.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/logs/views_$$step.log; echo "views: $$step failed"; exit 1; }; \
 	done
 	@ls $(FLOW_DIR)/views
+endef
+
+views: final
+	$(write_views)
+
+# B0
+# The hold and slew ECO of the second revision, on the A0 routed database and its SPEF in
+# $(A0_DIR), with the B0 constraints: slew, setup and hold at SS in func, hold at FF in
+# func and then in shift, each in its own session, and the detailed route of the changed
+# nets in a fourth. Every result goes to build/flow/b0, and the fill, final and view
+# scripts are the A0 ones. Its recorded runs use 4 threads.
+b0 b0-views: FLOW_DIR := $(FLOW_DIR)/b0
+b0 b0-views: FLOW_SDC := constraints/sylvanite_sb_b0_func.sdc
+b0 b0-views: FILL_INPUT := 11_eco_route
+b0 b0-views: FLOW_THREADS := 4
+
+b0:
+	@test -f $(A0_DIR)/final.odb -a -f $(A0_DIR)/final.spef \
+	  || { echo "b0: needs the A0 routed database and its SPEF in $(A0_DIR)"; exit 1; }
+	$(call stage,11_eco_slow,flow/eco_b0_slow.tcl,flow/eco_b0.tcl flow/corners.tcl $(B0_SDC_FILES) \
+	  $(A0_DIR)/final.odb $(A0_DIR)/final.spef)
+	$(call stage,11_eco_fast,flow/eco_b0_fast.tcl,flow/eco_b0.tcl flow/corners.tcl $(B0_SDC_FILES) \
+	  $(FLOW_DIR)/11_eco_slow.odb $(FLOW_DIR)/b0_setup_slack.txt)
+	$(call stage,11_eco_shift,flow/eco_b0_shift.tcl,flow/eco_b0.tcl flow/corners.tcl $(B0_SDC_FILES) \
+	  $(FLOW_DIR)/11_eco_fast.odb $(FLOW_DIR)/b0_setup_slack.txt)
+	$(call stage,11_eco_route,flow/eco_b0_route.tcl,$(B0_SDC_FILES) $(FLOW_DIR)/11_eco_shift.odb)
+	$(call stage,12_fill,flow/fill.tcl,flow/corners.tcl $(B0_SDC_FILES) $(FLOW_DIR)/11_eco_route.odb)
+	$(call stage,final,flow/final.tcl,flow/corners.tcl $(B0_SDC_FILES) $(FLOW_DIR)/12_fill.odb)
+	$(call corner_report,final,fast)
+	$(stream_gds)
+	@cat $(FLOW_DIR)/reports/final.txt $(FLOW_DIR)/reports/final_fast.txt
+
+b0-views: b0
+	$(write_views)
 
 # CHECKS
 check-floorplan:

@@ -12,6 +12,7 @@ if {[string match lib-* $step]} {
   set corner_names [string range $step 4 end]
   source flow/settings.tcl
   source flow/corners.tcl
+  set_thread_count $::env(FLOW_THREADS)
   rename set_driving_cell sdc_set_driving_cell
   proc set_driving_cell { args } {}
   load_clocked_stage $::env(FLOW_DIR)/final.odb
@@ -29,7 +30,8 @@ set mode [string range $step 4 end]
 set corner_names slow
 source flow/settings.tcl
 source flow/corners.tcl
-set ::env(FLOW_SDC) constraints/sylvanite_sb_$mode.sdc
+set_thread_count $::env(FLOW_THREADS)
+set ::env(FLOW_SDC) [string map [list _func.sdc _$mode.sdc] $::env(FLOW_SDC)]
 load_clocked_stage $::env(FLOW_DIR)/final.odb
 write_sdc -digits 3 $views/sylvanite_sb_$mode.sdc
 if {$mode eq "func"} {
