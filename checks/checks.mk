@@ -15,7 +15,8 @@ CHECK_COMMAND.hold-buffers = checks/hold_buffers.tcl -stepping $(CHECK_STEPPING)
 CHECK_COMMAND.outline      = checks/outline.tcl $(CHECK_DB)
 CHECK_COMMAND.idle-power   = checks/idle_power $(CHECK_DB) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF))
 
-.PHONY: checks checks-demo $(addprefix check-,$(CHECKS)) $(addprefix check-demo-,$(CHECKS))
+.PHONY: checks checks-demo checks-b0 check-b0-disturbance check-demo-b0-disturbance \
+  $(addprefix check-,$(CHECKS)) $(addprefix check-demo-,$(CHECKS))
 
 $(addprefix check-,$(CHECKS)):
 	$(CHECK_COMMAND.$(@:check-%=%))
@@ -45,7 +46,7 @@ define expect_failure
 	echo "$(1): fails on its bad input, as it must"
 endef
 
-checks-demo: $(addprefix check-demo-,$(CHECKS))
+checks-demo: $(addprefix check-demo-,$(CHECKS)) check-demo-b0-disturbance
 
 check-demo-scan-shift:
 	@mkdir -p $(DEMO_DIR)
@@ -84,3 +85,25 @@ check-demo-idle-power:
 	tests/cases/idle_power_free_running.tcl $(CHECK_DEMO_DB) $(DEMO_DIR)/idle_power_free_running.odb 3000
 	$(call expect_failure,$@,checks/idle_power $(DEMO_DIR)/idle_power_free_running.odb \
 	  --build $(DEMO_DIR)/idle_power,FAIL idle_power: idle over workload)
+
+# B0
+# The B0 database against the A0 one that its ECO started from, and the other checks on
+# the B0 database with its own hold-buffer limit.
+B0_START_DB ?= build/flow/final.odb
+B0_DB       ?= build/flow/b0/final.odb
+
+check-b0-disturbance:
+	checks/b0_disturbance.tcl $(B0_START_DB) $(B0_DB)
+
+checks-b0:
+	@status=0; \
+	echo "== checks/b0_disturbance.tcl $(B0_START_DB) $(B0_DB)"; \
+	checks/b0_disturbance.tcl $(B0_START_DB) $(B0_DB) || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_DB=$(B0_DB) CHECK_STEPPING=B0 || status=1; \
+	exit $$status
+
+# One flop moved ten rows up, beyond the move limit.
+check-demo-b0-disturbance:
+	@mkdir -p $(DEMO_DIR)
+	tests/cases/b0_disturbance_moved.tcl $(B0_START_DB) $(DEMO_DIR)/b0_disturbance_moved.odb
+	$(call expect_failure,$@,checks/b0_disturbance.tcl $(B0_START_DB) $(DEMO_DIR)/b0_disturbance_moved.odb,FAIL b0_disturbance: largest move)
