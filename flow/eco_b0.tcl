@@ -100,10 +100,8 @@ set lines [concat [list "nets estimated again: $stale"] [summary "start"]]
 
 # FILL
 # The A0 fillers come out, and fill is placed again after the route.
-if {$b0_corner eq "slow"} {
-  remove_fillers
-  set start_masters [dict filter $start_masters script {name master} { expr {![string match FILLER* $master]} }]
-}
+remove_fillers
+set start_masters [dict filter $start_masters script {name master} { expr {![string match FILLER* $master]} }]
 set start_cells [dict size $start_masters]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
@@ -117,15 +115,66 @@ global_route -start_incremental
 set registers [dict create]
 foreach inst [all_registers -cells] { dict set registers [get_full_name $inst] 1 }
 proc resizable { inst } {
-  set name [get_full_name $inst]
-  if {[dict exists $::registers $name] || [get_property $inst is_macro]} { return 0 }
-  set db_inst [$::block findInst $name]
+  if {[dict exists $::registers [get_full_name $inst]] || [get_property $inst is_macro]} { return 0 }
+  set db_inst [sta::sta_to_db_inst $inst]
   if {[$db_inst isDoNotTouch]} { return 0 }
   foreach term [$db_inst getITerms] {
     set net [$term getNet]
     if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 0 }
   }
   return 1
+}
+
+# LEGALIZATION
+# Resized cells are legalized right after the sizing passes, within the move limit, and
+# new cells at the end. All other cells stay locked, so that their routed wires stand. A
+# resized cell that finds no place within the limit goes back to its old size, and the
+# resized cells are legalized again from their old places, since a failed run leaves some
+# of them moved.
+proc legalize { movable limit } {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set log $::reports/${::b0_stage}_placement.log
+  set failed [catch {tee -file $log [list detailed_placement -max_displacement $limit]}]
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  if {!$failed} { return {} }
+  set in [open $log]
+  set names [regexp -all -inline {DPL-0035\]\s+(\S+)} [read $in]]
+  close $in
+  if {![llength $names]} { error "detailed placement failed, see $log" }
+  return [dict values $names]
+}
+
+proc resized_cells {} {
+  set cells [dict create]
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::start_masters $name] && [dict get $::start_masters $name] ne [[$inst getMaster] getName]} {
+      dict set cells $name 1
+    }
+  }
+  return $cells
+}
+
+set restored 0
+proc legalize_resized {} {
+  set cells [resized_cells]
+  for {set round 1} {[llength [set stuck [legalize $cells $::move_limit]]]} {incr round} {
+    if {$round == 5} { error "resized cells without a place within $::move_limit um: [lrange $stuck 0 9]" }
+    foreach name $stuck {
+      [$::block findInst $name] swapMaster [[ord::get_db] findMaster [dict get $::start_masters $name]]
+      dict unset cells $name
+      incr ::restored
+    }
+    foreach name [concat $stuck [dict keys $cells]] {
+      [$::block findInst $name] setLocation {*}[dict get $::start_places $name]
+    }
+  }
 }
 
 proc net_slew { net } {
@@ -136,7 +185,7 @@ proc net_slew { net } {
   return $worst
 }
 
-if {$b0_corner eq "slow"} {
+if {"slew" in $b0_repairs} {
   # DRIVER SIZES FOR SLEW
   # The driver of each net over the limit takes the smallest larger size of its own
   # function and threshold voltage that brings the net under the target, as long as no
@@ -184,20 +233,25 @@ if {$b0_corner eq "slow"} {
       replace_cell $inst [get_name $cell]
     }
   }
-  lappend lines "slew: [dict size $nets] nets over the limit, $upsized drivers upsized"
+  legalize_resized
+  lappend lines "slew: [dict size $nets] nets over the limit, $upsized drivers upsized, $restored put back for want of room"
   annotate
 
   # BUFFERS FOR SLEW
   # What sizing left, mostly flop outputs, gets buffers. With a margin here, the repair
   # also took on the 1,000 or so nets between 95 and 100 ps, and doubled the buffers.
   repair_design
+}
 
-  # SETUP AT SS
-  # Only where the start misses it, by sizes and buffers without clones or pin swaps.
-  if {[sta::worst_slack -max] < 0} {
-    repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-  }
+# SETUP AT SS
+# Only where the start misses it, by sizes and buffers without clones or pin swaps. The
+# last session comes back to it, since hold buffers at FF can cost SS setup on paths that
+# pass their nets.
+if {"setup" in $b0_repairs && [sta::worst_slack -max] < 0} {
+  repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+}
 
+if {$b0_corner eq "slow" && "hold" in $b0_repairs} {
   # SS SETUP SLACK
   # The fast session cannot time SS, so this one leaves the setup slack of every endpoint,
   # and of the driver of each endpoint within 40 ps of its hold check, for the guards of
@@ -216,9 +270,11 @@ if {$b0_corner eq "slow"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 set setup_slack [dict create]
-set in [open $::env(FLOW_DIR)/b0_setup_slack.txt]
-while {[gets $in line] >= 0} { dict set setup_slack {*}$line }
-close $in
+if {"hold" in $b0_repairs} {
+  set in [open $::env(FLOW_DIR)/b0_setup_slack.txt]
+  while {[gets $in line] >= 0} { dict set setup_slack {*}$line }
+  close $in
+}
 proc setup_slack { name } {
   if {[dict exists $::setup_slack $name]} { return [dict get $::setup_slack $name] }
   return -1e9
@@ -230,113 +286,76 @@ proc setup_slack { name } {
 # the same. Buffers then go right at each endpoint still short, as far as its SS setup
 # slack allows. A buffer changes the load of its neighbours on the net, so a few passes
 # are made. In func, scan_en is freed, so that the paths into SI are repaired too.
-if {$b0_mode eq "func"} { unset_case_analysis [get_ports scan_en] }
-proc hold_ends { margin } {
-  set pins {}
-  foreach end [endpoints min $margin] {
-    if {[get_ports -quiet [lindex $end 0]] eq ""} { lappend pins [get_pins [lindex $end 0]] }
+if {"hold" in $b0_repairs} {
+  if {$b0_mode eq "func"} { unset_case_analysis [get_ports scan_en] }
+  proc hold_ends { margin } {
+    set pins {}
+    foreach end [endpoints min $margin] {
+      if {[get_ports -quiet [lindex $end 0]] eq ""} { lappend pins [get_pins [lindex $end 0]] }
+    }
+    return $pins
   }
-  return $pins
-}
-set slower {SL L L R}
-set swapped 0
-set hold_added 0
-set buffers_at [dict create]
-proc buffers_at { name } {
-  if {[dict exists $::buffers_at $name]} { return [dict get $::buffers_at $name] }
-  return 0
-}
-set hold_limit [expr {int($hold_buffer_limit * $start_cells)}]
-set hold_start [llength [endpoints min $hold_margin]]
-for {set pass 1} {$pass <= 3} {incr pass} {
-  set ends [hold_ends $hold_margin]
-  if {![llength $ends]} break
-  set swaps 0
-  foreach pin $ends {
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-    if {[llength $driver] != 1 || ![resizable [get_cells -of_objects $driver]]
-        || [setup_slack [get_full_name $driver]] < $vt_swap_slack} continue
-    set inst [get_cells -of_objects $driver]
-    set cell [get_property $inst ref_name]
-    if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $cell -> stem vt] || ![dict exists $slower $vt]} continue
-    set before [get_property $pin slack_min]
-    replace_cell $inst $stem[dict get $slower $vt]
-    if {[get_property $pin slack_min] > $before && [get_property $driver slew_max] <= $slew_limit} {
-      incr swaps
-    } else {
-      replace_cell $inst $cell
+  set slower {SL L L R}
+  set swapped 0
+  set hold_added 0
+  set buffers_at [dict create]
+  proc buffers_at { name } {
+    if {[dict exists $::buffers_at $name]} { return [dict get $::buffers_at $name] }
+    return 0
+  }
+  set hold_limit [expr {int($hold_buffer_limit * $start_cells)}]
+  set hold_start [llength [endpoints min $hold_margin]]
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set ends [hold_ends $hold_margin]
+    if {![llength $ends]} break
+    set swaps 0
+    foreach pin $ends {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      if {[llength $driver] != 1 || ![resizable [get_cells -of_objects $driver]]
+          || [setup_slack [get_full_name $driver]] < $vt_swap_slack} continue
+      set inst [get_cells -of_objects $driver]
+      set cell [get_property $inst ref_name]
+      if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $cell -> stem vt] || ![dict exists $slower $vt]} continue
+      set before [get_property $pin slack_min]
+      replace_cell $inst $stem[dict get $slower $vt]
+      if {[get_property $pin slack_min] > $before && [get_property $driver slew_max] <= $slew_limit} {
+        incr swaps
+      } else {
+        replace_cell $inst $cell
+      }
+    }
+    if {$swaps} { annotate }
+    incr swapped $swaps
+
+    foreach pin $ends {
+      set name [get_full_name $pin]
+      while {[get_property $pin slack_min] < $hold_margin && [buffers_at $name] < $buffers_per_end
+             && $hold_added < $hold_limit
+             && [setup_slack $name] - ([buffers_at $name] + 1) * $hold_buffer_delay > $setup_margin} {
+        insert_buffer -buffer_cell $hold_buffer -load_pins $pin -buffer_name hold -net_name hold_net
+        dict incr buffers_at $name
+        incr hold_added
+      }
     }
   }
-  if {$swaps} { annotate }
-  incr swapped $swaps
-
-  foreach pin $ends {
-    set name [get_full_name $pin]
-    while {[get_property $pin slack_min] < $hold_margin && [buffers_at $name] < $buffers_per_end
-           && $hold_added < $hold_limit
-           && [setup_slack $name] - ([buffers_at $name] + 1) * $hold_buffer_delay > $setup_margin} {
-      insert_buffer -buffer_cell $hold_buffer -load_pins $pin -buffer_name hold -net_name hold_net
-      dict incr buffers_at $name
-      incr hold_added
-    }
-  }
-}
-set left [endpoints min $hold_margin]
-if {$b0_mode eq "func"} { set_case_analysis 0 [get_ports scan_en] }
-lappend lines "hold under $hold_margin ps: $hold_start endpoints, [expr {$pass - 1}] passes,\
-  $swapped drivers one threshold slower, $hold_added buffers, [llength $left] left"
-foreach end [lrange $left 0 19] { lappend lines "  left: $end" }
-
-# LEGALIZATION
-# Resized cells are legalized first, within the move limit, and new cells after them. All
-# other cells stay locked, so that their routed wires stand. A resized cell that finds no
-# place within the limit goes back to its old size, and the resized cells are legalized
-# again from their old places, since a failed run leaves some of them moved.
-proc legalize { movable limit } {
-  set locked {}
-  foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set log $::reports/${::b0_stage}_placement.log
-  set failed [catch {tee -file $log [list detailed_placement -max_displacement $limit]}]
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  if {!$failed} { return {} }
-  set in [open $log]
-  set names [regexp -all -inline {DPL-0035\]\s+(\S+)} [read $in]]
-  close $in
-  if {![llength $names]} { error "detailed placement failed, see $log" }
-  return [dict values $names]
+  set left [endpoints min $hold_margin]
+  if {$b0_mode eq "func"} { set_case_analysis 0 [get_ports scan_en] }
+  lappend lines "hold under $hold_margin ps: $hold_start endpoints, [expr {$pass - 1}] passes,\
+    $swapped drivers one threshold slower, $hold_added buffers, [llength $left] left"
+  foreach end [lrange $left 0 19] { lappend lines "  left: $end" }
 }
 
-set resized_cells [dict create]
+# PLACEMENT OF THE CHANGES
+legalize_resized
+set resized_cells [resized_cells]
 set new_cells [dict create]
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start_masters $name]} {
-    dict set new_cells $name 1
-  } elseif {[dict get $start_masters $name] ne [[$inst getMaster] getName]} {
-    dict set resized_cells $name 1
-  }
-}
-set restored 0
-for {set round 1} {[llength [set stuck [legalize $resized_cells $move_limit]]]} {incr round} {
-  if {$round == 5} { error "resized cells without a place within $move_limit um: [lrange $stuck 0 9]" }
-  foreach name $stuck {
-    replace_cell [get_cells $name] [dict get $start_masters $name]
-    dict unset resized_cells $name
-    incr restored
-  }
-  foreach name [concat $stuck [dict keys $resized_cells]] {
-    [$block findInst $name] setLocation {*}[dict get $start_places $name]
-  }
+  if {![dict exists $start_masters [$inst getName]]} { dict set new_cells [$inst getName] 1 }
 }
 if {[llength [legalize $new_cells $new_cell_limit]]} { error "new cells without a place within $new_cell_limit um" }
 global_connect
 check_placement -verbose -report_file_name $reports/${b0_stage}_placement.rpt
-lappend lines "resized cells put back for want of room: $restored"
+lappend lines "resized cells put back for want of room, in all: $restored"
 
 # NETS TO ROUTE AGAIN
 # Every net on a new, moved or resized cell, except where only the threshold voltage

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 set_thread_count $::env(FLOW_THREADS)
-read_db $::env(FLOW_DIR)/11_eco_shift.odb
+read_db $::env(FLOW_DIR)/11_eco_setup.odb
 set block [ord::get_db_block]
 set reports $::env(FLOW_DIR)/reports
 

@@ -189,8 +189,8 @@ views: final
 # B0
 # The hold and slew ECO of the second revision, on the A0 routed database and its SPEF in
 # $(A0_DIR), with the B0 constraints: slew, setup and hold at SS in func, hold at FF in
-# func and then in shift, each in its own session, and the detailed route of the changed
-# nets in a fourth. Every result goes to build/flow/b0, and the fill, final and view
+# func and then in shift, setup at SS once more, each in its own session, and the
+# detailed route of the changed nets in a fifth. Every result goes to build/flow/b0, and the fill, final and view
 # scripts are the A0 ones. Its recorded runs use 4 threads.
 b0 b0-views: FLOW_DIR := $(FLOW_DIR)/b0
 b0 b0-views: FLOW_SDC := constraints/sylvanite_sb_b0_func.sdc
@@ -206,7 +206,9 @@ b0:
 	  $(FLOW_DIR)/11_eco_slow.odb $(FLOW_DIR)/b0_setup_slack.txt)
 	$(call stage,11_eco_shift,flow/eco_b0_shift.tcl,flow/eco_b0.tcl flow/corners.tcl $(B0_SDC_FILES) \
 	  $(FLOW_DIR)/11_eco_fast.odb $(FLOW_DIR)/b0_setup_slack.txt)
-	$(call stage,11_eco_route,flow/eco_b0_route.tcl,$(B0_SDC_FILES) $(FLOW_DIR)/11_eco_shift.odb)
+	$(call stage,11_eco_setup,flow/eco_b0_setup.tcl,flow/eco_b0.tcl flow/corners.tcl $(B0_SDC_FILES) \
+	  $(FLOW_DIR)/11_eco_shift.odb)
+	$(call stage,11_eco_route,flow/eco_b0_route.tcl,$(B0_SDC_FILES) $(FLOW_DIR)/11_eco_setup.odb)
 	$(call stage,12_fill,flow/fill.tcl,flow/corners.tcl $(B0_SDC_FILES) $(FLOW_DIR)/11_eco_route.odb)
 	$(call stage,final,flow/final.tcl,flow/corners.tcl $(B0_SDC_FILES) $(FLOW_DIR)/12_fill.odb)
 	$(call corner_report,final,fast)
