@@ -561,6 +561,54 @@ The first full pass through routing and sign-off ran on the RTL before it (commi
 d4676fd). From the freeze on, every RTL change names the report, review finding or failing
 test behind it, in its commit message and in the run record.
 
+B0 revision
+-----------
+
+B0 is a timing ECO on the routed A0 database, with A0's RTL, floorplan, clock tree and
+power grid. It takes a revised aging and jitter budget: the hold uncertainty is 10 ps in
+place of 5 ps on every clock in both modes, and data nets are held to 100 ps of slew in
+place of 150 ps. Every other A0 target stands, setup at 1.111 ns at SS among them. The
+constraints are the A0 ones with these two figures changed, one file for each mode. The
+slew limit is set on the data paths of every clock, but OpenSTA takes a propagated clock's
+own pins as data for this limit, so the clock network is held to 100 ps as well. The ECO
+does not touch the tree, and a clock pin over 100 ps is a miss of B0.
+
+The ECO must stay within the following limits against the A0 database. Fill is left out
+of every count, since the ECO takes the A0 fillers out and fills again.
+
+=================================== =====================================================
+limit                               bound
+=================================== =====================================================
+cells added and cells resized       at most 3% of A0's cells, taps and macros included
+A0 cells removed                    none
+A0 cells moved                      at most 3 rows (0.81 um) up or down and 2 um
+                                    sideways; macros and taps not at all
+hold buffers                        under 8% of the standard-cell area
+setup at SS                         met at 1.111 ns
+=================================== =====================================================
+
+The move bound is three of the 0.27 um rows, because a resized cell then stays among the
+neighbours whose wires it shared, and its nets are routed again over the same short
+distances. New cells have no A0 place and may be placed up to 20 um from where they were
+inserted.
+
+Each miss is repaired where it arises. A net over the slew limit first gets a larger
+driver of the same function and threshold voltage, the smallest that brings the net to
+95 ps, and only then buffers. Flops keep their cells, since a wider flop moves its clock
+pin and its leaf net of the clock tree would be routed again, so a flop's output is
+buffered. A hold miss first takes its driver one threshold voltage slower (SLVT to LVT,
+LVT to RVT), which keeps the cell's layout and wires, where the driver has at least 60 ps
+of setup slack at SS. Endpoints still short then get BUFx2 cells right at the endpoint,
+each counted at 30 ps of SS setup, as long as 10 ps of setup slack remains, up to four an
+endpoint and 1% of the cells in one session. Hold is repaired to 2 ps beyond the
+uncertainty, at SS and FF in ``func`` and at FF in ``shift``. Setup at SS is repaired
+before the hold repairs and once more after them, by sizes and buffers.
+
+Only resized and new cells move in legalization, so the routed wires of every other cell
+stand, and the wires of each net on a resized or new cell are routed again. A cell that
+changed only its threshold voltage keeps its layout and place, so its nets keep their
+wires.
+
 Unit interfaces
 ---------------
 
