@@ -62,11 +62,21 @@ tree the clocks are ideal.
      - not run
      - not run
      - 79,468 placed, 76,977 at synthesis
+   * - `b0_trial`_
+     - d4676fd (RTL), 40d163f (flow)
+     - B0 ECO to global route; detailed route stopped at 12 GB
+     - +0.6 (B0 constraints, changed nets estimated)
+     - 0
+     - FF +2.0 in func, +2.2 in shift (same basis)
+     - 0
+     - not run
+     - 1,910 added and 788 resized of 101,460; 97,832 standard cells
 
 The first pass's clock tree, repair and global route are in `first_pass_progress`_ (RTL of
 d4676fd), and its detailed route, ECO attempt, GDS and sign-off in `first_pass_route`_.
 The balanced clock tree and the routing-layer adjustments were tried on the same placed
-database in `cts_balance`_ (4 threads, up to global route).
+database in `cts_balance`_ (4 threads, up to global route). The B0 ECO was tried on the
+first pass's routed database in `b0_trial`_ (4 threads).
 
 Testbench runs that changed the design are recorded too: `bench_bank_priority`_ and
 `bench_credits`_, and the mutant and coverage runs in `bench_mutants`_.
@@ -81,3 +91,4 @@ Testbench runs that changed the design are recorded too: `bench_bank_priority`_ 
 .. _first_pass_route: first_pass_route.rst
 .. _place_clock_gating: place_clock_gating.rst
 .. _cts_balance: cts_balance.rst
+.. _b0_trial: b0_trial.rst
