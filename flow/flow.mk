@@ -190,8 +190,8 @@ views: final
 # The hold and slew ECO of the second revision, on the A0 routed database and its SPEF in
 # $(A0_DIR), with the B0 constraints: slew, setup and hold at SS in func, hold at FF in
 # func and then in shift, setup at SS once more, each in its own session, and the
-# detailed route of the changed nets in a fifth. Every result goes to build/flow/b0, and the fill, final and view
-# scripts are the A0 ones. Its recorded runs use 4 threads.
+# detailed route of the changed nets in a fifth. Every result goes to build/flow/b0, and
+# the fill, final and view scripts are the A0 ones. Its recorded runs use 4 threads.
 b0 b0-views: FLOW_DIR := $(FLOW_DIR)/b0
 b0 b0-views: FLOW_SDC := constraints/sylvanite_sb_b0_func.sdc
 b0 b0-views: FILL_INPUT := 11_eco_route

@@ -11,8 +11,8 @@ how much they change, not a B0 result. ``make b0`` ran with the flow of commit 4
 
 The repair stages ran to the end. The detailed route of the changed nets did not: the
 router passed 12 GB within minutes of its first iteration in each of five attempts and was
-stopped there (below). Fill, the final database, SPEF, GDS and ``make b0-views`` were
-therefore not run, nor ``signoff`` on a B0 database.
+stopped there (below). So ``make b0`` did not reach fill, the final database, SPEF and GDS,
+nor ``make b0-views``, and no B0 database went through ``signoff``.
 
 Before and after
 ----------------
@@ -129,6 +129,12 @@ What did not run or failed
 - The detailed route of the changed nets, and so fill, the final database, its SPEF and
   GDS, ``make b0-views``, the own checks on a B0 final database and a ``signoff`` run. The
   timing after the ECO rests on placement estimates for the changed nets.
+- The fill, final, FF report, GDS and view steps were run by hand in a scratch folder on
+  the ECO database before its detailed route, only to see that they take the B0 folder,
+  constraints and thread count: fill 11 s, final 120 s, the FF report 68 s, GDS 21 s and
+  the four view sessions 24 to 73 s. The shift view's SDC carries the 10 ps hold
+  uncertainty and the 100 ps data-path limit. With 4,936 nets without wires their
+  figures describe no layout, and they were not kept.
 - ``signoff validate signoff/sylvanite_sb_b0.toml`` passed: keys, types and limits are
   valid. No check was run with it.
 - ``signoff run signoff/sylvanite_sb_b0.toml --early`` on ``11_eco_setup.odb`` (2.5 min,
