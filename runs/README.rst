@@ -71,13 +71,23 @@ tree the clocks are ideal.
      - not run
      - not run
      - 102,818, 14,790 um2 (81,145 at synthesis)
+   * - `b0_trial`_
+     - d4676fd (RTL), 40d163f (flow)
+     - B0 ECO to global route; detailed route stopped at 12 GB
+     - +0.6 (B0 constraints, changed nets estimated)
+     - 0
+     - FF +2.0 in func, +2.2 in shift (same basis)
+     - 0
+     - not run
+     - 1,910 added and 788 resized of 101,460; 97,832 standard cells
 
 The first pass's clock tree, repair and global route are in `first_pass_progress`_ (RTL of
 d4676fd), and its detailed route, ECO attempt, GDS and sign-off in `first_pass_route`_.
 The balanced clock tree and the routing-layer adjustments were tried on the same placed
 database in `cts_balance`_ (4 threads, up to global route). Where the first detailed-route iteration
 fails is in `route_probe`_. The clock tree of the clock-gated RTL, with one level of gates
-and delay cells in place of the balancing rounds, is in `cts_one_level`_.
+and delay cells in place of the balancing rounds, is in `cts_one_level`_. The B0 ECO was
+tried on the first pass's routed database in `b0_trial`_ (4 threads).
 
 Testbench runs that changed the design are recorded too: `bench_bank_priority`_ and
 `bench_credits`_, and the mutant and coverage runs in `bench_mutants`_. The RTL change for
@@ -97,3 +107,4 @@ design review row 11, the eviction of an idle head, is in `rtl_eviction`_.
 .. _route_probe: route_probe.rst
 .. _cts_one_level: cts_one_level.rst
 .. _tree_eviction: tree_eviction.rst
+.. _b0_trial: b0_trial.rst
