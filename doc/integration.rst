@@ -13,8 +13,11 @@ Placement and pins
 - L2 request, fill and snoop pins are on the north edge, the snoop pins above the tag
   macros.
 - AXI4-Lite, ``clk``, both resets and the test pins are on the west edge.
-- Signals use M1 to M7 inside the block. M8 and M9 carry power. The block's supply pins
-  are its M9 straps, and the cluster grid must join them on M9.
+- Signals use M1 to M7 inside the block. The power grid has straps on M7 as well, and M8
+  and M9 carry power only. The block's supply pins are its M9 straps, and the cluster grid
+  must join them on M9.
+- The outline is 223.99 x 149.31 um, 3:2, for the RTL of commit 49296d4 (runs,
+  tree_eviction). It follows the cells at synthesis, so an RTL change can move it.
 
 Clocks
 ------
