@@ -13,14 +13,15 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Standard cells only: the macros' 1.55 mW at SS would hide the change.
 proc leakage_mw {} {
   tee -quiet -variable text {report_power -corner slow}
-  foreach line [split $text \n] {
-    if {[regexp {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> internal switching leakage total]} {
-      return [expr {$leakage * 1e3}]
+  foreach group {Total Macro} {
+    if {![regexp -line "^$group\\s+\\S+\\s+\\S+\\s+(\\S+)" $text -> leakage($group)]} {
+      error "no $group line in report_power"
     }
   }
-  error "no Total line in report_power"
+  return [expr {($leakage(Total) - $leakage(Macro)) * 1e3}]
 }
 
 proc vt_counts {} {
@@ -130,7 +131,7 @@ estimate_parasitics -placement
 set leakage_after [leakage_mw]
 set counts_after [vt_counts]
 write_summary 9_vt [list \
-  [format "leakage at SS: %.3f mW before, %.3f mW after" $leakage_before $leakage_after] \
+  [format "standard-cell leakage at SS: %.3f mW before, %.3f mW after" $leakage_before $leakage_after] \
   "cells by threshold before: $counts_before" \
   "cells by threshold after: $counts_after" \
   [format "setup WNS at SS before: %.1f ps" $wns_before]]
