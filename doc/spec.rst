@@ -727,14 +727,14 @@ The first full pass through routing and sign-off ran on the RTL before it (commi
 d4676fd). From the freeze on, every RTL change names the report, review finding or failing
 test behind it, in its commit message and in the run record.
 
-======= ============================================================= =============
+======= ============================================================= ====================
 commit  change                                                        reason
 ======= ============================================================= ====================
 49296d4 a waiting port whose next line finds its set full evicts the  design review,
         VALID head of a port with no request (Eviction of an idle     row 11
         head)
 ======= ============================================================= ====================
-=======
+
 B0 revision
 -----------
 
