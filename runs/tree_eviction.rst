@@ -18,9 +18,9 @@ Outline and placement
 
 - Synthesis: 81,145 cells (76,965 at the freeze). Die 223.99 x 149.31 um, 33,444 um2.
 - ``buffer_ports``: 395 input and 645 output buffers (BUFx2, resized by repair).
-- Placed: setup WNS +38.1 ps at SS with ideal clocks on the frozen RTL's database, which
-  differs from this one only by the eviction; the placement report of this run was not
-  read.
+- Placed: 85,882 cells (SLVT 6.0%), setup WNS +30.3 ps at SS with ideal clocks, from the
+  placement report of ``make ci`` in a fresh clone of commit 1d080d1, whose placement
+  stages have the same inputs and the same cell count as this run's.
 - The power grid reports ``PDN-0110`` 73 times: one M5 stripe at x = 78.46 um lands half
   on a bank's M4 supply pin, where no M4 to M5 via fits. Every shape is connected
   (``PSM-0040``). The M6.W.2 markers of the first pass are not yet checked, since no GDS
