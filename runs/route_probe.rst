@@ -30,7 +30,12 @@ The router's own table after the iteration (36,165 violations, 42 min, 30.4 GB p
   across the 5.4 um stripe pitch, the three bins under a stripe pair hold 6,740 markers
   against about 1,000 for any other bin. Their M2 to M5 via stacks stand on every row.
 
-The cause is pin access on M2 wherever cells abut, not a hot spot. The flow now keeps a
-free site on each side of every cell in detailed placement (``cell_padding`` in
+The reading was pin access on M2 wherever cells abut, not a hot spot, so the flow now keeps
+a free site on each side of every cell in detailed placement (``cell_padding`` in
 ``flow/settings.tcl``). The via stacks of the power grid are the kit's own pattern and
 were not changed.
+
+The next full route, on the RTL with the eviction (runs, tree_eviction), did not bear the
+padding out: its first iteration left 53,731 violations in 66 min, with M2 at about the
+same count and M3 and M4 at twice theirs. That design has 10% more cells, so the two runs
+differ in more than the padding, and the cause of the router's time is still open.

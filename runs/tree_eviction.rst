@@ -130,8 +130,31 @@ ps when SS is timed alone. At ``10_hold`` the misses run from the tag unit's reg
 hit (``u_tags/hit_slot``) through the slot decode to the slot-group gates' enables, the
 path of the first pass, and from the ports' ``q_slot_select`` to further gates.
 
+Detailed route
+--------------
+
+``11_drt`` started from ``10_hold`` and its first iteration ended after 66 min, 33.5 GB
+peak, against 47 min and 31.4 GB on the first pass::
+
+  [INFO DRT-0199]   Number of violations = 53731.
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+  CutSpcTbl            0      0      0      0   1007      0    810      0    109      0
+  EOL                  0   2537      0    767      0    687      0     77      0     17
+  Metal Spacing      435   1346      0   3607      0   2029      0    409      0     57
+  Recheck             14   5079      0   3574      0   1702      0    421      0     81
+  Short                0   4148    178   1707     63   2271     86    492     21    317
+  eolKeepOut           0  13032      0   2537      0   3495      0    420      0     92
+
+The free site beside every cell did not bring the count down: 53,731 against 42,908 on
+the first pass and 36,165 in the probe (runs, route_probe), for 105,607 cells against
+95,922. M2 kept about the same count, and M3 and M4 doubled theirs (M4 shorts 2,271 against
+906, M4 end-of-line keep-out 3,495 against 1,520). The route was still running when this
+record was written, and it was stopped with the session, so this RTL has no routed
+database.
+
 Not run
 -------
 
-The own checks other than outline, clock skew, SLVT share, hold buffers and idle power,
-and ``signoff``, were not run on this RTL when this record was written.
+The detailed route past its first iteration, the ECO, fill, GDS, the own checks other
+than outline, clock skew, SLVT share, hold buffers and idle power, and ``signoff`` were not
+run on this RTL.
