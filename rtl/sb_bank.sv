@@ -7,6 +7,7 @@ module sb_bank #(
 ) (
   input  logic                           clk,
   input  logic                           core_reset,
+  input  logic                           gate_reset,
   input  logic                           scan_en,
 
   // READS
@@ -130,7 +131,7 @@ module sb_bank #(
   // arrives and the buffer is empty. The macro keeps its own gate on clk.
   logic bank_enable;
 
-  assign bank_enable = core_reset || any_read || fill_push || (|entry_valid);
+  assign bank_enable = gate_reset || any_read || fill_push || (|entry_valid);
 
   sb_clock_gate u_gate (
     .clk         (clk),

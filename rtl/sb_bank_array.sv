@@ -2,6 +2,7 @@
 module sb_bank_array (
   input  logic              clk,
   input  logic              core_reset,
+  input  logic              gate_reset,
   input  logic              scan_en,
 
   // PORT READS
@@ -75,6 +76,7 @@ module sb_bank_array (
   ) u_tracker (
     .clk            (clk),
     .core_reset     (core_reset),
+    .gate_reset     (gate_reset),
     .scan_en        (scan_en),
     .fill_valid     (fill_valid),
     .fill_beat      (fill_beat),
@@ -117,6 +119,7 @@ module sb_bank_array (
     ) u_bank (
       .clk          (clk),
       .core_reset   (core_reset),
+      .gate_reset   (gate_reset),
       .scan_en      (scan_en),
       .read_req     (bank_req[b]),
       .streaming    (streaming),

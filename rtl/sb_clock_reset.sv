@@ -8,6 +8,7 @@ module sb_clock_reset (
   output logic axil_clk,
   output logic axil_phase,
   output logic core_reset,
+  output logic gate_reset,
   output logic axil_reset
 );
 
@@ -30,16 +31,20 @@ module sb_clock_reset (
   );
 
   // RESET SYNCHRONIZERS
-  sb_reset_sync u_core_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .reset (core_reset)
+  sb_reset_sync #(
+    .GATE_COPY (1'b1)
+  ) u_core_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .reset      (core_reset),
+    .gate_reset (gate_reset)
   );
 
   sb_reset_sync u_axil_sync (
-    .clk   (axil_clk),
-    .rst_n (axil_rst_n),
-    .reset (axil_reset)
+    .clk        (axil_clk),
+    .rst_n      (axil_rst_n),
+    .reset      (axil_reset),
+    .gate_reset ()
   );
 
 endmodule

@@ -4,6 +4,7 @@ module sb_desc_entry #(
 ) (
   input  logic                   clk,
   input  logic                   core_reset,
+  input  logic                   gate_reset,
   input  logic                   scan_en,
 
   // REGISTER WRITES
@@ -51,7 +52,7 @@ module sb_desc_entry #(
   logic entry_enable;
   logic entry_clk;
 
-  assign entry_enable = core_reset || register_write || run || consuming;
+  assign entry_enable = gate_reset || register_write || run || consuming;
 
   sb_clock_gate u_gate (
     .clk         (clk),

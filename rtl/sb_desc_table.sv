@@ -4,6 +4,7 @@ module sb_desc_table #(
 ) (
   input  logic                clk,
   input  logic                core_reset,
+  input  logic                gate_reset,
   input  logic                scan_en,
   input  logic                axil_phase,
 
@@ -145,6 +146,7 @@ module sb_desc_table #(
     ) u_entry (
       .clk             (clk),
       .core_reset      (core_reset),
+      .gate_reset      (gate_reset),
       .scan_en         (scan_en),
       .register_write  (write_take),
       .write_base_low  (write_base_low[d]),
@@ -235,7 +237,7 @@ module sb_desc_table #(
 
     sb_clock_gate u_order_gate (
       .clk         (clk),
-      .enable      (core_reset || write_take || stream_done[q] || pf_ack[q]),
+      .enable      (gate_reset || write_take || stream_done[q] || pf_ack[q]),
       .test_enable (scan_en),
       .gated_clk   (order_clk)
     );

@@ -6,6 +6,7 @@ module sb_fill_tracker #(
 ) (
   input  logic                 clk,
   input  logic                 core_reset,
+  input  logic                 gate_reset,
   input  logic                 scan_en,
 
   // FILL BEATS
@@ -45,7 +46,7 @@ module sb_fill_tracker #(
   // The tracker holds while no line arrives, none is listed and no completion is shown.
   sb_clock_gate u_gate (
     .clk         (clk),
-    .enable      (core_reset || push || (|line_valid) || complete_valid),
+    .enable      (gate_reset || push || (|line_valid) || complete_valid),
     .test_enable (scan_en),
     .gated_clk   (tracker_clk)
   );

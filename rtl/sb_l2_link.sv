@@ -2,6 +2,7 @@
 module sb_l2_link (
   input  logic             clk,
   input  logic             core_reset,
+  input  logic             gate_reset,
   input  logic             scan_en,
 
   // L2 PINS
@@ -275,7 +276,7 @@ module sb_l2_link (
   // allocator.
   logic l2_enable;
 
-  assign l2_enable = core_reset || !l2_link_ready || l2_fill_valid || pin_fill_valid || fill_valid
+  assign l2_enable = gate_reset || !l2_link_ready || l2_fill_valid || pin_fill_valid || fill_valid
                      || l2_credit || credit_in || l2_req_valid || ev_refetch || refetch_ready
                      || (|pf_valid) || offer || alloc_valid
                      || evict_valid || evict_request || rehome_pending;

@@ -2,6 +2,7 @@
 module sb_snoop_tags (
   input  logic            clk,
   input  logic            core_reset,
+  input  logic            gate_reset,
   input  logic            scan_en,
 
   // SNOOP PINS
@@ -457,10 +458,10 @@ module sb_snoop_tags (
   logic snoop_enable;
   logic refetch_enable;
 
-  assign snoop_enable = core_reset || snp_valid || head_valid || ev_snoop || !snp_ready
+  assign snoop_enable = gate_reset || snp_valid || head_valid || ev_snoop || !snp_ready
                         || s1_valid || s2_valid || s3_valid || snp_ack_valid
                         || alloc_valid || last_valid || evict_request;
-  assign refetch_enable = core_reset || (|s3_hit) || refetch_ready || complete_valid;
+  assign refetch_enable = gate_reset || (|s3_hit) || refetch_ready || complete_valid;
 
   sb_clock_gate u_snoop_gate (
     .clk         (clk),

@@ -4,6 +4,7 @@ module sb_stream_port #(
 ) (
   input  logic                clk,
   input  logic                core_reset,
+  input  logic                gate_reset,
   input  logic                scan_en,
 
   // CORE
@@ -542,7 +543,7 @@ module sb_stream_port #(
   assign port_event = alloc_here || hit_here
                       || (refetch_valid && refetch_slot[7:5] == PORT_ID)
                       || (complete_valid && complete_slot[7:5] == PORT_ID);
-  assign port_enable = core_reset || port_busy || port_event;
+  assign port_enable = gate_reset || port_busy || port_event;
 
   sb_clock_gate u_port_gate (
     .clk         (clk),

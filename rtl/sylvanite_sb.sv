@@ -97,6 +97,7 @@ module sylvanite_sb #(
   logic axil_clk;
   logic axil_phase;
   logic core_reset;
+  logic gate_reset;  // equals core_reset, read by the unit gates alone
   logic axil_reset;
 
   sb_clock_reset u_clock_reset (
@@ -108,6 +109,7 @@ module sylvanite_sb #(
     .axil_clk    (axil_clk),
     .axil_phase  (axil_phase),
     .core_reset  (core_reset),
+    .gate_reset  (gate_reset),
     .axil_reset  (axil_reset)
   );
 
@@ -267,6 +269,7 @@ module sylvanite_sb #(
   ) u_desc_table (
     .clk          (clk),
     .core_reset   (core_reset),
+    .gate_reset   (gate_reset),
     .scan_en      (scan_en),
     .axil_phase   (axil_phase),
     .reg_wr_valid (reg_wr_valid),
@@ -297,6 +300,7 @@ module sylvanite_sb #(
     ) u_port (
       .clk            (clk),
       .core_reset     (core_reset),
+      .gate_reset     (gate_reset),
       .scan_en        (scan_en),
       .req_valid      (req_valid[p]),
       .req_ready      (req_ready[p]),
@@ -348,6 +352,7 @@ module sylvanite_sb #(
   sb_bank_array u_banks (
     .clk            (clk),
     .core_reset     (core_reset),
+    .gate_reset     (gate_reset),
     .scan_en        (scan_en),
     .port_bank_req  (port_bank_req),
     .port_row       (port_row),
@@ -366,6 +371,7 @@ module sylvanite_sb #(
   sb_snoop_tags u_tags (
     .clk             (clk),
     .core_reset      (core_reset),
+    .gate_reset      (gate_reset),
     .scan_en         (scan_en),
     .snp_valid       (snp_valid),
     .snp_ready       (snp_ready),
@@ -408,6 +414,7 @@ module sylvanite_sb #(
   sb_l2_link u_l2 (
     .clk             (clk),
     .core_reset      (core_reset),
+    .gate_reset      (gate_reset),
     .scan_en         (scan_en),
     .l2_link_ready   (l2_link_ready),
     .l2_req_valid    (l2_req_valid),
