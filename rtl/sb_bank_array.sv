@@ -20,7 +20,8 @@ module sb_bank_array (
 
   // COMPLETION
   output logic              complete_valid,
-  output logic [7:0]        complete_slot
+  output logic [7:0]        complete_slot,
+  output logic [7:0]        complete_port
 );
 
   localparam int PORTS       = 8;
@@ -85,7 +86,8 @@ module sb_bank_array (
     .oldest_fill    (oldest_fill),
     .oldest_held    (|bank_holds_oldest),
     .complete_valid (complete_valid),
-    .complete_slot  (complete_slot)
+    .complete_slot  (complete_slot),
+    .complete_port  (complete_port)
   );
 
   // BANKS

@@ -21,7 +21,8 @@ module sb_fill_tracker #(
 
   // COMPLETION
   output logic                 complete_valid,
-  output logic [SLOT_BITS-1:0] complete_slot
+  output logic [SLOT_BITS-1:0] complete_slot,
+  output logic [7:0]           complete_port  // one-hot complete_slot[7:5] while complete_valid
 );
 
   logic tracker_clk;
@@ -79,6 +80,7 @@ module sb_fill_tracker #(
   always_ff @(posedge clk) begin
     if (!core_reset) begin
       assert (!(push && line_valid[tail]));
+      assert (complete_port == 8'(complete_valid) << complete_slot[SLOT_BITS-1 -: 3]);
     end
   end
 
@@ -87,9 +89,11 @@ module sb_fill_tracker #(
   always_ff @(posedge tracker_clk) begin
     if (core_reset) begin
       complete_valid <= 1'b0;
+      complete_port <= '0;
     end
     else begin
       complete_valid <= oldest_done;
+      complete_port <= 8'(oldest_done) << line_slot[head][SLOT_BITS-1 -: 3];
     end
   end
 

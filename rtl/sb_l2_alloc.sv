@@ -43,6 +43,7 @@ module sb_l2_alloc #(
 
   // ALLOCATION EVENT
   output logic                   alloc_valid,
+  output logic [PORTS-1:0]       alloc_port,  // one-hot alloc_slot[7:5] while alloc_valid
   output logic [7:0]             alloc_slot,
   output logic [5:0]             alloc_set,
   output logic [1:0]             alloc_way,
@@ -228,10 +229,12 @@ module sb_l2_alloc #(
   always_ff @(posedge clk) begin
     if (core_reset) begin
       alloc_valid <= 1'b0;
+      alloc_port <= '0;
       pf_ack <= '0;
     end
     else begin
       alloc_valid <= grant;
+      alloc_port <= PORTS'(grant) << candidate_port;
       pf_ack <= '0;
       if (grant && !candidate_rehome) begin
         pf_ack[candidate_port] <= 1'b1;
@@ -287,6 +290,7 @@ module sb_l2_alloc #(
   // that line stays its head until it has a way again.
   always_ff @(posedge clk) begin
     if (!core_reset) begin
+      assert (alloc_port == PORTS'(alloc_valid) << alloc_slot[7:5]);
       assert (!(evict_valid && home_valid[evict_slot[7:5]]));
       assert (!(evict_valid && evict_slot[4:0] != head_index[evict_slot[7:5]]));
     end

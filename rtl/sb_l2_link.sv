@@ -44,6 +44,7 @@ module sb_l2_link (
 
   // ALLOCATION EVENT
   output logic             alloc_valid,
+  output logic [7:0]       alloc_port,
   output logic [7:0]       alloc_slot,
   output logic [5:0]       alloc_set,
   output logic [1:0]       alloc_way,
@@ -209,6 +210,7 @@ module sb_l2_link (
     .grant_line      (grant_line),
     .grant_slot      (grant_slot),
     .alloc_valid     (alloc_valid),
+    .alloc_port      (alloc_port),
     .alloc_slot      (alloc_slot),
     .alloc_set       (alloc_set),
     .alloc_way       (alloc_way),

@@ -23,6 +23,7 @@ module sb_snoop_refetch #(
   output logic [LINE_BITS-1:0]       ready_line,
   input  logic                       take,
 
+  output logic                       held,  // an entry is valid, ready or waiting
   output logic [$clog2(DEPTH+1)-1:0] used
 );
 
@@ -53,6 +54,7 @@ module sb_snoop_refetch #(
   assign ready_pick = lowest_one(entry_ready);
   assign free_pick = lowest_one(~entry_valid);
   assign ready = |entry_ready;
+  assign held = |entry_valid;
 
   always_comb begin
     ready_slot = '0;

@@ -38,6 +38,7 @@ module sb_snoop_tags (
 
   // HITS
   output logic [3:0]      hit_valid,
+  output logic            hit_any,  // a hit registered in S3, in any way
   output logic [3:0][7:0] hit_slot,
   input  logic [3:0][1:0] hit_outcome,
 
@@ -45,6 +46,7 @@ module sb_snoop_tags (
   input  logic            complete_valid,
   input  logic [7:0]      complete_slot,
   output logic            refetch_ready,
+  output logic            refetch_held,  // a refetch queue holds an entry
   output logic [7:0]      refetch_slot,
   output logic [33:0]     refetch_line,
   input  logic            refetch_take,
@@ -290,6 +292,8 @@ module sb_snoop_tags (
   // STAGE S3
   logic                 s3_valid;
   logic [WAYS-1:0]      s3_hit;
+  logic [WAYS-1:0]      s3_hit_next;
+  logic                 s3_hit_any;  // OR of s3_hit, for the port gates alone
   logic [WAYS-1:0][7:0] s3_slot;
   logic [33:0]          s3_line;
   logic [7:0]           s3_id;
@@ -329,16 +333,20 @@ module sb_snoop_tags (
     end
   end
 
+  assign s3_hit_next = s2_probe ? victim : s2_valid ? compare_hit : '0;
+
   always_ff @(posedge snoop_clk) begin
     if (core_reset) begin
       s3_valid <= 1'b0;
       s3_probe <= 1'b0;
       s3_hit <= '0;
+      s3_hit_any <= 1'b0;
     end
     else begin
       s3_valid <= s2_valid;
       s3_probe <= s2_probe;
-      s3_hit <= s2_probe ? victim : s2_valid ? compare_hit : '0;
+      s3_hit <= s3_hit_next;
+      s3_hit_any <= |s3_hit_next;
     end
   end
 
@@ -351,6 +359,7 @@ module sb_snoop_tags (
   end
 
   assign hit_valid = s3_hit;
+  assign hit_any = s3_hit_any;
   assign hit_slot = s3_slot;
 
   // EVICTION
@@ -394,6 +403,7 @@ module sb_snoop_tags (
 
   // REFETCH QUEUES
   logic [WAYS-1:0]                way_ready;
+  logic [WAYS-1:0]                way_held;
   logic [WAYS-1:0][7:0]           way_ready_slot;
   logic [WAYS-1:0][33:0]          way_ready_line;
   logic [WAYS-1:0]                way_take;
@@ -420,6 +430,7 @@ module sb_snoop_tags (
       .ready_slot     (way_ready_slot[w]),
       .ready_line     (way_ready_line[w]),
       .take           (way_take[w]),
+      .held           (way_held[w]),
       .used           (way_used[w])
     );
 
@@ -449,6 +460,7 @@ module sb_snoop_tags (
   end
 
   assign refetch_ready = |way_ready;
+  assign refetch_held = |way_held;
   assign way_take = refetch_take ? way_pick : '0;
 
   // SNOOP AND REFETCH CLOCKS
@@ -477,12 +489,14 @@ module sb_snoop_tags (
     .gated_clk   (refetch_clk)
   );
 
-  // The owner of a probe's hit found its slot VALID.
+  // The owner of a probe's hit found its slot VALID, and the ports' copy of the hits
+  // agrees with them.
   always_ff @(posedge clk) begin
     if (!core_reset) begin
       for (int w = 0; w < WAYS; w++) begin
         assert (!(s3_probe && hit_valid[w] && hit_outcome[w] != OUTCOME_NOW));
       end
+      assert (s3_hit_any == |s3_hit);
     end
   end
 

@@ -32,6 +32,12 @@ module sb_stream_port #(
   input  logic [3:0][7:0]     hit_slot,
   output logic [3:0][1:0]     hit_outcome,
 
+  // PORT GATE TERMS
+  input  logic                port_alloc,     // allocation of one of its slots
+  input  logic                port_complete,  // fill completion of one of its slots
+  input  logic                hit_any,        // hit in S3, on any port's slot
+  input  logic                refetch_held,   // refetch entry of any port
+
   // BANKS
   output logic [7:0]          bank_req,
   output logic [7:0]          bank_row,
@@ -527,22 +533,16 @@ module sb_stream_port #(
   // The port's flops hold while it has no request, no element in flight and no squash
   // under way, and no event names one of its slots. Retirement, the stream end and a
   // squashed response all come with rsp_valid, and a new request with the count.
+  // The event terms are registers, so that the enable arrives early at a gate high in
+  // the clock tree. Hits and refetches open every port's gate. An idle port then loads
+  // nothing, because its flops that load on every edge hold zeros while port_busy is
+  // low, and the others load only on events of its own slots.
   logic port_busy;
   logic port_event;
-  logic hit_here;
   logic port_enable;
 
-  always_comb begin
-    hit_here = 1'b0;
-    for (int w = 0; w < WAYS; w++) begin
-      hit_here = hit_here || (hit_valid[w] && hit_slot[w][7:5] == PORT_ID);
-    end
-  end
-
   assign port_busy = request_count != '0 || q_valid || m_valid || rsp_valid || squash_mode;
-  assign port_event = alloc_here || hit_here
-                      || (refetch_valid && refetch_slot[7:5] == PORT_ID)
-                      || (complete_valid && complete_slot[7:5] == PORT_ID);
+  assign port_event = port_alloc || port_complete || hit_any || refetch_held;
   assign port_enable = gate_reset || port_busy || port_event;
 
   sb_clock_gate u_port_gate (
@@ -560,6 +560,16 @@ module sb_stream_port #(
         assert (!(slot_alloc[i] && slot_state[i] != FREE && slot_state[i] != QUEUED));
         assert (!(slot_alloc[i] && slot_hit[i]));
       end
+    end
+  end
+
+  // The port clock runs at every event of the port's slots, and an idle port's flops
+  // that load on every edge already hold what they would load.
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      assert (port_enable || (slot_alloc | slot_refetch | slot_complete | slot_hit) == '0);
+      assert (port_busy || !(rsp_squash || stream_done || retire_valid || bank_grant
+                             || q_bank_select != '0));
     end
   end
 

@@ -181,6 +181,7 @@ module sylvanite_sb #(
 
   // ALLOCATION EVENT
   logic              alloc_valid;
+  logic [7:0]        alloc_port;  // one-hot alloc_slot[7:5]
   logic [7:0]        alloc_slot;
   logic [5:0]        alloc_set;
   logic [1:0]        alloc_way;
@@ -195,12 +196,14 @@ module sylvanite_sb #(
 
   // REFETCH
   logic              refetch_ready;
+  logic              refetch_held;
   logic [7:0]        refetch_slot;
   logic [33:0]       refetch_line;
   logic              refetch_take;
 
   // SNOOP HITS
   logic [3:0]        hit_valid;
+  logic              hit_any;
   logic [3:0][7:0]   hit_slot;
   logic [7:0][7:0]   port_hit_outcome;
   logic [3:0][1:0]   hit_outcome;
@@ -222,6 +225,7 @@ module sylvanite_sb #(
   logic              fill_rotate;
   logic              complete_valid;
   logic [7:0]        complete_slot;
+  logic [7:0]        complete_port;  // one-hot complete_slot[7:5]
 
   // EVENT COUNTS
   logic              ev_snoop;
@@ -323,6 +327,10 @@ module sylvanite_sb #(
       .hit_valid      (hit_valid),
       .hit_slot       (hit_slot),
       .hit_outcome    (port_hit_outcome[p]),
+      .port_alloc     (alloc_port[p]),
+      .port_complete  (complete_port[p]),
+      .hit_any        (hit_any),
+      .refetch_held   (refetch_held),
       .bank_req       (port_bank_req[p]),
       .bank_row       (port_row[p]),
       .bank_grant     (port_grant[p]),
@@ -364,7 +372,8 @@ module sylvanite_sb #(
     .fill_data      (fill_data),
     .fill_rotate    (fill_rotate),
     .complete_valid (complete_valid),
-    .complete_slot  (complete_slot)
+    .complete_slot  (complete_slot),
+    .complete_port  (complete_port)
   );
 
   // SNOOP TAG BANK
@@ -397,11 +406,13 @@ module sylvanite_sb #(
     .evict_slot      (evict_slot),
     .evict_line      (evict_line),
     .hit_valid       (hit_valid),
+    .hit_any         (hit_any),
     .hit_slot        (hit_slot),
     .hit_outcome     (hit_outcome),
     .complete_valid  (complete_valid),
     .complete_slot   (complete_slot),
     .refetch_ready   (refetch_ready),
+    .refetch_held    (refetch_held),
     .refetch_slot    (refetch_slot),
     .refetch_line    (refetch_line),
     .refetch_take    (refetch_take),
@@ -446,6 +457,7 @@ module sylvanite_sb #(
     .evict_slot      (evict_slot),
     .evict_line      (evict_line),
     .alloc_valid     (alloc_valid),
+    .alloc_port      (alloc_port),
     .alloc_slot      (alloc_slot),
     .alloc_set       (alloc_set),
     .alloc_way       (alloc_way),
