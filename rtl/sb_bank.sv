@@ -12,12 +12,14 @@ module sb_bank #(
 
   // READS
   input  logic [PORTS-1:0]               read_req,
+  input  logic [PORTS-1:0]               read_queued,  // a superset of read_req
   input  logic [PORTS-1:0]               streaming,
   input  logic [PORTS-1:0][ROW_BITS-1:0] port_row,
   output logic [PORTS-1:0]               grant,
   output logic [WORD_BITS-1:0]           rdata,
 
   // FILL WORDS
+  input  logic                           fill_valid,  // a beat for any four banks
   input  logic                           fill_push,
   input  logic [ROW_BITS-1:0]            fill_row,
   input  logic [WORD_BITS-1:0]           fill_word,
@@ -127,11 +129,13 @@ module sb_bank #(
   );
 
   // BANK CLOCK
-  // The arbiter and the write buffer hold while no port reads the bank, no fill word
-  // arrives and the buffer is empty. The macro keeps its own gate on clk.
+  // The arbiter and the write buffer hold while no port has an element for the bank in
+  // Q, no fill beat arrives and the buffer is empty. The queued elements and the beat
+  // stand for the read requests and the fill word, whose slot check and rotation are too
+  // long for a gate high in the clock tree. The macro keeps its own gate on clk.
   logic bank_enable;
 
-  assign bank_enable = gate_reset || any_read || fill_push || (|entry_valid);
+  assign bank_enable = gate_reset || (|read_queued) || fill_valid || (|entry_valid);
 
   sb_clock_gate u_gate (
     .clk         (clk),
@@ -172,6 +176,7 @@ module sb_bank #(
   always_ff @(posedge clk) begin
     if (!core_reset) begin
       assert (!(fill_push && entry_valid[tail] && !write));
+      assert ((read_req & ~read_queued) == '0);
     end
   end
 

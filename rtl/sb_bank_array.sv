@@ -7,6 +7,7 @@ module sb_bank_array (
 
   // PORT READS
   input  logic [7:0][7:0]   port_bank_req,
+  input  logic [7:0][7:0]   port_queued,  // each port's bank of the element in Q
   input  logic [7:0][7:0]   port_row,
   output logic [7:0]        port_grant,
   output logic [7:0][63:0]  bank_rdata,
@@ -92,6 +93,7 @@ module sb_bank_array (
 
   // BANKS
   logic [BANKS-1:0][PORTS-1:0] bank_req;
+  logic [BANKS-1:0][PORTS-1:0] bank_queued;
   logic [BANKS-1:0][PORTS-1:0] bank_grant;
   logic [PORTS-1:0]            streaming;
 
@@ -108,6 +110,7 @@ module sb_bank_array (
     for (int b = 0; b < BANKS; b++) begin
       for (int p = 0; p < PORTS; p++) begin
         bank_req[b][p] = port_bank_req[p][b];
+        bank_queued[b][p] = port_queued[p][b];
       end
     end
   end
@@ -124,10 +127,12 @@ module sb_bank_array (
       .gate_reset   (gate_reset),
       .scan_en      (scan_en),
       .read_req     (bank_req[b]),
+      .read_queued  (bank_queued[b]),
       .streaming    (streaming),
       .port_row     (port_row),
       .grant        (bank_grant[b]),
       .rdata        (bank_rdata[b]),
+      .fill_valid   (fill_valid),
       .fill_push    (bank_push[b]),
       .fill_row     (fill_slot),
       .fill_word    (bank_word[b]),

@@ -8,7 +8,7 @@ module sb_desc_entry #(
   input  logic                   scan_en,
 
   // REGISTER WRITES
-  input  logic                   register_write,  // any write that the table takes
+  input  logic                   register_write,  // a write held by the register block
   input  logic                   write_base_low,
   input  logic                   write_base_high,
   input  logic                   write_stride,
@@ -48,11 +48,13 @@ module sb_desc_entry #(
 
   // ENTRY CLOCK
   // An entry changes only on a register write, which includes the link from a later
-  // start on its port, or while its stream is prefetched or consumed.
+  // start on its port, or while its stream is prefetched or consumed, and it is active
+  // for that whole time. Both terms are registers, ahead of the table's write decode
+  // and stream order.
   logic entry_enable;
   logic entry_clk;
 
-  assign entry_enable = gate_reset || register_write || run || consuming;
+  assign entry_enable = gate_reset || register_write || active;
 
   sb_clock_gate u_gate (
     .clk         (clk),

@@ -25,6 +25,9 @@ module sb_desc_table #(
   output logic [7:0]          pf_rotate,
   output logic [7:0]          pf_ends,
   input  logic [7:0]          pf_ack,
+  output logic                record_held,  // some holding register is full
+  input  logic [7:0]          alloc_port,   // a superset of pf_ack
+  input  logic [7:0]          rsp_valid,    // a superset of stream_done
   input  logic [7:0]          stream_done,
 
   // EVENTS
@@ -148,7 +151,7 @@ module sb_desc_table #(
       .core_reset      (core_reset),
       .gate_reset      (gate_reset),
       .scan_en         (scan_en),
-      .register_write  (write_take),
+      .register_write  (reg_wr_valid),
       .write_base_low  (write_base_low[d]),
       .write_base_high (write_base_high[d]),
       .write_stride    (write_stride[d]),
@@ -227,8 +230,10 @@ module sb_desc_table #(
     assign consume_next[q] = next_index[consume_index[q]];
 
     // The port's order changes only at a start, which is a register write, at the end of
-    // its stream or when its record is taken. The registers are local to the port because
-    // each port has a gated clock of its own.
+    // its stream or when its record is taken. The gate opens on a write held by the
+    // register block, a response of the port and an allocation for it, which are
+    // registers and cover those events. The registers are local to the port because each
+    // port has a gated clock of its own.
     logic                   order_clk;
     logic                   busy;
     logic [INDEX_WIDTH-1:0] consume;
@@ -237,7 +242,7 @@ module sb_desc_table #(
 
     sb_clock_gate u_order_gate (
       .clk         (clk),
-      .enable      (gate_reset || write_take || stream_done[q] || pf_ack[q]),
+      .enable      (gate_reset || reg_wr_valid || rsp_valid[q] || alloc_port[q]),
       .test_enable (scan_en),
       .gated_clk   (order_clk)
     );
@@ -281,6 +286,19 @@ module sb_desc_table #(
     assign consume_index[q] = consume;
     assign prefetch_select[q] = prefetch;
     assign last_index[q] = last;
+  end
+
+  // The L2 unit's gate reads the holding registers ahead of the record multiplexers.
+  assign record_held = |record_valid;
+
+  // A stream is active while it is prefetched or consumed, a stream end comes with a
+  // response, and a taken record with an allocation, so the gates' terms cover them.
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      assert (((run | consuming) & ~active) == '0);
+      assert ((stream_done & ~rsp_valid) == '0);
+      assert ((pf_ack & ~alloc_port) == '0);
+    end
   end
 
   // EVENT COUNTERS

@@ -44,10 +44,11 @@ module sb_fill_tracker #(
   assign oldest_done = line_valid[head] && !oldest_held;
 
   // TRACKER CLOCK
-  // The tracker holds while no line arrives, none is listed and no completion is shown.
+  // The tracker holds while no beat arrives, no line is listed and no completion is
+  // shown. The one-hot port stands for complete_valid, whose loads are in every port.
   sb_clock_gate u_gate (
     .clk         (clk),
-    .enable      (gate_reset || push || (|line_valid) || complete_valid),
+    .enable      (gate_reset || fill_valid || (|line_valid) || (|complete_port)),
     .test_enable (scan_en),
     .gated_clk   (tracker_clk)
   );

@@ -25,6 +25,7 @@ module sb_l2_link (
   input  logic [7:0]       pf_rotate,
   input  logic [7:0]       pf_ends,
   output logic [7:0]       pf_ack,
+  input  logic             record_held,  // a superset of pf_valid
 
   // RINGS AND WAYS
   input  logic [7:0]       ring_free,
@@ -41,6 +42,7 @@ module sb_l2_link (
   input  logic             evict_valid,
   input  logic [7:0]       evict_slot,
   input  logic [33:0]      evict_line,
+  input  logic             evict_probe,  // a superset of evict_valid
 
   // ALLOCATION EVENT
   output logic             alloc_valid,
@@ -57,6 +59,7 @@ module sb_l2_link (
 
   // REFETCH
   input  logic             refetch_ready,
+  input  logic             refetch_held,  // a superset of refetch_ready
   input  logic [7:0]       refetch_slot,
   input  logic [33:0]      refetch_line,
   output logic             refetch_take,
@@ -275,13 +278,17 @@ module sb_l2_link (
   // L2 UNIT CLOCK
   // The unit holds while the link is up, no beat or credit arrives or is registered, no
   // request is in the register, and no record, evicted head or refetch waits for the
-  // allocator.
+  // allocator. Every term but the pins is a register or an OR of registers: a full
+  // holding register stands for an offered record, any refetch entry for a ready one,
+  // a probe in S3 for its victim, and the one-hot port for alloc_valid. On the extra
+  // edges that this allows, the flops that load on every edge already hold what they
+  // would load.
   logic l2_enable;
 
   assign l2_enable = gate_reset || !l2_link_ready || l2_fill_valid || pin_fill_valid || fill_valid
-                     || l2_credit || credit_in || l2_req_valid || ev_refetch || refetch_ready
-                     || (|pf_valid) || offer || alloc_valid
-                     || evict_valid || evict_request || rehome_pending;
+                     || l2_credit || credit_in || l2_req_valid || ev_refetch || refetch_held
+                     || record_held || offer || (|alloc_port)
+                     || evict_probe || evict_request || rehome_pending;
 
   sb_clock_gate u_gate (
     .clk         (clk),

@@ -15,6 +15,7 @@ module sb_snoop_tags (
 
   // ALLOCATION
   input  logic            alloc_valid,
+  input  logic [7:0]      alloc_port,  // one-hot port while alloc_valid
   input  logic [5:0]      alloc_set,
   input  logic [1:0]      alloc_way,
   input  logic [27:0]     alloc_tag,
@@ -35,6 +36,7 @@ module sb_snoop_tags (
   output logic            evict_valid,
   output logic [7:0]      evict_slot,
   output logic [33:0]     evict_line,
+  output logic            evict_probe,  // a probe in S3, with or without a victim
 
   // HITS
   output logic [3:0]      hit_valid,
@@ -45,6 +47,7 @@ module sb_snoop_tags (
   // REFETCH
   input  logic            complete_valid,
   input  logic [7:0]      complete_slot,
+  input  logic [7:0]      complete_port,  // one-hot port while complete_valid
   output logic            refetch_ready,
   output logic            refetch_held,  // a refetch queue holds an entry
   output logic [7:0]      refetch_slot,
@@ -376,6 +379,7 @@ module sb_snoop_tags (
   end
 
   assign evict_valid = s3_probe && s3_hit != '0;
+  assign evict_probe = s3_probe;
   assign evict_line = s3_line;
   assign evicted_set = set_index(s3_line);
 
@@ -466,14 +470,16 @@ module sb_snoop_tags (
   // SNOOP AND REFETCH CLOCKS
   // The snoop queue and pipeline hold while no snoop is offered, queued or in flight.
   // The allocation terms are for the last allocation write. The refetch queues change
-  // only on a registered hit, a ready entry or a fill completion.
+  // only on a registered hit, a ready entry or a fill completion. The one-hot ports and
+  // the copy of the hits stand for alloc_valid, complete_valid and s3_hit, whose loads
+  // are spread over the ports and the allocation bits.
   logic snoop_enable;
   logic refetch_enable;
 
   assign snoop_enable = gate_reset || snp_valid || head_valid || ev_snoop || !snp_ready
                         || s1_valid || s2_valid || s3_valid || snp_ack_valid
-                        || alloc_valid || last_valid || evict_request;
-  assign refetch_enable = gate_reset || (|s3_hit) || refetch_ready || complete_valid;
+                        || (|alloc_port) || last_valid || evict_request;
+  assign refetch_enable = gate_reset || s3_hit_any || refetch_ready || (|complete_port);
 
   sb_clock_gate u_snoop_gate (
     .clk         (clk),

@@ -40,6 +40,7 @@ module sb_stream_port #(
 
   // BANKS
   output logic [7:0]          bank_req,
+  output logic [7:0]          bank_queued,  // Q's bank, whether or not its slot is VALID
   output logic [7:0]          bank_row,
   input  logic                bank_grant,
   input  logic [7:0][63:0]    bank_rdata,
@@ -434,6 +435,7 @@ module sb_stream_port #(
 
   assign q_readable = |(q_slot_select & slot_readable);
   assign bank_req = q_bank_select & {BANKS{q_readable}};
+  assign bank_queued = q_bank_select;
   assign bank_row = {PORT_ID, q_index};
 
   always_ff @(posedge port_clk) begin

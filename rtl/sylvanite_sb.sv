@@ -162,6 +162,7 @@ module sylvanite_sb #(
   logic [7:0]        pf_rotate;
   logic [7:0]        pf_ends;
   logic [7:0]        pf_ack;
+  logic              record_held;  // a descriptor's holding register is full
   logic [7:0]        stream_done;
 
   // RING STATUS
@@ -178,6 +179,7 @@ module sylvanite_sb #(
   logic              evict_valid;
   logic [7:0]        evict_slot;
   logic [33:0]       evict_line;
+  logic              evict_probe;
 
   // ALLOCATION EVENT
   logic              alloc_valid;
@@ -215,6 +217,7 @@ module sylvanite_sb #(
 
   // BANKS AND FILLS
   logic [7:0][7:0]   port_bank_req;
+  logic [7:0][7:0]   port_bank_queued;
   logic [7:0][7:0]   port_row;
   logic [7:0]        port_grant;
   logic [7:0][63:0]  bank_rdata;
@@ -290,6 +293,9 @@ module sylvanite_sb #(
     .pf_rotate    (pf_rotate),
     .pf_ends      (pf_ends),
     .pf_ack       (pf_ack),
+    .record_held  (record_held),
+    .alloc_port   (alloc_port),
+    .rsp_valid    (rsp_valid),
     .stream_done  (stream_done),
     .ev_snoop     (ev_snoop),
     .ev_snoop_hit (ev_snoop_hit),
@@ -332,6 +338,7 @@ module sylvanite_sb #(
       .hit_any        (hit_any),
       .refetch_held   (refetch_held),
       .bank_req       (port_bank_req[p]),
+      .bank_queued    (port_bank_queued[p]),
       .bank_row       (port_row[p]),
       .bank_grant     (port_grant[p]),
       .bank_rdata     (bank_rdata),
@@ -363,6 +370,7 @@ module sylvanite_sb #(
     .gate_reset     (gate_reset),
     .scan_en        (scan_en),
     .port_bank_req  (port_bank_req),
+    .port_queued    (port_bank_queued),
     .port_row       (port_row),
     .port_grant     (port_grant),
     .bank_rdata     (bank_rdata),
@@ -389,6 +397,7 @@ module sylvanite_sb #(
     .snp_ack_valid   (snp_ack_valid),
     .snp_ack_id      (snp_ack_id),
     .alloc_valid     (alloc_valid),
+    .alloc_port      (alloc_port),
     .alloc_set       (alloc_set),
     .alloc_way       (alloc_way),
     .alloc_tag       (alloc_tag),
@@ -405,12 +414,14 @@ module sylvanite_sb #(
     .evict_valid     (evict_valid),
     .evict_slot      (evict_slot),
     .evict_line      (evict_line),
+    .evict_probe     (evict_probe),
     .hit_valid       (hit_valid),
     .hit_any         (hit_any),
     .hit_slot        (hit_slot),
     .hit_outcome     (hit_outcome),
     .complete_valid  (complete_valid),
     .complete_slot   (complete_slot),
+    .complete_port   (complete_port),
     .refetch_ready   (refetch_ready),
     .refetch_held    (refetch_held),
     .refetch_slot    (refetch_slot),
@@ -444,6 +455,7 @@ module sylvanite_sb #(
     .pf_rotate       (pf_rotate),
     .pf_ends         (pf_ends),
     .pf_ack          (pf_ack),
+    .record_held     (record_held),
     .ring_free       (ring_free),
     .ring_empty      (ring_empty),
     .ring_tail       (ring_tail),
@@ -456,6 +468,7 @@ module sylvanite_sb #(
     .evict_valid     (evict_valid),
     .evict_slot      (evict_slot),
     .evict_line      (evict_line),
+    .evict_probe     (evict_probe),
     .alloc_valid     (alloc_valid),
     .alloc_port      (alloc_port),
     .alloc_slot      (alloc_slot),
@@ -468,6 +481,7 @@ module sylvanite_sb #(
     .alloc_rotate    (alloc_rotate),
     .alloc_ends      (alloc_ends),
     .refetch_ready   (refetch_ready),
+    .refetch_held    (refetch_held),
     .refetch_slot    (refetch_slot),
     .refetch_line    (refetch_line),
     .refetch_take    (refetch_take),
