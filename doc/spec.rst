@@ -544,6 +544,18 @@ register block's write register inside the setup window of descriptor flops that
 reset. The register block reads the core domain's synchronized reset to refuse core-domain
 accesses. ``l2_link_ready`` is a register that is low while the core domain is in reset.
 
+The core synchronizer's last stage has a copy, with the same input and clock, whose output
+``gate_reset`` equals ``core_reset`` in every cycle and feeds only the enables of the unit
+clock gates (see Clock gating). ``core_reset`` reaches the synchronous reset of every core
+flop and arrives late wherever it goes, while the copy has about 40 loads. The copy is safe
+because both last stages sample the first stage a full cycle after it was loaded, so a
+metastable first stage has had that cycle to settle, and both take the same value. A
+disagreement for one cycle would still do no harm, since the reset lasts at least eight
+edges and a unit gate that opens an edge late or early then misses or adds an edge on which
+its flops hold their values. Both last stages carry the ``keep`` attribute, because Yosys
+merges two flops with the same input and clock into one and would put every gate back on
+``core_reset`` (runs, rtl_gating).
+
 The macros have no reset. Nothing reads a bank row or a tag word whose slot or way was not
 written since the reset, because the slot states and allocation bits are cleared.
 
@@ -573,27 +585,29 @@ register block, the event counters and the gates themselves are clocked.
 
    * - gate
      - flops
-     - enable terms besides ``core_reset``
+     - enable terms besides the reset
    * - port (8)
      - every flop of the port but the request count and ``req_ready``
-     - a request counted, an element in Q, M or O, squash mode, an allocation, refetch,
-       fill completion or hit on one of its slots
+     - a request counted, an element in Q, M or O, squash mode, an allocation or fill
+       completion for one of its slots, a hit in S3 on any port, a refetch entry of any
+       port
    * - slot group (4 per port, behind the port gate)
      - state and stale of eight slots
      - an allocation, refetch, fill completion or hit on one of the eight slots, the last
        element of one of their lines in M
    * - descriptor (one each)
      - the entry and its address generator
-     - a register write, the entry prefetching or being consumed
+     - a write held by the register block, the entry active
    * - stream order (8)
      - the port's prefetch, consume and last descriptor
-     - a register write, the end of the port's stream, its record taken
+     - a write held by the register block, a response of the port, an allocation for the
+       port
    * - bank (8)
      - arbiter and write buffer
-     - a read request, a fill word, a word in the buffer
+     - an element for the bank in Q of any port, a fill beat, a word in the buffer
    * - fill tracker
      - line list and completion register
-     - beat 1 of a fill, a listed line, a completion shown
+     - a fill beat, a listed line, a completion shown
    * - snoop
      - snoop queue, S1 to S3, acknowledge, last allocation write
      - a snoop offered, queued or in flight, ``snp_ready`` low, an allocation, an eviction
@@ -604,20 +618,75 @@ register block, the event counters and the gates themselves are clocked.
    * - L2 unit
      - pin and fill registers, credits, allocator, request register, rotate bits
      - link not yet ready, a fill beat or credit at the pins or registered, a request in
-       the register, a line record, evicted head or refetch waiting, a candidate or
-       allocation, an eviction request or its result
+       the register, a full holding register, an evicted head, a refetch entry, a
+       candidate or allocation, an eviction request or a probe in S3
 
-Each enable is a superset of the unit's events, so a unit sees exactly the edges that
-change its state on the free clock. Its terms are registers or short decodes of them,
-except ``snp_valid``, ``l2_fill_valid`` and ``l2_credit``, which reach the snoop and L2
-gates from the pins within their input budgets. The request count and ``req_ready`` stay
-on ``clk`` under an enable of their own, so that ``coreN_req_valid`` reaches only their
-small gate and not the port gate, which sits higher in the clock tree. A new request opens
-the port gate through the count one cycle later, when Q is first loaded. The slot-group
-enable closes the snoop loop: the hit registered in S3, the broadcast over the bank row,
-the decode of slot bits 7:3, and the setup at the group gate, whose clock comes from the
-port gate. Its retirement term is taken from M without the hit, which would lengthen that
-path.
+Every unit gate's enable is an OR of registers, or of short ORs of registers, each with
+few loads, so that it settles early at a gate that sits high in the clock tree. The
+exceptions are ``snp_valid``, ``l2_fill_valid`` and ``l2_credit``, which reach the snoop
+and L2 gates from the pins within their input budgets. The reset term of the unit gates is
+``gate_reset``, a copy of ``core_reset`` from a flop of its own (see Resets). The
+slot-group gates sit below the port gate and keep ``core_reset``.
+
+Where an event was a decode or a net with loads all over the block, a register at its
+source stands in for it:
+
+=================== ============================================ ==========================
+term                stands for                                   gates
+=================== ============================================ ==========================
+``gate_reset``      ``core_reset``, equal                        every unit gate
+``alloc_port``      ``alloc_valid`` for a slot of port p, equal  port p, stream order p,
+                                                                 snoop and L2 (OR)
+``complete_port``   ``complete_valid`` for a slot of port p,     port p, refetch and fill
+                    equal                                        tracker (OR)
+``hit_any``         any bit of ``s3_hit``, equal                 port, refetch
+``refetch_held``    any valid refetch entry, for a ready entry   port, L2 unit
+                    and a refetch sent
+``bank_queued``     Q's bank, for a read request                 bank
+``fill_valid``      any fill beat, for a fill word or beat 1     bank, fill tracker
+``reg_wr_valid``    a write held, for a write taken              descriptor, stream order
+``active``          the entry prefetched or consumed             descriptor
+``rsp_valid``       a response, for the end of a stream          stream order
+``record_held``     any full holding register, for a record      L2 unit
+                    offered
+``evict_probe``     a probe in S3, for an eviction               L2 unit
+=================== ============================================ ==========================
+
+``alloc_port`` and ``complete_port`` are the port bits of ``alloc_slot`` and
+``complete_slot``, one-hot, registered beside ``alloc_valid`` and ``complete_valid`` from
+the same inputs, and ``hit_any`` is the OR of the hits, registered beside them. These
+equal their decodes in every cycle. The other terms are supersets: a hit or a refetch
+opens every port's gate, and a write held by the register block every descriptor and
+stream-order gate, for two cycles.
+
+A superset term opens a gate on edges on which the unit has nothing to do, and every flop
+behind it must then hold. Most flops load only under a condition that is an event of their
+own unit, such as an allocation of one of the port's slots, a grant or a write to the
+entry, so they hold. The others load on every edge of their gate, and each of them holds
+what it would load whenever the precise terms are low:
+
+- Port: ``squash_mode``, ``m_valid``, ``rsp_valid``, ``rsp_squash``, ``stream_done`` and
+  ``retire_valid`` are zero while ``port_busy`` is low, and M loads no grant, because a
+  bank grants only a port whose Q holds an element and Q's bank select is zero while Q is
+  empty.
+- L2 unit: the pin and fill valid registers, ``credit_in``, the candidate, the eviction
+  request, ``alloc_valid``, ``pf_ack``, ``alloc_port``, the request and ``ev_refetch``
+  load zeros, and ``l2_link_ready`` a one, which they hold already.
+- Fill tracker: ``complete_valid`` and ``complete_port`` load zeros.
+
+So every register holds the same value in every cycle as under the precise enables. The
+RTL asserts that each superset covers its event (``active`` for prefetching and consuming,
+``rsp_valid`` for ``stream_done``, ``alloc_port`` for ``pf_ack``, Q's bank for a read
+request, the port enable for every slot event), that the equal terms equal their decodes,
+and that an idle port's flops hold their idle values.
+
+The request count and ``req_ready`` stay on ``clk`` under an enable of their own, so that
+``coreN_req_valid`` reaches only their small gate and not the port gate, which sits higher
+in the clock tree. A new request opens the port gate through the count one cycle later,
+when Q is first loaded. The slot-group enable closes the snoop loop: the hit registered in
+S3, the broadcast over the bank row, the decode of slot bits 7:3, and the setup at the
+group gate, whose clock comes from the port gate. Its retirement term is taken from M
+without the hit, which would lengthen that path.
 
 Behind the unit gates, synthesis gates every group of at least four flops that share an
 enable (Yosys ``clockgate`` with ``ICGx1_ASAP7_75t_R``). It gates no register whose
@@ -626,9 +695,9 @@ allocation bits load by row of eight sets and the L2 unit's rotate bits by port,
 each row or port shares one enable. The data and tag wrappers gate each macro's clock with
 its enable, directly on ``clk``.
 
-Four flops stay on the free clock: the two stages of the core reset synchronizer,
-``axil_phase`` and ``reg_wr_refused``, a single flop whose own gate would cost as much as
-it saves.
+Five flops stay on the free clock: the three of the core reset synchronizer (its two
+stages and the copy that feeds ``gate_reset``), ``axil_phase`` and ``reg_wr_refused``, a
+single flop whose own gate would cost as much as it saves.
 
 The layout keeps the gates' logic but not their nesting. Before placement, every gate that
 another gate drives takes its parent's clock, with the two enables ANDed, so that every
@@ -733,6 +802,11 @@ commit  change                                                        reason
 49296d4 a waiting port whose next line finds its set full evicts the  design review,
         VALID head of a port with no request (Eviction of an idle     row 11
         head)
+e45d8b9 every unit gate's enable is an OR of registers with few loads idle power:
+        (Clock gating): a copy of ``core_reset`` (2fdb20d), one-hot   unit-gate enables
+        ports and a copy of the hits for the port gates (c9fc45b),    too late for nested
+        registered stand-ins at the other gates (e45d8b9)             gates (runs,
+                                                                      idle_nesting)
 ======= ============================================================= ====================
 
 B0 revision
@@ -798,6 +872,8 @@ signal                         from, to      meaning
 ``axil_phase``                 clock, table  ``axil_clk_en`` registered on ``clk``; high in the
                                              cycle that begins at an ``axil_clk`` edge
 ``core_reset``, ``axil_reset`` clock, all    synchronized resets, active high, synchronous
+``gate_reset``                 clock, unit   copy of ``core_reset`` from a flop of its own,
+                               gates         read by the unit gates' enables alone
 ``reg_wr_*``                   regs, table   write that passed the register block's own
                                              checks (address, strobes, core reset), held one
                                              ``axil_clk`` period; the table takes it at the
@@ -811,6 +887,8 @@ signal                         from, to      meaning
                                unit          register of its prefetching descriptor)
 ``pf_ack``                     L2 unit,      the record of port p was allocated in this cycle
                                table
+``record_held``                table, L2     a descriptor's holding register is full
+                               unit
 ``ring_free``, ``ring_empty``, port, L2 unit ring has a free slot, ring holds no allocated
 ``ring_tail``                                slot, index of the next slot to allocate
 ``core_waiting``               port, L2 unit the port holds an accepted request, has an
@@ -821,6 +899,7 @@ signal                         from, to      meaning
                                              set ``evict_set`` full, so the tags probe it
 ``evict_valid``, ``_slot``,    tags, L2 unit cycle 3 of a probe: slot ``evict_slot`` loses
 ``_line``                                    its way, and ``evict_line`` is its line
+``evict_probe``                tags, L2 unit cycle 3 of any probe, even one that takes no way
 ``alloc_*``                    L2 unit,      allocation of slot ``alloc_slot`` (port
                                ports, tags   ``alloc_slot[7:5]``, ring index
                                              ``alloc_slot[4:0]``) with its line record and
@@ -829,15 +908,21 @@ signal                         from, to      meaning
                                              PENDING and advances its tail; an allocation
                                              of a QUEUED slot gives an evicted head its way
                                              back, and the port writes only the way
+``alloc_port``                 L2 unit,      registered beside ``alloc_valid``: one-hot
+                               ports, table, ``alloc_slot[7:5]`` while ``alloc_valid`` is
+                               tags          high
 ``alloc_query_set``,           L2 unit, tags combinational: allocation bits of a set, inverted
 ``way_free``
 ``refetch_ready``, ``_slot``,  tags, L2 unit a ready refetch entry
 ``_line``
+``refetch_held``               tags, ports,  a refetch queue holds an entry, ready or waiting
+                               L2 unit
 ``refetch_take``               L2 unit,      the refetch was sent in this cycle: the tags drop
                                tags, ports   the entry, the port sets the slot PENDING
 ``hit_valid``, ``hit_slot``    tags, ports   cycle 3 of a snoop: the ways that hit, after the
                                              re-evaluation, and their slots; of a probe: the
                                              evicted way and its slot
+``hit_any``                    tags, ports   registered beside the hits: a way hit in S3
 ``hit_outcome``                ports, tags   combinational answer of the owning port for each
                                              hit way: 0 none, 1 refetch now (slot was VALID),
                                              2 refetch when the fill is in (slot was PENDING
@@ -846,6 +931,8 @@ signal                         from, to      meaning
                                              the previous edge; the tags clear the way's bit
 ``port_bank_req``,             port, banks   stage Q: one-hot bank and row (slot) requested in
 ``port_row``                                 cycle 1
+``port_bank_queued``           port, banks   Q's one-hot bank, whether or not its slot is
+                                             VALID
 ``port_grant``                 banks, port   combinational grant in cycle 1
 ``bank_rdata``                 banks, ports  the eight macros' outputs in cycle 2
 ``fill_*``                     L2 unit,      second fill register stage, one edge after the
@@ -855,7 +942,12 @@ signal                         from, to      meaning
                                              slot's rotate bit, which allocation writes
 ``complete_*``                 banks, ports, a line's eight words are in the banks
                                tags, table
+``complete_port``              banks, ports, registered beside ``complete_valid``: one-hot
+                               tags          ``complete_slot[7:5]`` while ``complete_valid``
+                                             is high
 ``stream_done``                port, table   the last element of the port's current stream
                                              was delivered unsquashed
+``rsp_valid``                  port, table   the port's response register holds an element
+                                             (the core pin), read by the stream order gate
 ``ev_*``                       units, table  one-cycle event pulses for the counters
 ============================== ============= ================================================
