@@ -91,7 +91,8 @@ tried on the first pass's routed database in `b0_trial`_ (4 threads).
 
 Testbench runs that changed the design are recorded too: `bench_bank_priority`_ and
 `bench_credits`_, and the mutant and coverage runs in `bench_mutants`_. The RTL change for
-design review row 11, the eviction of an idle head, is in `rtl_eviction`_.
+design review row 11, the eviction of an idle head, is in `rtl_eviction`_, and the one that
+takes the unit gates' enables from registers, for nested gates, in `rtl_gating`_.
 
 .. _place_nd16: place_nd16.rst
 .. _place_nd12: place_nd12.rst
@@ -101,6 +102,7 @@ design review row 11, the eviction of an idle head, is in `rtl_eviction`_.
 .. _first_pass_progress: first_pass_progress.rst
 .. _bench_mutants: bench_mutants.rst
 .. _rtl_eviction: rtl_eviction.rst
+.. _rtl_gating: rtl_gating.rst
 .. _first_pass_route: first_pass_route.rst
 .. _place_clock_gating: place_clock_gating.rst
 .. _cts_balance: cts_balance.rst
