@@ -296,7 +296,7 @@ module sb_snoop_tags (
   logic                 s3_valid;
   logic [WAYS-1:0]      s3_hit;
   logic [WAYS-1:0]      s3_hit_next;
-  logic                 s3_hit_any;  // OR of s3_hit, for the port gates alone
+  logic                 s3_hit_any;  // OR of s3_hit, for the port and refetch gates
   logic [WAYS-1:0][7:0] s3_slot;
   logic [33:0]          s3_line;
   logic [7:0]           s3_id;
