@@ -46,7 +46,7 @@ foreach gate $macro_gates {
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
   -sink_clustering_enable -macro_clustering_size 10 -macro_clustering_max_diameter 20 \
-  -repair_clock_nets
+  -repair_clock_nets -no_insertion_delay
 
 # CLOCK PORT
 # The root buffer stands at the middle of the flops, and the port's own driver gave a
@@ -89,6 +89,64 @@ for {set step 1} {$step < [llength $gate_sizes]} {incr step} {
 }
 puts "clock gates resized for their edge: $resized"
 
+# GATED SUBTREES IN RVT
+# A buffer below a clock gate switches only while the gate is open but leaks all the
+# time, and the 4,500 of them took 0.33 mW of an idle figure of 2.7 mW at SS in LVT. In RVT
+# they leak a seventh as much, and the balancing below takes up their extra delay.
+set rvt_buffer [[ord::get_db] findMaster [string map {_L _R} $clock_buffer]]
+set gated_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_buffer} continue
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+  $inst swapMaster $rvt_buffer
+  incr gated_buffers
+}
+puts "tree buffers below a gate, now RVT: $gated_buffers"
+estimate_parasitics -placement
+
+# REGISTER TREE
+# Tree buffers reached from clk through tree buffers only, so that a gate hung on one
+# follows no other register group's enable. A leaf drives scan flops, register clock
+# gates or their delay cells, since with every register group gated few buffers drive
+# flops.
+set clock_net [[$block findBTerm clk] getNet]
+proc ungated { net } {
+  global clock_net
+  while {$net ne $clock_net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 1
+}
+proc distance { inst other } {
+  lassign [$inst getLocation] x0 y0
+  lassign [$other getLocation] x1 y1
+  return [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $::dbu}]
+}
+
+set tree {}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_buffer} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || ![ungated [[$inst findITerm A] getNet]]} continue
+  lappend tree $inst
+  foreach term [$net getITerms] {
+    if {[regexp {^(SDF|ICG|HB)} [[[$term getInst] getMaster] getName]] && [$term isInputSignal]} {
+      dict set leaves $inst 1
+      break
+    }
+  }
+}
+puts "ungated tree buffers: [llength $tree], of them leaves: [dict size $leaves]"
+
 # BALANCING THE CORE DOMAIN
 # Every flop sits behind one clock gate or on the free clock, and the flops below one gate
 # arrive within a few ps of each other. The groups spread, since the gates' subtrees
@@ -109,18 +167,33 @@ proc pin_name { inst pin } {
   return [string map {\\ {}} [$inst getName]]/$pin
 }
 
-# The gate above a flop, or the cell that drives its clock pin if no gate is.
+# The gate above a flop, or the cell that drives its clock pin if no gate is. A pad at a
+# unit gate's clock pin would move the gates below it as well, so flops that a unit gate
+# drives without a gate of their own count as driven by a tree buffer.
 proc clock_group { term } {
   set net [$term getNet]
   set first [[$net getFirstOutput] getInst]
   set inst $first
   while {1} {
     if {[string match ICG* [[$inst getMaster] getName]]} {
-      # The axil_clk gate also drives gates, so a pad at its clock pin would move those.
-      return [expr {$inst eq $::axil_gate ? [list driver $first] : [list gate $inst]}]
+      set parent [expr {$inst eq $::axil_gate || [dict exists $::unit_gates $inst]}]
+      return [expr {$parent ? [list driver $first] : [list gate $inst]}]
     }
     set driver [[[$inst findITerm A] getNet] getFirstOutput]
     if {$driver eq "NULL"} { return [list driver $first] }
+    set inst [$driver getInst]
+  }
+}
+
+# The highest gate above a flop, or none.
+proc unit_gate { term } {
+  set unit ""
+  set inst [[[$term getNet] getFirstOutput] getInst]
+  while {1} {
+    if {[dict exists $::unit_gates $inst]} { set unit $inst }
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set driver [[[$inst findITerm $input] getNet] getFirstOutput]
+    if {$driver eq "NULL"} { return $unit }
     set inst [$driver getInst]
   }
 }
@@ -189,6 +262,113 @@ proc remove_pad { inst } {
   odb::dbNet_destroy $output
 }
 
+# UNIT GATES
+# Gates that drive further gates, found through tree buffers.
+proc drives_gates { inst } {
+  set nets [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} continue
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set master [[[$term getInst] getMaster] getName]
+      if {[string match ICG* $master]} { return 1 }
+      if {[regexp {^(BUF|HB)} $master]} { lappend nets [[[$term getInst] findITerm Y] getNet] }
+    }
+  }
+  return 0
+}
+set unit_gates {}
+foreach inst [$block getInsts] {
+  if {$inst eq $axil_gate || $inst in $macro_gates || ![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[drives_gates $inst]} { dict set unit_gates $inst 1 }
+}
+puts "unit gates: [dict size $unit_gates]"
+
+# UNIT GATES UP THE TREE
+# A unit gate adds its own delay and a subtree to the flops below it, which then arrive
+# up to 250 ps after the others. Each late unit gate gets a branch buffer of its own,
+# placed beside the buffer of the ungated tree, among the 40 nearest, that brings its
+# latest group closest to the latest group outside the units without passing it. Hung
+# directly on a trunk buffer, the gates' wires slowed every flop below that buffer by up
+# to 130 ps. The enables of these gates are registered for this.
+proc tree_arrival { buffer } {
+  return [clock_arrival [get_pins [$buffer getName]/Y] slow max]
+}
+set branch_delay 35.0  ;# ps at SS, a branch buffer and its wire to the gate
+set branches {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  measure_groups
+  set unit_latest {}
+  set others 0.0
+  dict for {group arrival} $group_arrival {
+    set unit [unit_gate [sta::sta_to_db_pin [lindex [dict get $group_pins $group] 0]]]
+    if {$unit eq ""} {
+      set others [expr {max($others, $arrival)}]
+    } elseif {![dict exists $unit_latest $unit] || $arrival > [dict get $unit_latest $unit]} {
+      dict set unit_latest $unit $arrival
+    }
+  }
+  set buffer_arrival {}
+  foreach buffer $tree {
+    set arrival [tree_arrival $buffer]
+    if {$arrival ne ""} { dict set buffer_arrival $buffer $arrival }
+  }
+  set moves {}
+  dict for {unit latest} $unit_latest {
+    set late [expr {$latest - $others}]
+    if {abs($late) < $skew_window / 2 || ($late < 0 && ![dict exists $branches $unit])} continue
+    if {[dict exists $branches $unit]} {
+      set term [[dict get $branches $unit] findITerm A]
+      set goal [expr {[dict get $buffer_arrival [[[$term getNet] getFirstOutput] getInst]] - $late}]
+    } else {
+      set term [$unit findITerm CLK]
+      set goal [expr {[clock_arrival [get_pins [pin_name $unit CLK]] slow max] - $late - $branch_delay}]
+    }
+    set nearest [lsort -real -index 1 [lmap buffer [dict keys $buffer_arrival] { list $buffer [distance $unit $buffer] }]]
+    set best ""
+    set earliest ""
+    foreach candidate [lrange $nearest 0 39] {
+      set buffer [lindex $candidate 0]
+      set arrival [dict get $buffer_arrival $buffer]
+      if {$earliest eq "" || $arrival < $earliest_arrival} {
+        set earliest $buffer
+        set earliest_arrival $arrival
+      }
+      if {$arrival <= $goal && ($best eq "" || $arrival > $best_arrival)} {
+        set best $buffer
+        set best_arrival $arrival
+      }
+    }
+    if {$best eq ""} { set best $earliest }
+    if {[$term getNet] ne [[$best findITerm Y] getNet]} { lappend moves $unit $term $best }
+  }
+  foreach {unit term best} $moves {
+    if {![dict exists $branches $unit]} {
+      set name clkunit_[dict size $branches]
+      set branch [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] $name]
+      lassign [$best getLocation] x y
+      $branch setLocation $x $y
+      $branch setPlacementStatus PLACED
+      set output [odb::dbNet_create $block $name]
+      $output setSigType CLOCK
+      [$branch findITerm Y] connect $output
+      $term disconnect
+      $term connect $output
+      set term [$branch findITerm A]
+      dict set branches $unit $branch
+    }
+    $term disconnect
+    $term connect [[$best findITerm Y] getNet]
+  }
+  puts [format "unit gates, pass %d: others' latest group %.1f ps at SS, %d of %d units moved" \
+    $pass $others [expr {[llength $moves] / 3}] [dict size $unit_latest]]
+  if {![llength $moves]} break
+  detailed_placement
+}
+global_connect
+
 # A group is known across rounds by its first flop, and keeps the list of its delay cells,
 # so that one which overshoots gives back its last.
 set group_pads {}
@@ -251,44 +431,7 @@ puts [format "balanced: core-domain flops %.1f to %.1f ps at SS, spread %.1f ps,
 detailed_placement
 estimate_parasitics -placement
 
-# REGISTER TREE
-# Tree buffers reached from clk through tree buffers only, so that a gate hung on one
-# follows no other register group's enable. A leaf drives scan flops, register clock
-# gates or their delay cells, since with every register group gated few buffers drive
-# flops.
-set clock_net [[$block findBTerm clk] getNet]
-proc ungated { net } {
-  global clock_net
-  while {$net ne $clock_net} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return 1
-}
-set tree {}
-set leaves {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $clock_buffer} continue
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL" || ![ungated [[$inst findITerm A] getNet]]} continue
-  lappend tree $inst
-  foreach term [$net getITerms] {
-    if {[regexp {^(SDF|ICG|HB)} [[[$term getInst] getMaster] getName]] && [$term isInputSignal]} {
-      dict set leaves $inst 1
-      break
-    }
-  }
-}
-puts "ungated tree buffers: [llength $tree], of them leaves: [dict size $leaves]"
 
-proc distance { inst other } {
-  lassign [$inst getLocation] x0 y0
-  lassign [$other getLocation] x1 y1
-  return [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $::dbu}]
-}
 
 proc buffer_arrival { buffer } {
   return [clock_arrival [get_pins [$buffer getName]/Y] fast min]
@@ -358,15 +501,45 @@ foreach gate $macro_gates {
 # The flops are later than any tree buffer once padded, so a macro hung on the latest
 # buffer that suits it can still be clocked 50 ps before its feeding flops at FF and 100
 # ps at SS, which costs the address paths their setup. Delay cells before the macro's
-# gate bring it to within the margin of its target at FF.
+# gate bring it to within the margin of its target at FF, or to the middle of its feeding
+# flops at SS if that takes more. Padded from FF alone, banks stayed 94 to 113 ps early of
+# their latest feeding flop at SS.
 set macro_margin 10.0  ;# ps at FF
 set fast_pad_cells {HB4xp67_ASAP7_75t_L 34 HB3xp67_ASAP7_75t_L 27 HB2xp67_ASAP7_75t_L 21 HB1xp67_ASAP7_75t_L 14}
+proc feeding_middle { macro } {
+  set inputs {}
+  foreach pin [get_pins -of_objects $macro -filter "direction==input"] {
+    if {[lindex [split [get_full_name $pin] /] end] ni {clk rclk wclk}} { lappend inputs $pin }
+  }
+  set times {}
+  foreach start [get_fanin -to $inputs -flat -startpoints_only] {
+    if {![string match */CLK [get_full_name $start]]} continue
+    set arrival [clock_arrival $start slow max]
+    if {$arrival ne ""} { lappend times $arrival }
+  }
+  if {![llength $times]} { error "no register feeds [get_full_name $macro]" }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+proc chain_delay { chain table } {
+  set total 0.0
+  foreach cell $chain { set total [expr {$total + [dict get $table $cell]}] }
+  return $total
+}
 sta::worst_slack -max
+set chains {}
 foreach row $rows {
   lassign $row gate macro_pin buffer target
-  set early [expr {$target - $macro_margin - [clock_arrival $macro_pin fast min]}]
   set ::pad_cells $fast_pad_cells
-  foreach cell [pad_chain [expr {0.9 * $early}]] {
+  set fast_chain [pad_chain [expr {0.9 * ($target - $macro_margin - [clock_arrival $macro_pin fast min])}]]
+  set ::pad_cells $gate_pad_cells
+  set middle [feeding_middle [get_cells -of_objects $macro_pin]]
+  set slow_chain [pad_chain [expr {0.9 * ($middle - [clock_arrival $macro_pin slow max])}]]
+  set slow_longer [expr {[chain_delay $slow_chain $gate_pad_cells] > [chain_delay $fast_chain $gate_pad_cells]}]
+  lappend chains $gate [expr {$slow_longer ? $slow_chain : $fast_chain}]
+}
+estimate_parasitics -placement
+foreach {gate chain} $chains {
+  foreach cell $chain {
     insert_pad $cell [list [get_pins [pin_name $gate CLK]]] $gate
   }
 }

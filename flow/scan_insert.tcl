@@ -54,16 +54,17 @@ foreach inst [$block getInsts] {
 }
 puts "clock gate test enables moved to scan_en: $gates"
 
-# CLOCK GATES IN ONE LEVEL
-# The RTL gates each unit and some groups within it, and synthesis gates register groups
-# below those, so most flops sat behind two or three gates. A gate's enable is launched by
-# flops under the whole tree below it, while its clock pin sat 230 ps earlier at SS, and
-# the unit gates' enables missed setup by up to 158 ps after the tree was built. Each
-# gate that a gate drives now takes the clock ahead of its parent, with the two enables
-# ANDed, so that every flop sits behind one gate and every gate's clock pin is a sink of
-# the same tree. Both gates open on scan_en, which makes the pair one gate in shift too.
-# The axil_clk gate stays, since its output is a generated clock.
+# GATES THAT PINS OPEN
+# The snoop and L2 gates open on snp_valid, l2_fill_valid and l2_credit within their input
+# budgets, too late for a gate high in the tree. The gates below those two take the clock
+# ahead of their parent, with the two enables ANDed, and both open on scan_en, which makes
+# the pair one gate in shift too. Every other gate stays nested below its unit gate, so
+# that in idle the free tree reaches only the unit gates.
 set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set flattened_parents {u_tags/u_snoop_gate/u_icg u_l2/u_gate/u_icg}
+foreach name $flattened_parents {
+  if {![llength [get_cells $name]]} { error "no clock gate $name" }
+}
 set flattened 0
 set moved 1
 while {$moved} {
@@ -74,7 +75,8 @@ while {$moved} {
     set driver [[$clock getNet] getFirstOutput]
     if {$driver eq "NULL"} continue
     set parent [$driver getInst]
-    if {![string match ICG* [[$parent getMaster] getName]] || $parent eq $axil_gate} continue
+    if {![string match ICG* [[$parent getMaster] getName]]} continue
+    if {[string map {\\ {}} [$parent getName]] ni $flattened_parents} continue
     if {[[$parent findITerm SE] getNet] ne [[$inst findITerm SE] getNet]} {
       error "[$inst getName] and its parent gate open on different test enables"
     }
