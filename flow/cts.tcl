@@ -455,12 +455,15 @@ proc feeding_arrival { macro } {
 }
 
 # HANGING THE GATES
-# Each gate first goes on its nearest leaf, to measure the delay from there to the macro
-# pin at FF. The gate then moves to the buffer, of the 40 nearest in the ungated tree,
-# that is latest while the macro is still clocked no later than the earliest register
-# feeding it. A leaf is too late wherever the gate's own delay exceeds the spread of
-# the leaves, so such a gate goes a level or two up. Failing all, it takes the earliest.
+# With the unit gates nested, the ungated tree has few buffers and most lie far from the
+# macros, so each macro gate gets a branch buffer of its own, which drives the wire to
+# the gate from beside the buffer that feeds it. The branch first hangs on the gate's
+# nearest leaf, to measure the delay from there to the macro pin at FF. It then moves to
+# the buffer, of the 40 nearest in the ungated tree, that is latest while the macro is
+# still clocked no later than the earliest register feeding it, and a second pass corrects
+# for the longer wire. Failing all, it takes the earliest.
 set rows {}
+set macro_branches 0
 foreach gate $macro_gates {
   set name [string map {\\ {}} [$gate getName]]
   set macro_pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/GCLK]] -filter "direction==input"]
@@ -472,30 +475,47 @@ foreach gate $macro_gates {
     if {[dict exists $leaves $buffer]} { set first $buffer; break }
   }
 
-  set term [$gate findITerm CLK]
-  $term connect [[$first findITerm Y] getNet]
-  sta::worst_slack -max
-  set gate_delay [expr {[clock_arrival $macro_pin fast min] - [buffer_arrival $first]}]
+  set branch [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clkmacro_$macro_branches]
+  set output [odb::dbNet_create $block clkmacro_$macro_branches]
+  incr macro_branches
+  $output setSigType CLOCK
+  [$branch findITerm Y] connect $output
+  [$gate findITerm CLK] connect $output
+  set term [$branch findITerm A]
   set target [feeding_arrival $macro]
-
-  set best ""
-  set earliest ""
-  foreach buffer $nearest {
-    set arrival [expr {[buffer_arrival $buffer] + $gate_delay}]
-    if {$earliest eq "" || $arrival < $earliest_arrival} {
-      set earliest $buffer
-      set earliest_arrival $arrival
+  set source $first
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    lassign [$source getLocation] x y
+    $branch setLocation $x $y
+    $branch setPlacementStatus PLACED
+    if {[$term getNet] ne "NULL"} { $term disconnect }
+    $term connect [[$source findITerm Y] getNet]
+    estimate_parasitics -placement
+    sta::worst_slack -max
+    set gate_delay [expr {[clock_arrival $macro_pin fast min] - [buffer_arrival $source]}]
+    if {$pass == 3} break
+    set best ""
+    set earliest ""
+    foreach buffer $nearest {
+      set arrival [expr {[buffer_arrival $buffer] + $gate_delay}]
+      if {$earliest eq "" || $arrival < $earliest_arrival} {
+        set earliest $buffer
+        set earliest_arrival $arrival
+      }
+      if {$arrival <= $target && ($best eq "" || $arrival > $best_arrival)} {
+        set best $buffer
+        set best_arrival $arrival
+      }
     }
-    if {$arrival <= $target && ($best eq "" || $arrival > $best_arrival)} {
-      set best $buffer
-      set best_arrival $arrival
-    }
+    if {$best eq ""} { set best $earliest }
+    if {$best eq $source && $pass > 1} break
+    set source $best
   }
-  if {$best eq ""} { set best $earliest }
-  $term disconnect
-  $term connect [[$best findITerm Y] getNet]
-  lappend rows [list $gate $macro_pin $best $target]
+  lappend rows [list $gate $macro_pin $source $target]
 }
+detailed_placement
+global_connect
+estimate_parasitics -placement
 
 # MACRO CLOCK PADS
 # The flops are later than any tree buffer once padded, so a macro hung on the latest
