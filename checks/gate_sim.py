@@ -84,11 +84,11 @@ def cell_models(models, build):
                       f"  {CLOCK_GATE} model (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));\nendmodule\n")
 
 
-def verilate(top, sources, build, log, extra=(), optimize="-O1"):
+def verilate(top, sources, build, log, extra=(), optimize="-O1", threads=THREADS):
     objects = build / "obj"
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD", "--top-module", top, "--Mdir", str(objects),
-               "-j", str(THREADS), "--build-jobs", str(THREADS), "-O1",
+               "-j", str(threads), "--build-jobs", str(threads), "-O1",
                "-MAKEFLAGS", f"OPT_FAST={optimize} OPT_SLOW=-O0 OPT_GLOBAL=-O1", *extra,
                *[str(path) for path in sources]]
     run(command, log, 3600)
