@@ -5,10 +5,11 @@
 CHECK_DB       ?= build/flow/final.odb
 CHECK_SPEF     ?= $(wildcard $(basename $(CHECK_DB)).spef)
 CHECK_STEPPING ?= A0
-CHECKS := scan-shift four-state clock-skew slvt-share hold-buffers outline idle-power
+CHECKS := scan-shift four-state idle-gates clock-skew slvt-share hold-buffers outline idle-power
 
 CHECK_COMMAND.scan-shift   = checks/scan_shift $(CHECK_DB)
 CHECK_COMMAND.four-state   = checks/four_state
+CHECK_COMMAND.idle-gates   = checks/idle_gates
 CHECK_COMMAND.clock-skew   = checks/clock_skew.tcl $(CHECK_DB) $(CHECK_SPEF)
 CHECK_COMMAND.slvt-share   = checks/slvt_share.tcl $(CHECK_DB)
 CHECK_COMMAND.hold-buffers = checks/hold_buffers.tcl -stepping $(CHECK_STEPPING) $(CHECK_DB)
@@ -58,6 +59,11 @@ check-demo-four-state:
 	tests/cases/four_state_lost_reset.py $(DEMO_DIR)/four_state_lost_reset
 	$(call expect_failure,$@,checks/four_state --root $(DEMO_DIR)/four_state_lost_reset \
 	  --build $(DEMO_DIR)/four_state,UNKNOWN cycle)
+
+check-demo-idle-gates:
+	tests/cases/idle_gates_port_open.py $(DEMO_DIR)/idle_gates_port_open
+	$(call expect_failure,$@,checks/idle_gates --root $(DEMO_DIR)/idle_gates_port_open \
+	  --build $(DEMO_DIR)/idle_gates,FAIL idle_gates: unit gates open in the idle window: port 6)
 
 # The placed database has no clock tree, which the check must refuse.
 check-demo-clock-skew:
