@@ -67,3 +67,10 @@ scheme = "synchroniser"
 from = ["rst_n", "axil_rst_n"]
 modes = ["func"]
 reason = "both resets come from outside and are synchronized for assertion and release in their own domains"
+
+# A held-open unit gate changes no output and no register, so only the idle-gate check
+# sees it.
+[[fault]]
+patch = "tests/faults/idle_gates_l2_open.patch"
+command = "make check-idle-gates"
+says = "FAIL idle_gates: unit gates open in the idle window: L2 unit"
