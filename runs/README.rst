@@ -90,7 +90,9 @@ and delay cells in place of the balancing rounds, is in `cts_one_level`_. The B0
 tried on the first pass's routed database in `b0_trial`_ (4 threads).
 
 Testbench runs that changed the design are recorded too: `bench_bank_priority`_ and
-`bench_credits`_, and the mutant and coverage runs in `bench_mutants`_. The RTL change for
+`bench_credits`_, and the mutant and coverage runs in `bench_mutants`_. The own check that
+holds the unit gates closed in idle, which shows the two gate mutants that survive the
+bench, is in `bench_idle_gates`_. The RTL change for
 design review row 11, the eviction of an idle head, is in `rtl_eviction`_, and the one that
 takes the unit gates' enables from registers, for nested gates, in `rtl_gating`_.
 
@@ -101,6 +103,7 @@ takes the unit gates' enables from registers, for nested gates, in `rtl_gating`_
 .. _bench_credits: bench_credits.rst
 .. _first_pass_progress: first_pass_progress.rst
 .. _bench_mutants: bench_mutants.rst
+.. _bench_idle_gates: bench_idle_gates.rst
 .. _rtl_eviction: rtl_eviction.rst
 .. _rtl_gating: rtl_gating.rst
 .. _first_pass_route: first_pass_route.rst
