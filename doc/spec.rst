@@ -699,13 +699,22 @@ Five flops stay on the free clock: the three of the core reset synchronizer (its
 stages and the copy that feeds ``gate_reset``), ``axil_phase`` and ``reg_wr_refused``, a
 single flop whose own gate would cost as much as it saves.
 
-The layout keeps the gates' logic but not their nesting. Before placement, every gate that
-another gate drives takes its parent's clock, with the two enables ANDed, so that every
-flop sits behind exactly one gate and every gate's clock pin is a sink of one tree. A
-gate's enable is launched by flops at the bottom of the tree and checked at the gate's
-own clock pin, which nesting put 230 ps earlier at SS. The ``axil_clk`` gate keeps its
-gates below it, since its output is a generated clock. The two forms are equal cycle by
-cycle: a flop loads at an edge exactly when every enable on its path was high before it.
+The layout keeps the RTL's nesting below every unit gate but two. The snoop and L2 gates
+open on ``snp_valid``, ``l2_fill_valid`` and ``l2_credit`` within their input budgets,
+too late for a gate near the root of the tree, so before placement every gate that one of
+these two drives takes its parent's clock, with the two enables ANDed. The two forms are
+equal cycle by cycle: a flop loads at an edge exactly when every enable on its path was
+high before it. Every other gate stays below its unit gate, so that in idle the free tree
+reaches only the unit gates, the gates moved out of the snoop and L2 units, the macro
+gates and the free flops.
+
+A unit gate's flops sit below two gates and two subtrees, some 250 ps deeper than the
+rest. The tree builder adds no latency buffers. Each unit gate instead hangs on a branch
+buffer of its own beside a buffer near the root, chosen so that its latest group of flops
+arrives with the latest group outside the units, and delay cells below the unit gate bring
+its earlier groups up. A unit gate's clock pin then leads its flops by about 450 ps at SS,
+which its registered enable terms (above) leave room for. Tree buffers below a gate are
+RVT, since they switch only while the gate is open but leak all the time.
 
 Threshold voltages
 ------------------
