@@ -482,7 +482,6 @@ foreach gate $macro_gates {
   [$branch findITerm Y] connect $output
   [$gate findITerm CLK] connect $output
   set term [$branch findITerm A]
-  set target [feeding_arrival $macro]
   set source $first
   for {set pass 1} {$pass <= 3} {incr pass} {
     lassign [$source getLocation] x y
@@ -492,6 +491,7 @@ foreach gate $macro_gates {
     $term connect [[$source findITerm Y] getNet]
     estimate_parasitics -placement
     sta::worst_slack -max
+    if {$pass == 1} { set target [feeding_arrival $macro] }
     set gate_delay [expr {[clock_arrival $macro_pin fast min] - [buffer_arrival $source]}]
     if {$pass == 3} break
     set best ""
