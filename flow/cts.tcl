@@ -521,12 +521,16 @@ estimate_parasitics -placement
 # The flops are later than any tree buffer once padded, so a macro hung on the latest
 # buffer that suits it can still be clocked 50 ps before its feeding flops at FF and 100
 # ps at SS, which costs the address paths their setup. Delay cells before the macro's
-# gate bring it to within the margin of its target at FF, or to the middle of its feeding
-# flops at SS if that takes more. Padded from FF alone, banks stayed 94 to 113 ps early of
-# their latest feeding flop at SS.
+# gate bring it to within the margin of its target at FF, or to within 70 ps of its latest
+# feeding flop at SS if that takes more. Padded from FF alone, banks stayed 94 to 113 ps
+# early of their latest feeding flop at SS. Padded to the middle of their feeding flops at
+# SS, they came out 45 to 64 ps past it, since a delay cell driving the large gate is
+# slower than the table's figure, and three banks were then 83 to 89 ps after their
+# earliest feeding flop.
 set macro_margin 10.0  ;# ps at FF
 set fast_pad_cells {HB4xp67_ASAP7_75t_L 34 HB3xp67_ASAP7_75t_L 27 HB2xp67_ASAP7_75t_L 21 HB1xp67_ASAP7_75t_L 14}
-proc feeding_middle { macro } {
+set macro_skew 70.0  ;# ps at SS, to the latest feeding flop
+proc feeding_latest { macro } {
   set inputs {}
   foreach pin [get_pins -of_objects $macro -filter "direction==input"] {
     if {[lindex [split [get_full_name $pin] /] end] ni {clk rclk wclk}} { lappend inputs $pin }
@@ -538,7 +542,7 @@ proc feeding_middle { macro } {
     if {$arrival ne ""} { lappend times $arrival }
   }
   if {![llength $times]} { error "no register feeds [get_full_name $macro]" }
-  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+  return [tcl::mathfunc::max {*}$times]
 }
 proc chain_delay { chain table } {
   set total 0.0
@@ -552,8 +556,8 @@ foreach row $rows {
   set ::pad_cells $fast_pad_cells
   set fast_chain [pad_chain [expr {0.9 * ($target - $macro_margin - [clock_arrival $macro_pin fast min])}]]
   set ::pad_cells $gate_pad_cells
-  set middle [feeding_middle [get_cells -of_objects $macro_pin]]
-  set slow_chain [pad_chain [expr {0.9 * ($middle - [clock_arrival $macro_pin slow max])}]]
+  set latest [feeding_latest [get_cells -of_objects $macro_pin]]
+  set slow_chain [pad_chain [expr {0.9 * ($latest - $macro_skew - [clock_arrival $macro_pin slow max])}]]
   set slow_longer [expr {[chain_delay $slow_chain $gate_pad_cells] > [chain_delay $fast_chain $gate_pad_cells]}]
   lappend chains $gate [expr {$slow_longer ? $slow_chain : $fast_chain}]
 }
