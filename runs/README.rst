@@ -71,6 +71,15 @@ tree the clocks are ideal.
      - not run
      - not run
      - 102,818, 14,790 um2 (81,145 at synthesis)
+   * - `idle_nesting`_
+     - 4f2f994 (RTL), 75ecdf9 (flow)
+     - clock tree with nested gates
+     - -313.4
+     - -11,392
+     - FF -159.5 (not repaired)
+     - not run
+     - not run
+     - 91,361, 13,674 um2 (80,873 at synthesis)
    * - `b0_trial`_
      - d4676fd (RTL), 40d163f (flow)
      - B0 ECO to global route; detailed route stopped at 12 GB
@@ -86,7 +95,8 @@ d4676fd), and its detailed route, ECO attempt, GDS and sign-off in `first_pass_r
 The balanced clock tree and the routing-layer adjustments were tried on the same placed
 database in `cts_balance`_ (4 threads, up to global route). Where the first detailed-route iteration
 fails is in `route_probe`_. The clock tree of the clock-gated RTL, with one level of gates
-and delay cells in place of the balancing rounds, is in `cts_one_level`_. The B0 ECO was
+and delay cells in place of the balancing rounds, is in `cts_one_level`_, and where its idle
+power went and the tree with the nesting kept below the unit gates in `idle_nesting`_. The B0 ECO was
 tried on the first pass's routed database in `b0_trial`_ (4 threads).
 
 Testbench runs that changed the design are recorded too: `bench_bank_priority`_ and
@@ -112,4 +122,5 @@ takes the unit gates' enables from registers, for nested gates, in `rtl_gating`_
 .. _route_probe: route_probe.rst
 .. _cts_one_level: cts_one_level.rst
 .. _tree_eviction: tree_eviction.rst
+.. _idle_nesting: idle_nesting.rst
 .. _b0_trial: b0_trial.rst
