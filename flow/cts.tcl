@@ -293,6 +293,23 @@ puts "unit gates: [dict size $unit_gates]"
 # latest group closest to the latest group outside the units without passing it. Hung
 # directly on a trunk buffer, the gates' wires slowed every flop below that buffer by up
 # to 130 ps. The enables of these gates are registered for this.
+# Of {buffer arrival} pairs, the latest buffer within the limit, or else the earliest.
+proc latest_within { arrivals limit } {
+  set best ""
+  set earliest ""
+  foreach pair $arrivals {
+    lassign $pair buffer arrival
+    if {$earliest eq "" || $arrival < $earliest_arrival} {
+      set earliest $buffer
+      set earliest_arrival $arrival
+    }
+    if {$arrival <= $limit && ($best eq "" || $arrival > $best_arrival)} {
+      set best $buffer
+      set best_arrival $arrival
+    }
+  }
+  return [expr {$best eq "" ? $earliest : $best}]
+}
 proc tree_arrival { buffer } {
   return [clock_arrival [get_pins [$buffer getName]/Y] slow max]
 }
@@ -327,21 +344,10 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       set goal [expr {[clock_arrival [get_pins [pin_name $unit CLK]] slow max] - $late - $branch_delay}]
     }
     set nearest [lsort -real -index 1 [lmap buffer [dict keys $buffer_arrival] { list $buffer [distance $unit $buffer] }]]
-    set best ""
-    set earliest ""
-    foreach candidate [lrange $nearest 0 39] {
-      set buffer [lindex $candidate 0]
-      set arrival [dict get $buffer_arrival $buffer]
-      if {$earliest eq "" || $arrival < $earliest_arrival} {
-        set earliest $buffer
-        set earliest_arrival $arrival
-      }
-      if {$arrival <= $goal && ($best eq "" || $arrival > $best_arrival)} {
-        set best $buffer
-        set best_arrival $arrival
-      }
-    }
-    if {$best eq ""} { set best $earliest }
+    set arrivals [lmap candidate [lrange $nearest 0 39] {
+      list [lindex $candidate 0] [dict get $buffer_arrival [lindex $candidate 0]]
+    }]
+    set best [latest_within $arrivals $goal]
     if {[$term getNet] ne [[$best findITerm Y] getNet]} { lappend moves $unit $term $best }
   }
   foreach {unit term best} $moves {
@@ -494,20 +500,8 @@ foreach gate $macro_gates {
     if {$pass == 1} { set target [feeding_arrival $macro] }
     set gate_delay [expr {[clock_arrival $macro_pin fast min] - [buffer_arrival $source]}]
     if {$pass == 3} break
-    set best ""
-    set earliest ""
-    foreach buffer $nearest {
-      set arrival [expr {[buffer_arrival $buffer] + $gate_delay}]
-      if {$earliest eq "" || $arrival < $earliest_arrival} {
-        set earliest $buffer
-        set earliest_arrival $arrival
-      }
-      if {$arrival <= $target && ($best eq "" || $arrival > $best_arrival)} {
-        set best $buffer
-        set best_arrival $arrival
-      }
-    }
-    if {$best eq ""} { set best $earliest }
+    set arrivals [lmap buffer $nearest { list $buffer [expr {[buffer_arrival $buffer] + $gate_delay}] }]
+    set best [latest_within $arrivals $target]
     if {$best eq $source && $pass > 1} break
     set source $best
   }
