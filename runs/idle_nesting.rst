@@ -119,3 +119,19 @@ What this run leaves open:
   were slower than their table driving the large gate. The flow now pads only to 70 ps
   before the latest feeding flop (commit eec9d32), which has not yet run.
 - In the workload, the 2,161 delay cells below the unit gates take 1.82 mW.
+
+Timing repair after the tree
+----------------------------
+
+``9_repair`` (2,826 s at 4 threads, beside other runs) took setup at SS from -313.4 to
+-113.1 ps (TNS -4,069 ps), and stopped short of closing it::
+
+    final |      36 |     876 |      169 |      4 |    64 |    +0.1% | -110.823 |   -28161.0 |    -3687.2 |     88 | _142176_/ENA
+
+The one-level tree's repair reached -9.5 ps. The misses left are the ports' own
+``q_slot_select`` registers (74 endpoints, up to -79 ps) and the enables of the synthesis
+gates below the port gates that load them (21 endpoints, up to -113 ps), from another
+port's ``q_slot_select`` through the bank arbitration. Such a gate's clock pin leads its
+flops by about 210 ps at SS (its own delay and an RVT subtree), against 100 to 150 ps in
+the one-level tree, where the subtree buffers were LVT. The next step is LVT buffers below
+the gates whose enables have no slack to give, before any change to the arbitration.

@@ -152,6 +152,20 @@ the first pass and 36,165 in the probe (runs, route_probe), for 105,607 cells ag
 record was written, and it was stopped with the session, so this RTL has no routed
 database.
 
+The same detailed route was run once more in a later session, on the same ``10_hold``
+database with ``flow/detail_route.tcl`` at 8 threads, beside other runs and, from its
+second iteration on, at a lower scheduling priority than they. It repeated the first
+iteration exactly and took the second to 15,290 violations::
+
+  [INFO DRT-0199]   Number of violations = 53731.
+  [INFO DRT-0267] cpu time = 09:51:30, elapsed time = 01:16:33, memory = 31138.27 (MB), peak = 32693.58 (MB)
+  [INFO DRT-0199]   Number of violations = 15290.
+  [INFO DRT-0267] cpu time = 14:10:48, elapsed time = 01:49:54, memory = 32425.05 (MB), peak = 35372.99 (MB)
+
+The first pass's second iteration left 8,296 violations for 7.9 h of CPU time, so this
+RTL's route is about twice the work from the second iteration on as well. The run was
+still in its third iteration at the end of the session and was stopped there.
+
 Not run
 -------
 
