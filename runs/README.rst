@@ -73,13 +73,13 @@ tree the clocks are ideal.
      - 102,818, 14,790 um2 (81,145 at synthesis)
    * - `idle_nesting`_
      - 4f2f994 (RTL), 75ecdf9 (flow)
-     - clock tree with nested gates
-     - -313.4
-     - -11,392
-     - FF -159.5 (not repaired)
+     - clock tree with nested gates, timing repair
+     - -113.1 (-313.4 at the tree)
+     - -4,069
+     - FF -153.0 (not repaired)
      - not run
      - not run
-     - 91,361, 13,674 um2 (80,873 at synthesis)
+     - 93,624, 14,094 um2 (80,873 at synthesis)
    * - `b0_trial`_
      - d4676fd (RTL), 40d163f (flow)
      - B0 ECO to global route; detailed route stopped at 12 GB
