@@ -73,13 +73,13 @@ tree the clocks are ideal.
      - 102,818, 14,790 um2 (81,145 at synthesis)
    * - `idle_nesting`_
      - 4f2f994 (RTL), 75ecdf9 (flow)
-     - clock tree with nested gates, timing repair
-     - -113.1 (-313.4 at the tree)
-     - -4,069
+     - clock tree with nested gates, timing repair, threshold recovery
+     - -71.4 (-313.4 at the tree)
+     - -183
      - FF -153.0 (not repaired)
      - not run
      - not run
-     - 93,624, 14,094 um2 (80,873 at synthesis)
+     - 96,200, 14,334 um2 (80,873 at synthesis)
    * - `b0_trial`_
      - d4676fd (RTL), 40d163f (flow)
      - B0 ECO to global route; detailed route stopped at 12 GB

@@ -135,3 +135,36 @@ port's ``q_slot_select`` through the bank arbitration. Such a gate's clock pin l
 flops by about 210 ps at SS (its own delay and an RVT subtree), against 100 to 150 ps in
 the one-level tree, where the subtree buffers were LVT. The next step is LVT buffers below
 the gates whose enables have no slack to give, before any change to the arbitration.
+
+Threshold recovery
+------------------
+
+``9_vt`` (3,563 s at 4 threads) moved cells with slack to RVT and took standard-cell leakage
+at SS from 1.050 to 0.450 mW, against 1.27 to 0.62 mW for the one-level design. Its timing
+repair then took setup from -113.1 to -71.4 ps (TNS -183.1 ps), with four endpoints left,
+the gates below the port gates named above::
+
+  cells by threshold after: L 14463 R 84883 SL 2392
+    final |      19 |     285 |       50 |      2 |    46 |    +0.0% |  -68.853 |   -11406.9 |     -156.0 |      4 | _142176_/ENA
+  slow  setup WNS    -71.4 ps  TNS     -183.1 ps
+
+``checks/idle_power`` on ``9_vt.odb`` (SS, no parasitics)::
+
+  idle: standard cells 1.4833 mW (internal 0.6115, switching 0.2620, leakage 0.6097)
+  workload: standard cells 12.2753 mW (internal 8.1892, switching 3.5747, leakage 0.5114)
+  PASS idle_power: idle over workload standard-cell power 12.08%, limit 15%
+
+============================================== ============ ======== ========== =========
+design, stage                                  idle (mW)    leakage  workload   ratio
+                                                            (mW)     (mW)
+============================================== ============ ======== ========== =========
+one level of gates, after hold repair          3.9989       0.8028   12.4587    32.10%
+nesting kept, old RTL, tree stage              2.6851       1.5073   14.1290    19.00%
+nested, registered enables, tree stage         2.0815       1.2174   12.8931    16.14%
+nested, registered enables, after recovery     1.4833       0.6097   12.2753    12.08%
+============================================== ============ ======== ========== =========
+
+The bound is met here without parasitics and before hold repair. It is judged on the
+routed database with its parasitics, where the first pass's switching power rose most,
+so it stays open until this RTL is routed. Hold repair (``9_hold_fast`` onward) was still
+running when this record was written.
