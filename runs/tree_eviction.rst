@@ -163,8 +163,9 @@ iteration exactly and took the second to 15,290 violations::
   [INFO DRT-0267] cpu time = 14:10:48, elapsed time = 01:49:54, memory = 32425.05 (MB), peak = 35372.99 (MB)
 
 The first pass's second iteration left 8,296 violations for 7.9 h of CPU time, so this
-RTL's route is about twice the work from the second iteration on as well. The run was
-still in its third iteration at the end of the session and was stopped there.
+RTL's route is about twice the work from the second iteration on as well. The third
+iteration left 13,796 (6,469 on the first pass). The run was still in its fourth
+iteration at the end of the session and was stopped there.
 
 Not run
 -------
