@@ -168,3 +168,18 @@ The bound is met here without parasitics and before hold repair. It is judged on
 routed database with its parasitics, where the first pass's switching power rose most,
 so it stays open until this RTL is routed. Hold repair (``9_hold_fast`` onward) was still
 running when this record was written.
+
+Hold repair
+-----------
+
+``9_hold_fast`` stopped on its own limit::
+
+  [INFO RSZ-0046] Found 10573 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 12884 hold buffers.
+  Error: hold_fast.tcl, 3 hold buffers take 6.15% of the cell area, the limit is 5%
+
+The one-level tree needed 4,707 endpoints and 7,018 buffers (3.46%). Legalizing the
+buffers also moved cells by up to 27 um and grew the wire length by 17%. Where the extra
+hold misses sit has not yet been read; the macros clocked 26 to 55 ps after their earliest
+feeding flops at FF are one known part, and the reduced macro pads (commit eec9d32) are
+the first fix to run. Nothing after this stage has run on this RTL.
