@@ -225,11 +225,14 @@ Scan and test modes
 -------------------
 
 Every flop is a scan flop (``SDFH``) on one of 16 chains from ``scan_in[i]`` to
-``scan_out[i]``. The chains are stitched after global placement. The flops are cut into 16
-bands from south to north, with counts that differ by one at most, and chain ``i`` runs
-east along the lower half of band ``i`` and back west along its upper half, so it starts
-and ends near its pins. A chain never ends on a flop that drives a port or on the first
-stage of a reset synchronizer. The RTL ties ``scan_out`` low, so the chains exist only in
+``scan_out[i]``. The chains are stitched after global placement. The flops are first
+grouped by the clock gate that drives them, within squares of 10 um, so that most chain
+links join two flops behind one gate: a link between two gates is timed from where their
+clock paths part, and the derate on the rest costs hold at FF. The groups are taken from
+south to north, with chain counts that differ by one at most (a group at a boundary is
+split), and chain ``i`` runs east along the southern half of its groups and back west
+along the northern half, so it starts and ends near its pins. A chain never ends on a flop
+that drives a port or on the first stage of a reset synchronizer. The RTL ties ``scan_out`` low, so the chains exist only in
 the netlist views, and test patterns must take the chain order from the netlist.
 
 ``SDFH`` has only a QN output, so every stage inverts, and a chain of odd length returns
