@@ -716,6 +716,18 @@ its earlier groups up. A unit gate's clock pin then leads its flops by about 450
 which its registered enable terms (above) leave room for. Tree buffers below a gate are
 RVT, since they switch only while the gate is open but leak all the time.
 
+A gate that drives only flops drives them directly, with no subtree, so that its clock pin
+leads them only by its own delay: the enables of the ports' slot-select gates come from
+another port through the bank arbiters and could not spare the 90 to 130 ps of a subtree.
+Before the tree, such a gate with more than 24 flops, or with flops spread over more than
+40 um, is split into one gate for each 20 um square of its flops, each on the same clock,
+enable and test enable; the copies are equal cycle by cycle. These gates are sized for
+their edge up to ``ICGx5``. Delay cells at their clock pins balance them with the rest.
+From timing repair on, the tree's cells are held as built: neither repair nor
+legalization changes a tree buffer or delay cell, or moves a gate. The cost is in idle
+power: with the balancing delay above the gates, the tree gave 17.17% against 15% without
+parasitics (runs, tree_split), and that is open.
+
 Threshold voltages
 ------------------
 

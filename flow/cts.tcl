@@ -38,6 +38,92 @@ foreach gate $macro_gates {
   $gate swapMaster $gate_master
 }
 
+# SPLIT GATES
+# A gate that drives only flops, more than leaf_flops of them or spread wider than
+# leaf_span, is split: each square of half the span gets a gate of its own, in chunks of
+# up to leaf_flops flops, beside them and on the same clock, enable and test enable. An
+# ICGx5 drives 24 flops within an 80 ps edge at SS. The gates of the ports' slot select
+# registers drove 41 flops over 146 um, through three levels of buffers that their
+# enables could not spare.
+set leaf_flops 24
+set leaf_span  40.0  ;# um, width plus height of the flops' box
+proc flop_span { terms } {
+  set xs {}
+  set ys {}
+  foreach term $terms {
+    lassign [[$term getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $::dbu}]
+}
+set axil_gate [sta::sta_to_db_inst [get_cells u_clock_reset/u_axil_gate/u_icg]]
+set split_gates 0
+set new_gates 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || $gate in $macro_gates || $gate eq $axil_gate} continue
+  set output [[$gate findITerm GCLK] getNet]
+  set flops {}
+  foreach term [$output getITerms] {
+    if {![$term isInputSignal]} continue
+    if {![string match SDF* [[[$term getInst] getMaster] getName]]} { set flops {}; break }
+    lappend flops $term
+  }
+  if {![llength $flops] || ([llength $flops] <= $leaf_flops && [flop_span $flops] <= $leaf_span)} continue
+  set squares {}
+  foreach term $flops {
+    lassign [[$term getInst] getLocation] x y
+    set square [list [expr {int($x / $dbu / ($leaf_span / 2))}] [expr {int($y / $dbu / ($leaf_span / 2))}]]
+    dict lappend squares $square [list $term $x $y]
+  }
+  set clusters {}
+  dict for {square members} $squares {
+    set members [lsort -integer -index 1 $members]
+    for {set first 0} {$first < [llength $members]} {incr first $leaf_flops} {
+      lappend clusters [lrange $members $first [expr {$first + $leaf_flops - 1}]]
+    }
+  }
+  set clusters [lsort -decreasing -command {apply {{a b} { expr {[llength $a] - [llength $b]} }}} $clusters]
+  set clock [[$gate findITerm CLK] getNet]
+  set enable [[$gate findITerm ENA] getNet]
+  set test [[$gate findITerm SE] getNet]
+  set index 0
+  foreach cluster $clusters {
+    set sum_x 0
+    set sum_y 0
+    foreach member $cluster {
+      incr sum_x [lindex $member 1]
+      incr sum_y [lindex $member 2]
+    }
+    if {$index == 0} {
+      set target $gate
+    } else {
+      set name [$gate getName]_split$index
+      set target [odb::dbInst_create $block [$gate getMaster] $name]
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      [$target findITerm GCLK] connect $net
+      [$target findITerm CLK] connect $clock
+      [$target findITerm ENA] connect $enable
+      [$target findITerm SE] connect $test
+      foreach member $cluster {
+        set term [lindex $member 0]
+        $term disconnect
+        $term connect $net
+      }
+      incr new_gates
+    }
+    $target setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
+    $target setPlacementStatus PLACED
+    incr index
+  }
+  incr split_gates
+}
+global_connect
+detailed_placement
+puts "gates split by place: $split_gates, new gates: $new_gates"
+
 # CLOCK TREE
 # The builder puts the 400 register clock gates on a tree of their own. Its stock
 # clusters of 4 gates up to 84 um across gave 50 ps of skew at FF between neighbouring
@@ -59,14 +145,73 @@ insert_buffer -buffer_cell $clock_buffer -net clk -buffer_name clkbuf_port \
 detailed_placement
 
 set_propagated_clock [all_clocks]
+
+# LEAF GATES DRIVE THEIR FLOPS
+# The builder gives every gate a subtree, two or three buffers and its dummy loads even
+# for a gate of eight flops, and 90 to 130 ps at SS between the gate's clock pin and its
+# flops. That time comes off the enable path, which reaches some gates in the ports from
+# another port through the bank arbiters and missed by 71 ps there with the nested tree.
+# A gate that drives only flops, at most leaf_flops of them within leaf_span, as every
+# split gate does, drives them directly; the sizing below then gives it the edge.
+proc gate_subtree { gate } {
+  set cells {}
+  set flops {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      set output [$inst findITerm Y]
+      if {[string match BUF* $master]} {
+        lappend cells $inst
+        lappend nets [$output getNet]
+      } elseif {[string match INV* $master] && ([$output getNet] eq "NULL"
+          || [llength [[$output getNet] getITerms]] == 1)} {
+        lappend cells $inst
+      } elseif {[string match SDF* $master] && [[$term getMTerm] getName] eq "CLK"} {
+        lappend flops $term
+      } else {
+        return {}
+      }
+    }
+  }
+  return [list $cells $flops]
+}
+set leaf_gates 0
+set leaf_cells 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || $inst in $macro_gates} continue
+  lassign [gate_subtree $inst] cells flops
+  if {![llength $cells] || [llength $flops] > $leaf_flops || [flop_span $flops] > $leaf_span} continue
+  set output [[$inst findITerm GCLK] getNet]
+  foreach term $flops {
+    $term disconnect
+    $term connect $output
+  }
+  foreach cell $cells {
+    set net [[$cell findITerm Y] getNet]
+    odb::dbInst_destroy $cell
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+  }
+  incr leaf_gates
+  incr leaf_cells [llength $cells]
+}
+puts "leaf gates that drive their flops: $leaf_gates, tree buffers and dummy loads removed: $leaf_cells"
 estimate_parasitics -placement
 
 # CLOCK EDGES
 # An ICGx1 gives a 167 ps edge at SS into 11.5 fF, and a gate that drives its few flops
 # directly gave the worst clock pins at TT. A gate whose edge at SS is over 80 ps, about
-# 55 ps at TT, moves up a size until it is not.
+# 55 ps at TT, moves up a size until it is not. A gate that drives its flops stops at
+# ICGx5: the DC sizes have a clock pin of 5.6 fF against 2.1 fF, which slowed the delay
+# cells that balance them past their table, and such gates came out up to 60 ps early or
+# late of the others.
 set gate_edge 80.0   ;# ps at SS
 set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+set leaf_gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
 set resized 0
 for {set step 1} {$step < [llength $gate_sizes]} {incr step} {
   estimate_parasitics -placement
@@ -81,9 +226,11 @@ for {set step 1} {$step < [llength $gate_sizes]} {incr step} {
   if {![llength $slow_gates]} break
   foreach gate $slow_gates {
     lassign $gate inst size vt
-    set index [lsearch -exact $gate_sizes $size]
-    if {$index < 0 || $index == [llength $gate_sizes] - 1} continue
-    $inst swapMaster [[ord::get_db] findMaster [lindex $gate_sizes [expr {$index + 1}]]_ASAP7_75t_$vt]
+    lassign [gate_subtree $inst] cells flops
+    set sizes [expr {[llength $flops] && ![llength $cells] ? $leaf_gate_sizes : $gate_sizes}]
+    set index [lsearch -exact $sizes $size]
+    if {$index < 0 || $index == [llength $sizes] - 1} continue
+    $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]_ASAP7_75t_$vt]
     incr resized
   }
 }
@@ -157,7 +304,6 @@ set skew_window 20.0   ;# ps at SS
 set pad_cells {HB4xp67_ASAP7_75t_L 58 HB3xp67_ASAP7_75t_L 46 HB2xp67_ASAP7_75t_L 35 HB1xp67_ASAP7_75t_L 25}
 set driver_delay 30.0  ;# ps at SS, a new driver for up to a few dozen flops
 set pad_back     30.0  ;# ps at SS past the target before a group gives a cell back
-set axil_gate [sta::sta_to_db_inst [get_cells u_clock_reset/u_axil_gate/u_icg]]
 set core_flops {}
 foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
   if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { lappend core_flops $pin }
@@ -378,7 +524,7 @@ global_connect
 # A group is known across rounds by its first flop, and keeps the list of its delay cells,
 # so that one which overshoots gives back its last.
 set group_pads {}
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
   measure_groups
   puts [format "balancing round %d: core-domain flops %.1f to %.1f ps at SS, spread %.1f ps, %d groups" \
     $round $earliest $latest [expr {$latest - $earliest}] [dict size $group_arrival]]
@@ -387,7 +533,8 @@ for {set round 1} {$round <= 4} {incr round} {
   if {$round == 1} { set target [expr {$latest - $skew_window / 2}] }
   # Late groups give back a delay cell first, then early ones get theirs. The estimator
   # must see the removals before the next insertion.
-  set edits 0
+  set removed 0
+  set padded 0
   set ids {}
   dict for {group arrival} $group_arrival {
     set id [lindex [lsort [lmap pin [dict get $group_pins $group] { get_full_name $pin }]] 0]
@@ -396,7 +543,7 @@ for {set round 1} {$round <= 4} {incr round} {
         && [llength [dict get $group_pads $id]]} {
       remove_pad [lindex [dict get $group_pads $id] end]
       dict set group_pads $id [lrange [dict get $group_pads $id] 0 end-1]
-      incr edits
+      incr removed
     }
   }
   estimate_parasitics -placement
@@ -420,15 +567,19 @@ for {set round 1} {$round <= 4} {incr round} {
       set early [expr {$early - $driver_delay}]
       set ::pad_cells $loaded_pad_cells
     }
+    # A need under the smallest delay cell gets none, and is not counted.
+    set chain [pad_chain [expr {0.9 * $early}]]
+    if {![llength $chain]} continue
     foreach load $loads {
       lassign $load pin near
-      foreach cell [pad_chain [expr {0.9 * $early}]] {
+      foreach cell $chain {
         dict lappend group_pads $id [insert_pad $cell [list $pin] $near]
       }
     }
-    incr edits
+    incr padded
   }
-  if {!$edits} break
+  puts "balancing round $round: $removed groups gave back a delay cell, $padded were padded"
+  if {!$removed && !$padded} break
   detailed_placement
 }
 measure_groups
@@ -561,7 +712,10 @@ foreach {gate chain} $chains {
     insert_pad $cell [list [get_pins [pin_name $gate CLK]]] $gate
   }
 }
+# The new cells need their supply pins connected here: from timing repair on, the tree's
+# cells are held untouched, and global connection passes over them (ODB-0383).
 detailed_placement
+global_connect
 estimate_parasitics -placement
 
 # MACRO CLOCK ARRIVALS

@@ -7,6 +7,41 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global -left $cell_padding -right $cell_padding
 set_wire_rc -clock -layer $clock_wire_layer
 set_propagated_clock [all_clocks]
+
+# THE TREE STAYS AS BUILT
+# Timing repair took the cells ahead of a clock gate for data: it made delay cells,
+# buffers and gates of the tree SLVT or swapped them for faster cells, which moved some
+# groups 55 ps early, and legalization moved others. The register spread at SS grew from
+# 57.9 ps after the tree to 170.4 ps after hold repair. Every cell and net of the tree,
+# from clk through buffers, delay cells, inverters and clock gates to the flops and
+# macros, is kept from legalization, and all but the gates from repair, in this stage
+# and every later one.
+set block [ord::get_db_block]
+set tree_cells 0
+set tree_nets {}
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  if {[dict exists $tree_nets $net]} continue
+  dict set tree_nets $net 1
+  $net setDoNotTouch 1
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    if {![regexp {^(BUF|HB|INV|ICG)} [[$inst getMaster] getName]]} continue
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$term getMTerm] getName] ne "CLK"} continue
+    # A gate can take no other master (ICG cells are not for use), and held untouched
+    # its enable net could get no buffer.
+    if {![string match ICG* [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
+    $inst setPlacementStatus FIRM
+    incr tree_cells
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+    }
+  }
+}
+puts "clock tree kept as built: $tree_cells cells, [dict size $tree_nets] nets"
 estimate_parasitics -placement
 
 # CONSTRAINTS WITH THE TREE

@@ -80,6 +80,25 @@ tree the clocks are ideal.
      - not run
      - not run
      - 96,200, 14,334 um2 (80,873 at synthesis)
+   * - `tree_split`_ (run D)
+     - 4f2f994 (RTL), 35c4f8a (flow, with a first leaf-gate step)
+     - clock tree, repair, threshold recovery, hold in func and shift
+     - -71.7
+     - -90.5
+     - FF +1.9, SS +14.8; shift FF +17.6
+     - not run
+     - not run
+     - 104,382, 14,772 um2; hold buffers 4.31%
+   * - `tree_split`_ (run G)
+     - 4f2f994 (RTL), this record's commit (flow; tree stage before its last supply line)
+     - clock tree with split gates, kept tree, repair, threshold recovery, hold in func and
+       shift, global route
+     - -2.6
+     - -4.3
+     - FF +10.1, SS +12.9; shift FF +15.0
+     - 0
+     - not run
+     - 102,156, 14,510 um2; hold buffers 3.40%
    * - `b0_trial`_
      - d4676fd (RTL), 40d163f (flow)
      - B0 ECO to global route; detailed route stopped at 12 GB
@@ -97,7 +116,9 @@ database in `cts_balance`_ (4 threads, up to global route). Where the first deta
 fails is in `route_probe`_. The clock tree of the clock-gated RTL, with one level of gates
 and delay cells in place of the balancing rounds, is in `cts_one_level`_, and where its idle
 power went and the tree with the nesting kept below the unit gates in `idle_nesting`_. The B0 ECO was
-tried on the first pass's routed database in `b0_trial`_ (4 threads).
+tried on the first pass's routed database in `b0_trial`_ (4 threads). Scan chains stitched by
+clock gate, split gates that drive their flops and the tree kept from timing repair on,
+for hold, setup and skew with the nested tree, are in `tree_split`_ (8 threads).
 
 Testbench runs that changed the design are recorded too: `bench_bank_priority`_ and
 `bench_credits`_, and the mutant and coverage runs in `bench_mutants`_. The own check that
@@ -124,3 +145,4 @@ takes the unit gates' enables from registers, for nested gates, in `rtl_gating`_
 .. _tree_eviction: tree_eviction.rst
 .. _idle_nesting: idle_nesting.rst
 .. _b0_trial: b0_trial.rst
+.. _tree_split: tree_split.rst
