@@ -90,12 +90,12 @@ tree the clocks are ideal.
      - not run
      - 104,382, 14,772 um2; hold buffers 4.31%
    * - `tree_split`_ (run G)
-     - 4f2f994 (RTL), this record's commit (flow; tree stage before its last supply line)
+     - 4f2f994 (RTL), 3bad1cf (flow; its tree stage without the last supply connection)
      - clock tree with split gates, kept tree, repair, threshold recovery, hold in func and
        shift, global route
-     - -2.6
-     - -4.3
-     - FF +10.1, SS +12.9; shift FF +15.0
+     - -2.6 after hold repair, -51.3 after global route
+     - -4.3, -93.5
+     - FF +10.1, SS +12.9 (SS +14.9 after global route); shift FF +15.0
      - 0
      - not run
      - 102,156, 14,510 um2; hold buffers 3.40%

@@ -132,7 +132,7 @@ Run G
 -----
 
 Run F's tree database, with the tree kept from timing repair on (``flow/cts_repair.tcl``
-as committed; ``clock tree kept as built: 6169 cells, 6112 nets``):
+of commit 3bad1cf; ``clock tree kept as built: 6169 cells, 6112 nets``):
 
 ============== ======= =============== =========== =========== ======== ==============
 stage          time    setup WNS, TNS  hold WNS    hold WNS    cells    hold buffers
@@ -162,6 +162,32 @@ stage          time    setup WNS, TNS  hold WNS    hold WNS    cells    hold buf
 
   with every macro within 36.7 ps of its feeding flops at both corners.
 
+Global route of run G's ``9_shift_slow`` (``flow/global_route.tcl``, started by hand
+with the stage's environment, 8 threads, 17 min 45 s; the tree stage's script had changed
+by one supply line, so ``make`` would have run the tree again)::
+
+  before repair, setup: WNS -56.7 ps, TNS -2501.0 ps
+  slow  setup WNS    -51.3 ps  TNS      -93.5 ps
+  slow  hold WNS     14.9 ps  TNS        0.0 ps
+  global route overflow: 0
+  antenna violations: 0
+
+with 1,107,423 um of wire, 36.5% of the routing resource used, and 104,149 cells. The
+worst path is an input::
+
+  Startpoint: l2_fill_data[81] (input port clocked by clk)
+  Endpoint: u_l2/pin_fill_data[81]$_DFFE_PP_
+                        445.00 1019.88 ^ input external delay
+     1   17.21  140.78   70.50 1090.38 ^ l2_fill_data[81] (in)
+     1    4.75   45.11   73.59 1163.97 ^ hold46584/Y (BUFx2_ASAP7_75t_R)
+     ... five more buffers, four of them hold buffers ...
+                                -51.29   slack (VIOLATED)
+
+The L2 fill pin registers are clocked 72 ps before the mean arrival that the budget counts
+from at SS, and after it at FF, so hold repair put up to five buffers on the input path,
+whose routed wires then cost setup. Their three delay cells are slower at SS, against FF,
+than the buffers and gates on the path to the mean.
+
 Idle power went the other way. ``checks/idle_power`` on run G's ``9_vt``::
 
   idle: standard cells 2.3587 mW (internal 1.2412, switching 0.5914, leakage 0.5261)
@@ -185,14 +211,21 @@ The gates that now drive their flops are 100 to 250 ps earlier than the groups b
 unit gates' subtrees, so nearly every group took delay cells at its gate's clock pin:
 1,631 groups in the first round. 781 delay cells and 141 tree buffers are on the free
 clock, which switches in idle, against 216 and 61 in run D. The delay that the enables
-could not spare below a gate now sits above it and switches with the clock.
+could not spare below a gate now sits above it and switches with the clock. Of the 781,
+729 stand before gates that drive flops and hang on the free clock: the gates of the snoop
+and L2 units, which take their parent's clock because their enables come from pins, and
+their split copies. Each such gate has a chain of its own, though neighbours on one
+branch need about the same delay.
 
 Still open from these runs:
 
-- idle power, 17.17% at ``9_vt`` against 15%: the balancing delay on the free clock;
+- idle power, 17.17% at ``9_vt`` against 15%: the balancing delay on the free clock,
+  which one shared chain for the gates of a branch would cut;
+- setup after global route, -51.3 ps at the L2 fill pin registers, whose clock is early
+  of the input budgets' mean at SS and late of it at FF;
 - the macros are clocked up to 25 ps after their earliest feeding flop at FF (their hold
-  time is 50 ps), and the snoop and L2 pin registers 25 to 40 ps after the mean arrival
-  that the input budgets count from; both cost hold buffers;
+  time is 50 ps), and the snoop and L2 pin registers late of the mean at FF; both cost
+  hold buffers;
 - the 32 delay cells that pad the macro gates were left without supply connections by
   the tree stage, which every later stage once mended by global connection, and which the
   kept tree now passes over (``ODB-0383``). The tree stage now connects them itself; run G
