@@ -181,9 +181,10 @@ scan         ``scan_in``, ``scan_out``  ``clk``      500 ps
 In shift the same budgets hold against the 10 ns ``clk``, the AXI4-Lite ports included.
 The cluster must close its side of every budget, setup at SS and hold at FF, with its
 registers on these paths clocked at the block's mean register arrival. Its tree must
-therefore allow for the clock latency that the views give. On the current RTL the mean
-insertion at SS was 469.4 ps over all flops at global route (runs, tree_eviction), and the
-release's views carry the final figure. B0's views are written in the same way under the
+therefore allow for the clock latency that the views give. On the RTL with the eviction
+the mean insertion at SS was 469.4 ps over all flops at global route (runs, tree_eviction),
+and on the current RTL with split gates 469.0 ps after the tree stage (runs, tree_split);
+the release's views carry the final figure. B0's views are written in the same way under the
 B0 SDC, and differ from A0's only in its two constraints above.
 
 Power
@@ -237,9 +238,9 @@ the netlist views, and test patterns must take the chain order from the netlist.
 
 ``SDFH`` has only a QN output, so every stage inverts, and a chain of odd length returns
 its bits inverted at ``scan_out``. The first pass had chains of 938 to 939 flops, and
-every chain shifted in our shift check (runs, first_pass_route). The insertion report of
-the current RTL counts 15,309 scan flops (runs, tree_eviction), which the stitching rule
-cuts into 13 chains of 957 and 3 of 956. No shift check has run on them.
+every chain shifted in our shift check (runs, first_pass_route). The current RTL has
+15,327 scan flops at placement, which the stitching rule cuts into 15 chains of 958 and
+one of 957 (floorplan and scan check, runs, tree_split). No shift check has run on them.
 
 In func ``test_mode`` and ``scan_en`` are low and every clock gate follows its enable. In
 shift both are high and ``clk`` runs at 100 MHz (10 ns). ``scan_en`` drives the test
@@ -286,7 +287,8 @@ The README (Closed and open) and the pending list of the sign-off configuration
 (``signoff/pending``) give the figures.
 
 - idle power with the clock tree, over its 15% bound
-- core-domain clock skew at SS, over 80 ps, with banks 1 to 5 clocked early
+- core-domain clock skew on the routed database (48.5 ps at SS and 40.5 ps at FF before
+  routing, runs, tree_split)
 - detailed routing, ECO, fill, GDS, views and sign-off of the current RTL, and the
   router's run time
 - setup in func at SS, and hold in func at FF and in shift at every corner
