@@ -9,9 +9,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_propagated_clock [all_clocks]
 
 # THE TREE STAYS AS BUILT
-# Timing repair took the cells ahead of a clock gate for data: it made delay cells,
-# buffers and gates of the tree SLVT or swapped them for faster cells, which moved some
-# groups 55 ps early, and legalization moved others. The register spread at SS grew from
+# Timing repair treated cells of the tree as data cells: it made delay cells and tree
+# buffers SLVT or swapped them for faster cells, which moved some groups 55 ps early,
+# and legalization after hold repair moved others. The register spread at SS grew from
 # 57.9 ps after the tree to 170.4 ps after hold repair. Every cell and net of the tree,
 # from clk through buffers, delay cells, inverters and clock gates to the flops and
 # macros, is kept from legalization, and all but the gates from repair, in this stage

@@ -15,8 +15,9 @@ On the ``9_vt`` database of that run, the 10,573 FF endpoints under the 12 ps ho
 
 - 9,190 scan inputs (``SI``), 9,148 of them from a flop behind another clock gate. Their
   capture clock was 40 to 50 ps later than the launch clock, late against early, for
-  almost all of them: the two clock paths part near the root, and the 5% derate on the
-  rest of each path, about 500 ps at SS, is that much. Links behind one gate were 26.
+  almost all of them: the two clock paths part near the root, and the 5% derates on the
+  rest of each path, about 250 ps at FF, add some 25 ps to the spread between the groups.
+  Only 26 of the misses were between flops behind one gate.
 - 711 macro inputs: the macros are clocked 26 to 55 ps after their earliest feeding flop at
   FF, and their hold time is 50 ps.
 - 672 data inputs, most of them the snoop queue's and the L2 fill pin registers, clocked
@@ -41,14 +42,14 @@ Run D, with this and a first form of the leaf gates below (370 gates)::
   hold buffers 8723, area 635.9 um2, 4.31% of the cell area
 
 Of the 3,632 endpoints left, 2,366 were scan inputs (most within 20 ps), 643 macro inputs
-and 619 data inputs, 392 of those the snoop and L2 pin registers at -40 to -60 ps. Setup
-stayed at -71.7 ps after hold repair.
+and 619 data inputs, about 400 of those the snoop and L2 pin registers at -40 to -60 ps.
+Setup stayed at -71.7 ps after hold repair.
 
 Setup at the gates below the port gates
 ---------------------------------------
 
 The worst setup path of the nested run ends at the enable of a synthesis gate in port 7,
-from another port's ``q_slot_select`` through the bank arbiters::
+from another port's ``q_slot_select`` through the bank arbiters (lines left out)::
 
   Startpoint: gen_port[6].u_port/q_slot_select[9]$_SDFFCE_PP0P_
   Endpoint: _142176_ (rising clock gating-check end-point clocked by clk)
@@ -113,17 +114,18 @@ The tree changed after it was built
   slow min 424.9 ps at gen_port[5].u_port/q_valid$_DFFE_PP_/CLK
   FAIL slow register skew: spread 170.4 ps, limit 80.0 ps
 
-and 138.0 ps on run E's. The tree stage had left run D at 57.9 ps. The clock path of that
-earliest flop, after the tree and after hold repair::
+and 138.0 ps on run E's. The tree stage's own measure, without the derates, had left run
+D at 57.9 ps (the check gave 48.6 ps on run F's tree against 43.2 ps by that measure). The
+clock path of that earliest flop, after the tree and after hold repair::
 
   clkpad_95432693   HB3xp67_L   ->  BUFx3_SL
   clkbuf_3_2_0_gen_port[5]...   BUFx12_R  ->  BUFx12_SL   (and two more levels)
   clkunit_5         BUFx12_L    ->  BUFx12_SL
   clkbuf_port       BUFx12_L    ->  BUFx12_SL
 
-Timing repair took the cells ahead of a clock gate for data, since the gate's clock pin
-ends a gating check, and sped them up for the enable paths; legalization then moved others.
-Part of run E's setup came from that. ``flow/cts_repair.tcl`` now holds every cell and net
+Timing repair treated cells of the tree as data cells and sped them up; the clock pins of
+the gates end gating checks, which may be why, but that was not confirmed. Legalization
+after hold repair moved others. Part of run E's setup came from that. ``flow/cts_repair.tcl`` now holds every cell and net
 of the tree as built: buffers, delay cells and dummy loads untouched, gates unmoved (a gate
 held untouched kept its enable net from getting a buffer: ``RSZ-3006``). The flags stay in
 the database for every later stage.
@@ -180,13 +182,15 @@ worst path is an input::
                         445.00 1019.88 ^ input external delay
      1   17.21  140.78   70.50 1090.38 ^ l2_fill_data[81] (in)
      1    4.75   45.11   73.59 1163.97 ^ hold46584/Y (BUFx2_ASAP7_75t_R)
-     ... five more buffers, four of them hold buffers ...
+     ... six more buffers, five of them hold buffers and one the port buffer ...
                                 -51.29   slack (VIOLATED)
 
-The L2 fill pin registers are clocked 72 ps before the mean arrival that the budget counts
-from at SS, and after it at FF, so hold repair put up to five buffers on the input path,
-whose routed wires then cost setup. Their three delay cells are slower at SS, against FF,
-than the buffers and gates on the path to the mean.
+The L2 fill pin register is clocked 72 ps before the mean arrival that the budget counts
+from at SS, and on run F's tree the snoop and L2 pin registers were 25 to 40 ps after it
+at FF (late arrivals against a mean of 292.1 ps), so hold repair put six buffers on this
+input path, whose routed wires then cost setup. Their clock paths run through three delay
+cells each; why they sit on opposite sides of the mean at the two corners has not been
+traced further.
 
 Idle power went the other way. ``checks/idle_power`` on run G's ``9_vt``::
 
