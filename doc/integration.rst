@@ -240,7 +240,9 @@ the netlist views, and test patterns must take the chain order from the netlist.
 its bits inverted at ``scan_out``. The first pass had chains of 938 to 939 flops, and
 every chain shifted in our shift check (runs, first_pass_route). The current RTL has
 15,327 scan flops at placement, which the stitching rule cuts into 15 chains of 958 and
-one of 957 (floorplan and scan check, runs, tree_split). No shift check has run on them.
+one of 957 (floorplan and scan check, runs, tree_split), and every chain shifted in the
+shift check on a global-routed database (runs, tree_split, with the nets that the flow
+then named like their instances renamed in a copy).
 
 In func ``test_mode`` and ``scan_en`` are low and every clock gate follows its enable. In
 shift both are high and ``clk`` runs at 100 MHz (10 ns). ``scan_en`` drives the test

@@ -101,7 +101,7 @@ foreach gate [$block getInsts] {
     } else {
       set name [$gate getName]_split$index
       set target [odb::dbInst_create $block [$gate getMaster] $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_clk]
       $net setSigType CLOCK
       [$target findITerm GCLK] connect $net
       [$target findITerm CLK] connect $clock
@@ -503,7 +503,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       lassign [$best getLocation] x y
       $branch setLocation $x $y
       $branch setPlacementStatus PLACED
-      set output [odb::dbNet_create $block $name]
+      set output [odb::dbNet_create $block ${name}_clk]
       $output setSigType CLOCK
       [$branch findITerm Y] connect $output
       $term disconnect
@@ -633,7 +633,7 @@ foreach gate $macro_gates {
   }
 
   set branch [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clkmacro_$macro_branches]
-  set output [odb::dbNet_create $block clkmacro_$macro_branches]
+  set output [odb::dbNet_create $block clkmacro_${macro_branches}_clk]
   incr macro_branches
   $output setSigType CLOCK
   [$branch findITerm Y] connect $output

@@ -82,7 +82,7 @@ while {$moved} {
     }
     set name enable_and_$flattened
     set gate [odb::dbInst_create $block $and_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_y]
     set enable [$inst findITerm ENA]
     [$gate findITerm A] connect [[$parent findITerm ENA] getNet]
     [$gate findITerm B] connect [$enable getNet]

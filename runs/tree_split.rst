@@ -221,6 +221,24 @@ and L2 units, which take their parent's clock because their enables come from pi
 their split copies. Each such gate has a chain of its own, though neighbours on one
 branch need about the same delay.
 
+Scan shift
+----------
+
+``checks/scan_shift`` on run G's global-routed database first failed: Verilator refused
+the netlist (``Unsupported in C: Instance has the same name as variable:
+'_141868__split1'``). The split gates, the unit-gate and macro branch buffers and the
+enable ANDs of the scan stage gave their new output nets the names of their instances,
+772 nets in all, which no Verilog netlist may hold. The flow now names those nets apart
+(``_clk`` and ``_y``); run G ran before that. With the 772 nets renamed in a scratch copy
+of the database, the check passed::
+
+  PASS chain 15: 957 flops, pattern inverted at scan_out, inverted expected
+  PASS balance: 957 to 958 flops a chain, limit one flop apart
+  PASS coverage: 15327 flops on the chains shifted, 15327 scan flops in the netlist
+  PASS scan_shift (117 s)
+
+so every chain stitched by clock gate shifts end to end.
+
 Still open from these runs:
 
 - idle power, 17.17% at ``9_vt`` against 15%: the balancing delay on the free clock,
