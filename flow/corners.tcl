@@ -107,3 +107,19 @@ proc write_summary { stage {lines {}} } {
   close $summary
   return [expr {$hold_area / $cell_area}]
 }
+
+# HOLD REPAIR WITH DELAY CELLS
+# The platform keeps its fractional cells out of use, and with them the delay cells
+# (HB1xp67 to HB4xp67). Hold repair then chose BUFx2, and an L2 fill input that needed
+# 60 ps at FF took six of them, 44 to 95 ps each at SS over their wires (run G, setup
+# -51.3 ps after global route). On run G's database, hold repair at FF with the delay
+# cells allowed chose HB4xp67 and added 4,304 cells (3.04% of the cell area) against
+# 6,766 BUFx2 (3.40%), and left the L2 fill inputs 189 ps of setup slack at SS against
+# 74 ps; after the SS stage the setup miss was -10.6 ps against -2.6 ps. They are
+# allowed for hold repair alone.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+proc repair_hold { args } {
+  unset_dont_use [get_lib_cells $::hold_cells]
+  repair_timing -hold {*}$args
+  set_dont_use [get_lib_cells $::hold_cells]
+}

@@ -383,8 +383,9 @@ proc pad_chain { delay } {
 }
 
 set pads 0
+# A delay cell on the net of pins, at the place of inst or at a place {x y} in dbu.
 proc insert_pad { cell pins inst } {
-  lassign [$inst getLocation] x y
+  lassign [expr {[llength $inst] == 2 ? $inst : [$inst getLocation]}] x y
   set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
   insert_buffer -buffer_cell $cell -net [get_nets [string map {\\ {}} [$net getName]]] -load_pins $pins \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkpad_$::pads
@@ -521,6 +522,83 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 global_connect
 
+# SHARED DELAY CELLS
+# Most gates on one tree net are early by much the same time, and a chain of delay cells
+# at each gate's clock pin put 3,426 of them before the gates, 761 on the free clock,
+# where they switch in idle as well (run G, 17% idle power against 12% before). In the
+# first round the early gates of a net within share_span of the most early one, up to
+# share_gates of them, share a driver of their own at their middle and one chain before
+# it, for the delay that saves the most cells, and later rounds pad each gate for what is
+# left. A chain of delay cells driving the gates themselves, with no span limit, left
+# some flops 340 ps late, where the gates of a unit gate's net spread over 100 um. A
+# shared chain is never given back.
+set share_gates  8
+set share_span   20.0  ;# um, in x and in y from the most early gate
+set share_driver BUFx4_ASAP7_75t_L
+set shared_pads 0
+# The shared delay of needs sorted from the largest: that which, times the gates that
+# need at least as much less one, is largest.
+proc shared_delay { needs } {
+  set best 0.0
+  set gain 0.0
+  set count 0
+  foreach need $needs {
+    incr count
+    if {$need * ($count - 1) > $gain} { set gain [expr {$need * ($count - 1)}]; set best $need }
+  }
+  return $best
+}
+proc near_gates { gate other } {
+  lassign [$gate getLocation] x y
+  lassign [$other getLocation] u v
+  set span [expr {$::share_span * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  return [expr {abs($x - $u) <= $span && abs($y - $v) <= $span}]
+}
+# Inserts the shared drivers and chains of this round and returns the gates so padded.
+proc share_pads {} {
+  set by_net {}
+  dict for {group arrival} $::group_arrival {
+    lassign $group kind inst
+    set early [expr {$::target - $arrival}]
+    if {$kind ne "gate" || $early <= $::skew_window / 2} continue
+    dict lappend by_net [[$inst findITerm CLK] getNet] [list $inst $early]
+  }
+  set shared {}
+  dict for {net gates} $by_net {
+    set left [lsort -real -decreasing -index 1 $gates]
+    while {[llength $left] > 1} {
+      set seed [lindex $left 0 0]
+      set chunk {}
+      set rest {}
+      foreach gate $left {
+        if {[llength $chunk] < $::share_gates && [near_gates $seed [lindex $gate 0]]} {
+          lappend chunk $gate
+        } else {
+          lappend rest $gate
+        }
+      }
+      set left $rest
+      set delay [shared_delay [lmap gate $chunk { lindex $gate 1 }]]
+      if {$delay < $::driver_delay} continue
+      set members [lmap gate $chunk { expr {[lindex $gate 1] >= $delay ? [lindex $gate 0] : [continue]} }]
+      if {[llength $members] < 2} continue
+      set xs [lmap gate $members { lindex [$gate getLocation] 0 }]
+      set ys [lmap gate $members { lindex [$gate getLocation] 1 }]
+      set middle [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+      set pins [lmap gate $members { get_pins [pin_name $gate CLK] }]
+      set driver [insert_pad $::share_driver $pins $middle]
+      set ::pad_cells $::loaded_pad_cells
+      set chain [pad_chain [expr {0.9 * ($delay - $::driver_delay)}]]
+      set ::pad_cells $::gate_pad_cells
+      foreach cell $chain { insert_pad $cell [list [get_pins [pin_name $driver A]]] $middle }
+      incr ::shared_pads [expr {[llength $chain] + 1}]
+      foreach gate $members { dict set shared $gate 1 }
+    }
+  }
+  return $shared
+}
+
 # A group is known across rounds by its first flop, and keeps the list of its delay cells,
 # so that one which overshoots gives back its last.
 set group_pads {}
@@ -547,11 +625,14 @@ for {set round 1} {$round <= 6} {incr round} {
     }
   }
   estimate_parasitics -placement
+  set shared {}
+  if {$round == 1} { set shared [share_pads] }
   dict for {group arrival} $group_arrival {
     lassign $group kind inst
     set id [dict get $ids $group]
     set early [expr {$target - $arrival}]
     if {$early <= $skew_window / 2} continue
+    if {[dict exists $shared $inst]} continue
     # A gate's group is padded at the gate's clock pin. Up to eight flops without one are
     # padded each at its own pin, and more get a new driver beside them.
     set flops [dict get $group_pins $group]
@@ -578,8 +659,9 @@ for {set round 1} {$round <= 6} {incr round} {
     }
     incr padded
   }
-  puts "balancing round $round: $removed groups gave back a delay cell, $padded were padded"
-  if {!$removed && !$padded} break
+  puts "balancing round $round: $removed groups gave back a delay cell, $padded were padded,\
+    [dict size $shared] gates share $shared_pads drivers and delay cells"
+  if {!$removed && !$padded && ![dict size $shared]} break
   detailed_placement
 }
 measure_groups

@@ -18,7 +18,7 @@ if {$hold_corner eq "slow"} {
 # scan_en is freed, so that the shift paths into SI, which sign-off times in its own
 # mode, get their buffers too. The margin covers the B0 stepping.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
