@@ -722,11 +722,27 @@ another port through the bank arbiters and could not spare the 90 to 130 ps of a
 Before the tree, such a gate with more than 24 flops, or with flops spread over more than
 40 um, is split into one gate for each 20 um square of its flops, each on the same clock,
 enable and test enable; the copies are equal cycle by cycle. These gates are sized for
-their edge up to ``ICGx5``. Delay cells at their clock pins balance them with the rest.
-From timing repair on, the tree's cells are held as built: neither repair nor
-legalization changes a tree buffer or delay cell, or moves a gate. The cost is in idle
-power: with the balancing delay above the gates, the tree gave 17.17% against 15% without
-parasitics (runs, tree_split), and that is open.
+their edge up to ``ICGx5``. Delay cells at their clock pins balance them with the rest:
+the early gates of one tree net within 20 um of each other, up to eight, first share a
+``BUFx4`` driver and one chain of delay cells for the delay that saves the most cells, and
+each gate then gets its own cells for what is left. From timing repair on, the tree's
+cells are held as built: neither repair nor legalization changes a tree buffer or delay
+cell, or moves a gate. The delay above the gates on the free clock switches in idle. The
+gates on the free clock that drive flops, 221 of them, the snoop and L2 units' among
+them, need about 200 ps more than the leaves of the tree give them, and most of them have
+less enable slack than that, so the delay can't go below them. They therefore leave the
+tree's leaves for branches of their own: a buffer for each 20 um square of them (up to
+16), a buffer for each 60 um square of those, hung on a tree buffer near it, and one chain
+of delay cells at its input; tree buffers left driving only dummy loads go. The idle
+ratio was 16.96% with their delay at the leaves and 14.36% with the branches, without
+parasitics (runs, tree_share, runs H and I).
+
+Hold repair may use the delay cells ``HB1xp67`` to ``HB4xp67``, which the platform keeps
+out of use with its other fractional cells, and no other stage may. With ``BUFx2``, which
+hold repair otherwise chooses, an L2 fill input that needed some 60 ps at FF took six
+buffers and 429 ps at SS. On the same database the delay cells left those inputs 189 ps of
+setup slack at SS against 74 ps, with 4,304 cells against 6,766, but cost the macro inputs
+more setup at SS (runs, tree_share).
 
 Threshold voltages
 ------------------

@@ -522,6 +522,183 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 global_connect
 
+# FREE GATES ON BRANCHES OF THEIR OWN
+# The gates on the free clock that drive flops, the snoop and L2 units' among them, stand
+# at leaves of the ungated tree and come some 200 ps before the groups below the unit
+# gates. Balanced at their leaves, they took 441 delay cells in 87 chains, which switch in
+# idle (run H: 16.96% idle power, 0.59 mW of it in delay cells). They leave their leaves
+# here for a branch of their own: a buffer for each 20 um square of them, up to
+# free_gates_per_buffer a buffer, and a middle buffer for each 60 um square of those,
+# each hung on a tree buffer near it with one chain of delay cells. Tree buffers left
+# driving nothing but dummy loads go, with those loads.
+set free_gates_per_buffer 16
+proc above_gate { inst } {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  while {$driver ne "NULL"} {
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} { return 1 }
+    set input [$cell findITerm A]
+    if {$input eq "NULL"} { return 0 }
+    set driver [[$input getNet] getFirstOutput]
+  }
+  return 0
+}
+set free_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || $inst in $macro_gates || $inst eq $axil_gate
+      || [dict exists $unit_gates $inst] || [above_gate $inst]} continue
+  lappend free_gates $inst
+}
+set squares {}
+set square [expr {20.0 * $dbu}]
+foreach gate $free_gates {
+  lassign [$gate getLocation] x y
+  dict lappend squares [list [expr {int($x / $square)}] [expr {int($y / $square)}]] $gate
+}
+proc middle { insts } {
+  set xs [lmap inst $insts { lindex [$inst getLocation] 0 }]
+  set ys [lmap inst $insts { lindex [$inst getLocation] 1 }]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+proc new_buffer { name location } {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::clock_buffer] $name]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_clk]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+set free_buffers {}
+set old_drivers {}
+dict for {key gates} $squares {
+  for {set first 0} {$first < [llength $gates]} {incr first $free_gates_per_buffer} {
+    set chunk [lrange $gates $first [expr {$first + $free_gates_per_buffer - 1}]]
+    set buffer [new_buffer clkfree_[llength $free_buffers] [middle $chunk]]
+    lappend free_buffers $buffer
+    foreach gate $chunk {
+      set term [$gate findITerm CLK]
+      dict set old_drivers [[[$term getNet] getFirstOutput] getInst] 1
+      $term disconnect
+      $term connect [[$buffer findITerm Y] getNet]
+    }
+  }
+}
+set middles {}
+foreach buffer $free_buffers {
+  lassign [$buffer getLocation] x y
+  dict lappend middles [list [expr {int($x / (3 * $square))}] [expr {int($y / (3 * $square))}]] $buffer
+}
+set free_middles {}
+dict for {key buffers} $middles {
+  set middle_buffer [new_buffer clkfree_mid_[llength $free_middles] [middle $buffers]]
+  foreach buffer $buffers { [$buffer findITerm A] connect [[$middle_buffer findITerm Y] getNet] }
+  lappend free_middles $middle_buffer
+}
+# Tree buffers that now drive only dummy loads, and then their drivers in turn.
+proc dummy_load { term } {
+  set inst [$term getInst]
+  set output [$inst findITerm Y]
+  return [expr {[string match *INV* [[$inst getMaster] getName]] && $output ne "NULL"
+    && ([$output getNet] eq "NULL" || [llength [[$output getNet] getITerms]] == 1)}]
+}
+set removed_cells 0
+set check [dict keys $old_drivers]
+set gone {}
+while {[llength $check]} {
+  set inst [lindex $check 0]
+  set check [lrange $check 1 end]
+  if {[dict exists $gone $inst] || [[$inst getMaster] getName] ne $clock_buffer} continue
+  set net [[$inst findITerm Y] getNet]
+  set loads [lmap term [$net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+  if {[llength [lmap term $loads { expr {[dummy_load $term] ? [continue] : $term} }]]} continue
+  foreach term $loads {
+    set dummy [$term getInst]
+    set dummy_net [[$dummy findITerm Y] getNet]
+    odb::dbInst_destroy $dummy
+    if {$dummy_net ne "NULL"} { odb::dbNet_destroy $dummy_net }
+    incr removed_cells
+  }
+  set parent [[[$inst findITerm A] getNet] getFirstOutput]
+  set tree [lsearch -all -inline -not -exact $tree $inst]
+  dict unset leaves $inst
+  dict set gone $inst 1
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr removed_cells
+  if {$parent ne "NULL"} { lappend check [$parent getInst] }
+}
+# Each middle buffer hangs on the tree buffer, among the 40 nearest, that brings the latest
+# group below it closest to the target without passing it, measured in two passes, and a
+# chain of delay cells at its input brings that group the rest of the way. One root for
+# all of them stood 100 fF and up to 170 ps of wire at SS from its middle buffers, which
+# spread the flops at FF to 69 ps.
+set free_middle_of {}
+foreach middle_buffer $free_middles {
+  foreach buffer [lmap term [[[$middle_buffer findITerm Y] getNet] getITerms] {
+      expr {[$term isInputSignal] ? [$term getInst] : [continue]} }] {
+    foreach term [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$term isInputSignal]} { dict set free_middle_of [$term getInst] $middle_buffer }
+    }
+  }
+}
+# The latest group below each middle buffer.
+proc free_latest {} {
+  measure_groups
+  set latest_of {}
+  dict for {group arrival} $::group_arrival {
+    lassign $group kind gate
+    if {$kind ne "gate" || ![dict exists $::free_middle_of $gate]} continue
+    set middle_buffer [dict get $::free_middle_of $gate]
+    if {![dict exists $latest_of $middle_buffer] || $arrival > [dict get $latest_of $middle_buffer]} {
+      dict set latest_of $middle_buffer $arrival
+    }
+  }
+  return $latest_of
+}
+set free_nearest {}
+set free_source {}
+foreach middle_buffer $free_middles {
+  set nearest [lsort -real -index 1 [lmap buffer $tree { list $buffer [distance $middle_buffer $buffer] }]]
+  dict set free_nearest $middle_buffer [lmap candidate [lrange $nearest 0 39] { lindex $candidate 0 }]
+  dict set free_source $middle_buffer [lindex [dict get $free_nearest $middle_buffer] 0]
+  [$middle_buffer findITerm A] connect [[[dict get $free_source $middle_buffer] findITerm Y] getNet]
+}
+measure_groups
+set target [expr {$latest - $skew_window / 2}]
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set latest_of [free_latest]
+  foreach middle_buffer $free_middles {
+    set source [dict get $free_source $middle_buffer]
+    set delay [expr {[dict get $latest_of $middle_buffer] - [tree_arrival $source]}]
+    set arrivals [lmap buffer [dict get $free_nearest $middle_buffer] {
+      list $buffer [expr {[tree_arrival $buffer] + $delay}] }]
+    set source [latest_within $arrivals $target]
+    dict set free_source $middle_buffer $source
+    set term [$middle_buffer findITerm A]
+    $term disconnect
+    $term connect [[$source findITerm Y] getNet]
+  }
+}
+set latest_of [free_latest]
+set free_chains 0
+set ::pad_cells $loaded_pad_cells
+foreach middle_buffer $free_middles {
+  foreach cell [pad_chain [expr {0.9 * ($target - [dict get $latest_of $middle_buffer])}]] {
+    insert_pad $cell [list [get_pins [pin_name $middle_buffer A]]] $middle_buffer
+    incr free_chains
+  }
+}
+set ::pad_cells $gate_pad_cells
+detailed_placement
+global_connect
+set latest_of [free_latest]
+set times [dict values $latest_of]
+puts [format "free gates on branches of their own: %d gates, %d and %d buffers, %d delay cells; %d tree cells\
+  removed; latest groups at %.1f to %.1f ps against a target of %.1f ps at SS" [llength $free_gates] \
+  [llength $free_middles] [llength $free_buffers] $free_chains $removed_cells \
+  [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $target]
+
 # SHARED DELAY CELLS
 # Most gates on one tree net are early by much the same time, and a chain of delay cells
 # at each gate's clock pin put 3,426 of them before the gates, 761 on the free clock,
