@@ -737,12 +737,15 @@ of delay cells at its input; tree buffers left driving only dummy loads go. The 
 ratio was 16.96% with their delay at the leaves and 14.36% with the branches, without
 parasitics (runs, tree_share, runs H and I).
 
-Hold repair may use the delay cells ``HB1xp67`` to ``HB4xp67``, which the platform keeps
-out of use with its other fractional cells, and no other stage may. With ``BUFx2``, which
+The func-mode hold repair before routing may use the delay cells ``HB1xp67`` to
+``HB4xp67``, which the platform keeps out of use with its other fractional cells, and no
+other stage may. With ``BUFx2``, which
 hold repair otherwise chooses, an L2 fill input that needed some 60 ps at FF took six
 buffers and 429 ps at SS. On the same database the delay cells left those inputs 189 ps of
 setup slack at SS against 74 ps, with 4,304 cells against 6,766, but cost the macro inputs
-more setup at SS (runs, tree_share).
+more setup at SS, which the SS stage's setup repair then takes back in part. After global
+route no SS repair follows, and there delay cells left -105.5 ps at SS against -24.3 ps
+with ``BUFx2`` (runs, tree_share).
 
 Threshold voltages
 ------------------

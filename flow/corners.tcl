@@ -116,7 +116,11 @@ proc write_summary { stage {lines {}} } {
 # cells allowed chose HB4xp67 and added 4,304 cells (3.04% of the cell area) against
 # 6,766 BUFx2 (3.40%), and left the L2 fill inputs 189 ps of setup slack at SS against
 # 74 ps; after the SS stage the setup miss was -10.6 ps against -2.6 ps. They are
-# allowed for hold repair alone.
+# allowed only in the func-mode hold repair before routing (flow/hold_repair.tcl), where
+# the SS stage's setup repair follows. After global route nothing at SS follows hold repair, and on run I's global
+# route, hold repair at FF with routed estimates left setup at -105.5 ps at SS with delay
+# cells (HB4xp67 at up to 113 ps each at SS on the snp_valid paths) against -24.3 ps with
+# BUFx2.
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 proc repair_hold { args } {
   unset_dont_use [get_lib_cells $::hold_cells]

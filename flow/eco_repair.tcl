@@ -31,7 +31,7 @@ if {$eco_corner eq "slow"} {
   repair_timing -setup
 }
 unset_case_analysis [get_ports scan_en]
-repair_hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 
 # LEGALIZATION

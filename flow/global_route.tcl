@@ -44,7 +44,7 @@ route -end_incremental -verbose
 estimate_parasitics -global_routing
 repair_timing -setup
 unset_case_analysis [get_ports scan_en]
-repair_hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement

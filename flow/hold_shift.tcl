@@ -10,7 +10,7 @@ load_clocked_stage $::env(FLOW_DIR)/$hold_input.odb
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
-repair_hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement
 global_connect

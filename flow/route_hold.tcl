@@ -11,7 +11,7 @@ foreach {layer adjustment} {M2 0.45 M3 0.35 M4 0.15 M5 0.1 M6 0.1 M7 0.1} {
 estimate_parasitics -global_routing
 
 unset_case_analysis [get_ports scan_en]
-repair_hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 
 global_route -start_incremental
