@@ -183,7 +183,8 @@ The cluster must close its side of every budget, setup at SS and hold at FF, wit
 registers on these paths clocked at the block's mean register arrival. Its tree must
 therefore allow for the clock latency that the views give. On the RTL with the eviction
 the mean insertion at SS was 469.4 ps over all flops at global route (runs, tree_eviction),
-and on the current RTL with split gates 469.0 ps after the tree stage (runs, tree_split);
+and on the current RTL with split gates 469.0 ps after the tree stage (runs, tree_split),
+and 470.9 ps with the free-clock gates on branches of their own (runs, tree_share, run I);
 the release's views carry the final figure. B0's views are written in the same way under the
 B0 SDC, and differ from A0's only in its two constraints above.
 
@@ -288,11 +289,13 @@ Open items
 The README (Closed and open) and the pending list of the sign-off configuration
 (``signoff/pending``) give the figures.
 
-- idle power with the clock tree, over its 15% bound
-- core-domain clock skew on the routed database (48.5 ps at SS and 40.5 ps at FF before
-  routing, runs, tree_split)
+- idle power on the routed database with its parasitics (14.36% before routing without
+  parasitics, against the 15% bound, runs, tree_share, run I)
+- core-domain clock skew on the routed database (49.2 ps at SS and 59.6 ps at FF before
+  routing, runs, tree_share, run I)
 - detailed routing, ECO, fill, GDS, views and sign-off of the current RTL, and the
-  router's run time
+  router's run time (a detailed route of run G was stopped after three iterations with
+  18,917 violations, runs, route_split)
 - setup in func at SS, and hold in func at FF and in shift at every corner
 - max slew, and clock-pin slew at TT, first-pass misses not yet measured on the current RTL
 - port buffers, in the flow but not yet checked by sign-off

@@ -99,6 +99,35 @@ tree the clocks are ideal.
      - 0
      - not run
      - 102,156, 14,510 um2; hold buffers 3.40%
+   * - `route_split`_ (run G)
+     - 4f2f994 (RTL), 291346d (route scripts), on run G's global route with nets renamed
+     - hold with routed estimates, detailed route stopped after three iterations
+     - -15.3 after hold repair (SS report)
+     - -177.4
+     - FF +11.5
+     - 0
+     - 18,917 router violations left
+     - 104,383, 14,757 um2; hold buffers 3.46%
+   * - `tree_share`_ (run H)
+     - 4f2f994 (RTL), feebb3e (flow)
+     - clock tree with shared delay, repair, threshold recovery, hold with delay cells in
+       func and shift, global route
+     - -7.1 after hold repair, -14.2 after global route
+     - -16.8, -33.3
+     - FF +11.9, SS +18.1 (SS +15.4 after global route); shift FF +12.8
+     - 0
+     - not run
+     - 97,974, 14,260 um2; hold buffers 2.60%
+   * - `tree_share`_ (run I)
+     - 4f2f994 (RTL), 667b66c (flow)
+     - clock tree with free-clock branches, repair, threshold recovery, hold in func and
+       shift, global route
+     - -10.4 after hold repair, -6.5 after global route
+     - -12.2, -13.9
+     - FF +11.6, SS +12.5; shift FF +12.1
+     - 0
+     - not run
+     - 97,675, 14,219 um2; hold buffers 2.59%
    * - `b0_trial`_
      - d4676fd (RTL), 40d163f (flow)
      - B0 ECO to global route; detailed route stopped at 12 GB
@@ -118,7 +147,10 @@ and delay cells in place of the balancing rounds, is in `cts_one_level`_, and wh
 power went and the tree with the nesting kept below the unit gates in `idle_nesting`_. The B0 ECO was
 tried on the first pass's routed database in `b0_trial`_ (4 threads). Scan chains stitched by
 clock gate, split gates that drive their flops and the tree kept from timing repair on,
-for hold, setup and skew with the nested tree, are in `tree_split`_ (8 threads).
+for hold, setup and skew with the nested tree, are in `tree_split`_ (8 threads). Shared
+delay at the gates, delay cells for hold and branches of their own for the free-clock
+gates, for idle power and setup after global route, are in `tree_share`_, and run G's
+detailed route, stopped after three iterations, in `route_split`_.
 
 Testbench runs that changed the design are recorded too: `bench_bank_priority`_ and
 `bench_credits`_, and the mutant and coverage runs in `bench_mutants`_. The own check that
@@ -146,3 +178,5 @@ takes the unit gates' enables from registers, for nested gates, in `rtl_gating`_
 .. _idle_nesting: idle_nesting.rst
 .. _b0_trial: b0_trial.rst
 .. _tree_split: tree_split.rst
+.. _tree_share: tree_share.rst
+.. _route_split: route_split.rst
