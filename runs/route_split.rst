@@ -69,5 +69,30 @@ Reading
   left unconnected (runs, tree_split). They were not mended here; the router does not
   read supply connections.
 
-The cause of the router's time is still open; a route probe of run H's database, whose
-tree and hold repair leave 4,271 fewer cells after global route (runs, tree_share), is the next reading.
+The cause of the router's time is still open; the route probe of run H's database, whose
+tree and hold repair leave 4,271 fewer cells after global route (runs, tree_share), is below.
+
+Route probe of run H
+--------------------
+
+``make route-probe``'s script (``flow/route_probe.tcl``, the router's first iteration
+alone) ran on run H's ``10_hold`` database (runs, tree_share) with the scripts of commit
+feebb3e, 8 threads, by hand: 52 min, 31.8 GB peak, 65,895 violations against run G's
+76,073 after the same iteration::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+  CutSpcTbl            0      0      0      0   1051      0    573      0     58      0
+  EOL                  0   2457      0    629      0    628      0     52      0     10
+  Metal Spacing      418   7515      0   8257      0   1904      0    106      0     48
+  Recheck              8   4568      0   3717      0   1736      0    378      0     44
+  Short                0   4707    182   3354     78   1615     65    313     19    163
+  eolKeepOut           0  15267      0   2615      0   3051      0    246      0     33
+
+The picture (``flow/drc_map.py``, the 45,820 markers of the router's report per 2 um bin,
+dark blue none to yellow 12 or more, macros outlined) shows them, as in the first pass's
+probe, over every area that holds logic and hardly over the macros:
+
+.. image:: route_probe_runH.png
+
+With some 4,300 fewer cells than run G the first iteration left 10,178 fewer violations,
+still 1.8 times the first pass's 36,165. Where in the cells' pins they start is not yet read.

@@ -228,3 +228,16 @@ repair before routing (``flow/hold_repair.tcl``), which the SS stage's setup rep
 follows. The global-route, shift, routed-hold and ECO stages choose ``BUFx2`` again; runs
 H and I used delay cells in their shift and global-route stages, which added 1 and 9
 cells there in run I.
+
+Checks on run I's global route
+------------------------------
+
+``checks/scan_shift`` on run I's ``10_grt`` database, as the flow wrote it::
+
+  PASS balance: 957 to 958 flops a chain, limit one flop apart
+  PASS coverage: 15327 flops on the chains shifted, 15327 scan flops in the netlist
+  PASS scan_shift (129 s)
+
+On the same database a scratch script found no instance with an unconnected supply pin
+and no net named like an instance, the two faults of run G's tree stage that commit
+291346d addressed.
