@@ -6,6 +6,8 @@ set reports $::env(FLOW_DIR)/reports
 if {![grt::have_routes]} { error "10_hold.odb holds no global routes" }
 
 # DETAILED ROUTE
+# It runs alone, on DRT_THREADS threads (flow/flow.mk).
+set_thread_count $::env(DRT_THREADS)
 detailed_route -output_drc $reports/11_drt_violations.rpt -drc_report_iter_step 10 -verbose 1
 set violations [detailed_route_num_drvs]
 set antennas [check_antennas -report_file $reports/11_drt_antennas.rpt]

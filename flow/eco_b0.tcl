@@ -104,10 +104,7 @@ remove_fillers
 set start_masters [dict filter $start_masters script {name master} { expr {![string match FILLER* $master]} }]
 set start_cells [dict size $start_masters]
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-foreach {layer adjustment} {M2 0.45 M3 0.35 M4 0.15 M5 0.1 M6 0.1 M7 0.1} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+source flow/route_layers.tcl
 global_route -start_incremental
 
 # Combinational cells off the clock tree. A flop keeps its cell, since a wider one would

@@ -7,8 +7,7 @@ source flow/settings.tcl
 source flow/corners.tcl
 load_clocked_stage $::env(FLOW_DIR)/$eco_input.odb
 set reports $::env(FLOW_DIR)/reports
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+source flow/route_layers.tcl
 read_spef $::env(FLOW_DIR)/11_drt.spef
 
 set before {}

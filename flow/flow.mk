@@ -9,8 +9,10 @@ FLOW_SDC_FILES := $(filter-out $(B0_SDC_FILES),$(wildcard constraints/sylvanite_
 SIGNOFF_CONFIG ?= signoff/sylvanite_sb.toml
 FLOORPLAN_SETTINGS ?= flow/settings.tcl
 
-# Results repeat exactly only at one thread count, so every recorded run uses 8.
+# Results repeat exactly only at one thread count, so every recorded run uses 8, and
+# the detailed route, which runs alone, 12.
 FLOW_THREADS   ?= 8
+DRT_THREADS    ?= 12
 
 # The platform's list plus the flops that have no scan twin. It must stand on make's
 # command line, because the platform sets the variable itself.
@@ -23,7 +25,7 @@ ORFS_RESULTS = $(FLOW_DIR)/orfs/results/asap7/sylvanite_sb/base
 ORFS_LOGS    = $(FLOW_DIR)/orfs/logs/asap7/sylvanite_sb/base
 
 OPENROAD = FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FLOW_SDC) FILL_INPUT=$(FILL_INPUT) FLOW_SYNTH_ODB=$(FLOW_DIR)/1_synth.odb \
-  A0_DIR=$(A0_DIR) FLOW_THREADS=$(FLOW_THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+  A0_DIR=$(A0_DIR) FLOW_THREADS=$(FLOW_THREADS) DRT_THREADS=$(DRT_THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
   openroad -no_init -no_splash -threads $(FLOW_THREADS)
 
 # A stage reruns when the content of its inputs changes, whatever their dates. Its hash
@@ -62,8 +64,8 @@ define corner_report
 	fi
 endef
 
-.PHONY: synth floorplan place place-reports cts route eco final views b0 b0-views ci-flow check-floorplan \
-  check-floorplan-demo layout-image route-probe
+.PHONY: synth floorplan place place-reports cts route-global route eco final views b0 b0-views ci-flow check-floorplan \
+  check-floorplan-demo layout-image route-probe b0-room
 
 # SYNTHESIS
 # ORFS judges its own steps by date, so it runs afresh whenever the hash changes.
@@ -121,10 +123,14 @@ cts: place
 	$(call stage,9_shift_slow,flow/shift_slow.tcl,flow/hold_shift.tcl flow/corners.tcl $(FLOW_DIR)/9_shift_fast.odb)
 
 # ROUTING
-route: cts
-	$(call stage,10_grt,flow/global_route.tcl,flow/corners.tcl $(FLOW_DIR)/9_shift_slow.odb)
-	$(call stage,10_hold,flow/route_hold.tcl,flow/corners.tcl $(FLOW_DIR)/10_grt.odb)
+# Global route and hold repair on its wires, where routing ideas are judged, then the
+# detailed route.
+route-global: cts
+	$(call stage,10_grt,flow/global_route.tcl,flow/route_layers.tcl flow/corners.tcl $(FLOW_DIR)/9_shift_slow.odb)
+	$(call stage,10_hold,flow/route_hold.tcl,flow/route_layers.tcl flow/corners.tcl $(FLOW_DIR)/10_grt.odb)
 	$(call corner_report,10_hold,slow)
+
+route: route-global
 	$(call stage,11_drt,flow/detail_route.tcl,flow/corners.tcl $(FLOW_DIR)/10_hold.odb)
 	$(call corner_report,11_drt,fast)
 
@@ -157,8 +163,8 @@ endef
 # Setup and hold left after detailed routing are repaired on the routed database, one
 # corner a session.
 eco: route
-	$(call stage,11_eco_slow,flow/eco_slow.tcl,flow/eco_repair.tcl flow/corners.tcl $(FLOW_DIR)/11_drt.odb $(FLOW_DIR)/11_drt.spef)
-	$(call stage,11_eco,flow/eco_fast.tcl,flow/eco_repair.tcl flow/corners.tcl $(FLOW_DIR)/11_eco_slow.odb)
+	$(call stage,11_eco_slow,flow/eco_slow.tcl,flow/eco_repair.tcl flow/route_layers.tcl flow/corners.tcl $(FLOW_DIR)/11_drt.odb $(FLOW_DIR)/11_drt.spef)
+	$(call stage,11_eco,flow/eco_fast.tcl,flow/eco_repair.tcl flow/route_layers.tcl flow/corners.tcl $(FLOW_DIR)/11_eco_slow.odb)
 
 # ECO=0 takes the detailed route to fill as it stands, with its setup and hold misses.
 ECO        ?= 1
@@ -203,13 +209,13 @@ b0 b0-views: FLOW_THREADS := 4
 b0:
 	@test -f $(A0_DIR)/final.odb -a -f $(A0_DIR)/final.spef \
 	  || { echo "b0: needs the A0 routed database and its SPEF in $(A0_DIR)"; exit 1; }
-	$(call stage,11_eco_slow,flow/eco_b0_slow.tcl,flow/eco_b0.tcl flow/corners.tcl $(B0_SDC_FILES) \
+	$(call stage,11_eco_slow,flow/eco_b0_slow.tcl,flow/eco_b0.tcl flow/route_layers.tcl flow/corners.tcl $(B0_SDC_FILES) \
 	  $(A0_DIR)/final.odb $(A0_DIR)/final.spef)
-	$(call stage,11_eco_fast,flow/eco_b0_fast.tcl,flow/eco_b0.tcl flow/corners.tcl $(B0_SDC_FILES) \
+	$(call stage,11_eco_fast,flow/eco_b0_fast.tcl,flow/eco_b0.tcl flow/route_layers.tcl flow/corners.tcl $(B0_SDC_FILES) \
 	  $(FLOW_DIR)/11_eco_slow.odb $(FLOW_DIR)/b0_setup_slack.txt)
-	$(call stage,11_eco_shift,flow/eco_b0_shift.tcl,flow/eco_b0.tcl flow/corners.tcl $(B0_SDC_FILES) \
+	$(call stage,11_eco_shift,flow/eco_b0_shift.tcl,flow/eco_b0.tcl flow/route_layers.tcl flow/corners.tcl $(B0_SDC_FILES) \
 	  $(FLOW_DIR)/11_eco_fast.odb $(FLOW_DIR)/b0_setup_slack.txt)
-	$(call stage,11_eco_setup,flow/eco_b0_setup.tcl,flow/eco_b0.tcl flow/corners.tcl $(B0_SDC_FILES) \
+	$(call stage,11_eco_setup,flow/eco_b0_setup.tcl,flow/eco_b0.tcl flow/route_layers.tcl flow/corners.tcl $(B0_SDC_FILES) \
 	  $(FLOW_DIR)/11_eco_shift.odb)
 	$(call stage,11_eco_route,flow/eco_b0_route.tcl,$(B0_SDC_FILES) $(FLOW_DIR)/11_eco_setup.odb)
 	$(call stage,12_fill,flow/fill.tcl,flow/corners.tcl $(B0_SDC_FILES) $(FLOW_DIR)/11_eco_route.odb)
@@ -220,6 +226,24 @@ b0:
 
 b0-views: b0
 	$(write_views)
+
+# What B0's constraints find on the A0 routed database before any B0 change: pins over
+# 100 ps and hold endpoints with less than 5 ps of A0 hold slack, for each mode at SS and
+# FF, one session each, against the 3% budget (flow/b0_room.tcl). ROOM_STAGE names the
+# A0 stage whose database and SPEF are read.
+ROOM_STAGE ?= final
+b0-room:
+	@test -f $(A0_DIR)/$(ROOM_STAGE).odb -a -f $(A0_DIR)/$(ROOM_STAGE).spef \
+	  || { echo "b0-room: needs $(A0_DIR)/$(ROOM_STAGE).odb and its SPEF"; exit 1; }
+	@rm -f $(FLOW_DIR)/reports/b0_room_$(ROOM_STAGE).txt
+	@for mode in func shift; do for corner in slow fast; do \
+	  ROOM_DB=$(A0_DIR)/$(ROOM_STAGE).odb ROOM_SPEF=$(A0_DIR)/$(ROOM_STAGE).spef ROOM_MODE=$$mode \
+	  ROOM_CORNER=$$corner ROOM_OUT=$(FLOW_DIR)/reports/b0_room_$(ROOM_STAGE)_$${mode}_$$corner.txt \
+	  $(OPENROAD) -exit flow/b0_room.tcl > $(FLOW_DIR)/logs/b0_room_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/b0_room_$${mode}_$$corner.log; echo "b0-room: $$mode $$corner failed"; exit 1; }; \
+	  cat $(FLOW_DIR)/reports/b0_room_$(ROOM_STAGE)_$${mode}_$$corner.txt >> $(FLOW_DIR)/reports/b0_room_$(ROOM_STAGE).txt; \
+	done; done
+	@cat $(FLOW_DIR)/reports/b0_room_$(ROOM_STAGE).txt
 
 # PICTURES AND PROBES
 # The layout picture of the README, from the final database unless LAYOUT_STAGE names

@@ -4,10 +4,7 @@ source flow/settings.tcl
 source flow/corners.tcl
 load_clocked_stage $::env(FLOW_DIR)/10_grt.odb
 set reports $::env(FLOW_DIR)/reports
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-foreach {layer adjustment} {M2 0.45 M3 0.35 M4 0.15 M5 0.1 M6 0.1 M7 0.1} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+source flow/route_layers.tcl
 estimate_parasitics -global_routing
 
 unset_case_analysis [get_ports scan_en]

@@ -1,0 +1,41 @@
+# B0 ROOM ON AN A0 DATABASE
+# What B0's constraints (hold uncertainty 10 ps in place of 5, max transition 100 ps on
+# data paths in place of 150) find on an A0 routed database before any B0 change: the
+# pins over their transition limit and the hold endpoints that miss, that is, those with
+# less than 5 ps of hold slack under A0. One mode and one corner a session, since OpenSTA
+# mixes corners in the generated axil_clk's latency. ROOM_DB is the database, ROOM_SPEF its
+# parasitics (required), ROOM_MODE func or shift, ROOM_CORNER slow or fast; one line goes
+# to ROOM_OUT. The B0 budget is 3% of A0's instances, added or resized.
+foreach name {ROOM_DB ROOM_SPEF ROOM_MODE ROOM_CORNER ROOM_OUT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} { error "b0_room: $name is not set" }
+}
+foreach name {ROOM_DB ROOM_SPEF} {
+  if {![file exists $::env($name)]} { error "b0_room: $::env($name) does not exist" }
+}
+set mode $::env(ROOM_MODE)
+set corner $::env(ROOM_CORNER)
+if {$mode ni {func shift}} { error "b0_room: unknown mode $mode" }
+if {$corner ni {slow fast}} { error "b0_room: unknown corner $corner" }
+
+set ::env(FLOW_SDC) constraints/sylvanite_sb_b0_$mode.sdc
+set corner_names [list $corner]
+source flow/settings.tcl
+source flow/corners.tcl
+load_clocked_stage $::env(ROOM_DB)
+read_spef $::env(ROOM_SPEF)
+
+set instances 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match FILLER* [[$inst getMaster] getName]] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+    incr instances
+  }
+}
+set slew [sta::max_slew_violation_count]
+set hold [sta::endpoint_violation_count min]
+set line [format "%s %s: %d pins over their transition limit, %d hold endpoints missing, hold WNS %.1f ps; %d instances without fill and taps, B0 budget %d (3%%), half of it %d" \
+  $mode $corner $slew $hold [sta::time_sta_ui [sta::worst_slack -min]] $instances \
+  [expr {int($instances * 0.03)}] [expr {int($instances * 0.015)}]]
+puts $line
+set stream [open $::env(ROOM_OUT) w]
+puts $stream $line
+close $stream
