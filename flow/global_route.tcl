@@ -7,6 +7,12 @@ set reports $::env(FLOW_DIR)/reports
 # LAYERS
 source flow/route_layers.tcl
 
+# PIN ACCESS
+# The router's access points for every cell pin, as the platform's own flow computes them
+# before global routing, so that the guides start where detailed routing can reach a pin.
+# Its layers come from set_routing_layers above.
+pin_access
+
 # GLOBAL ROUTE
 # Overflow is left in place and counted, so that the stage fails with its congestion
 # report and database rather than without them.

@@ -128,6 +128,16 @@ tree the clocks are ideal.
      - 0
      - not run
      - 97,675, 14,219 um2; hold buffers 2.59%
+   * - `route_pin_access`_ (run J)
+     - 4f2f994 (RTL), e51c866 (flow) with pin access before global route
+     - rebuild from an empty build, global route, hold with routed estimates, detailed
+       route
+     - -1.2 after global route, -13.3 after hold with routed estimates
+     - -1.5, -224.6
+     - FF -1.9 after hold with routed estimates
+     - 0
+     - see the record
+     - 99,908, 14,462 um2; hold buffers 2.67%
    * - `b0_trial`_
      - d4676fd (RTL), 40d163f (flow)
      - B0 ECO to global route; detailed route stopped at 12 GB
@@ -150,7 +160,9 @@ clock gate, split gates that drive their flops and the tree kept from timing rep
 for hold, setup and skew with the nested tree, are in `tree_split`_ (8 threads). Shared
 delay at the gates, delay cells for hold and branches of their own for the free-clock
 gates, for idle power and setup after global route, are in `tree_share`_, and run G's
-detailed route, stopped after three iterations, in `route_split`_.
+detailed route, stopped after three iterations, in `route_split`_. Run J, a rebuild with
+the router's pin access ahead of global routing and a trial of heavier M2 and M3
+derating, is in `route_pin_access`_.
 
 Testbench runs that changed the design are recorded too: `bench_bank_priority`_ and
 `bench_credits`_, and the mutant and coverage runs in `bench_mutants`_. The own check that
@@ -180,3 +192,4 @@ takes the unit gates' enables from registers, for nested gates, in `rtl_gating`_
 .. _tree_split: tree_split.rst
 .. _tree_share: tree_share.rst
 .. _route_split: route_split.rst
+.. _route_pin_access: route_pin_access.rst

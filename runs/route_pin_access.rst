@@ -1,0 +1,61 @@
+Pin access before global route (run J)
+======================================
+
+Run J rebuilt the frozen RTL (commit 4f2f994) from an empty ``build/`` with the flow of
+commit e51c866, 8 threads, and added the router's pin access ahead of global routing, as
+the platform's own flow does (``pin_access`` in ``flow/global_route.tcl``). Figures are
+from the stage summaries in ``build/flow/reports`` and the stage logs.
+
+Rebuild
+-------
+
+Every stage up to hold repair in shift mode gave run I's figures again (runs, tree_share):
+the tree stage's last balancing round reports the same spread, and timing repair ends at
+the same slack::
+
+  balanced: core-domain flops 498.4 to 544.4 ps at SS, spread 46.0 ps, 2823 delay cells
+  9_repair: slow  setup WNS    -33.2 ps  TNS      -34.1 ps
+  9_shift_slow: hold buffers 3607, area 368.1 um2, 2.59% of the cell area
+
+Stage times: synthesis 185 s, floorplan to power grid 85 s, global placement 285 s, tree
+1,819 s, timing repair 3,094 s, threshold recovery 924 s, hold repair 356 s (FF) and
+278 s (SS), shift hold 31 and 28 s.
+
+Global route: two variants on the same database
+-----------------------------------------------
+
+Both variants ran side by side on copies of ``9_shift_slow``, each on 8 threads:
+
+- B: pin access, then the layer adjustments of ``flow/route_layers.tcl`` (M2 0.45, M3
+  0.35, M4 0.15, M5 to M7 0.1);
+- C: pin access, with M2 at 0.6 and M3 at 0.5, the settings that halved detailed routing
+  on other kits.
+
+============================================ ============== ============== ==============
+global route (``10_grt``)                    run I          B              C
+============================================ ============== ============== ==============
+wire of the first route                      not recorded   1,040,567 um   1,066,419 um
+slew misses found by the repair (35% margin) not recorded   1,172          1,307
+setup at SS before its setup repair          not recorded   -54.7 ps       -153.1 ps
+setup at SS after the stage                  -6.5 ps        -1.2 ps        stopped
+                                             (TNS -13.9)    (TNS -1.5)
+overflow, antennas                           0, 0           0, 0           0, -
+wire after the stage                         1,055,326 um   1,056,745 um   -
+============================================ ============== ============== ==============
+
+C moved wiring off M2 and M3 at the cost of 2.5% more wire and 98 ps of setup before
+repair, far beyond what the stage's repair takes back in its time, so it was stopped in
+its setup repair and B was kept. The pin access itself took under a minute.
+
+Hold with routed estimates (``10_hold``, B)::
+
+  fast  hold WNS     -1.9 ps  TNS       -1.9 ps
+  hold buffers 3894, area 386.4 um2, 2.67% of the cell area
+  slow  setup WNS    -13.3 ps  TNS     -224.6 ps
+  slow insertion at 15327 flops: mean 497.2 ps, 471.0 to 533.3 ps, spread 62.3 ps
+
+Run I's same stage gave -24.3 ps at SS and -4.5 ps of hold at FF. The worst SS paths run
+from ``gen_port[0].u_port/ring_head[1]`` into ``u_tags/evict_line[*]`` (-13.3 to -10.2 ps,
+the eviction path of design review row 11) and into the bank 3 macro (-10.9 ps). This is
+inside the flow's bound for starting the detailed route (-30 ps), and the ECO on the routed
+database repairs setup at SS.
