@@ -59,3 +59,41 @@ from ``gen_port[0].u_port/ring_head[1]`` into ``u_tags/evict_line[*]`` (-13.3 to
 the eviction path of design review row 11) and into the bank 3 macro (-10.9 ps). This is
 inside the flow's bound for starting the detailed route (-30 ps), and the ECO on the routed
 database repairs setup at SS.
+
+Detailed route (B, 12 threads, alone)
+-------------------------------------
+
+The router ran on ``10_hold`` with 12 threads (``DRT_THREADS``), the first time the flow
+gave it more than 8. Its own lines, iteration by iteration::
+
+  iteration 0: Number of violations = 67152.  cpu time = 07:54:22, elapsed time = 00:41:13, peak = 32830.58 (MB)
+  iteration 1: Number of violations = 16436.  cpu time = 12:25:19, elapsed time = 01:03:57, peak = 36140.84 (MB)
+
+Its table after the first iteration::
+
+  Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  Corner Spacing       0      0      2      0      1      0      1      0      0      0      0      0      0
+  CutSpcTbl            0      0      0      0      0   1048      0    633      0     74      0     21      0
+  EOL                  0      0   2378      0    598      0    586      0     61      0     11      0      1
+  Metal Spacing      314      0   7728      0   8739      0   1892      0    142      0     52      0      3
+  Recheck             29      0   5161      0   3944      0   1729      0    378      0     57      0      5
+  Short                0      1   4689    187   3471     98   1685     50    288     12    185      4     13
+  eolKeepOut           0      0  15246      0   2453      0   2828      0    300      0     51      0      3
+
+and after the second::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0    376      0    135      0     16      0      7      0
+  EOL                  0    887      0    193      0    263      0     25      0      4      0      0
+  Metal Spacing      249   1947      0   2932      0    450      0     27      0      7      0      1
+  Recheck              9    291      0    167      0     21      0      2      0      0      0      0
+  Short                0    958     18    510      9    413      2     13      0      6      0      1
+  eolKeepOut           0   4416      0    726      0   1232      0    105      0     18      0      0
+
+Against run G (runs, route_split: 76,073 after 56 min and 20,987 after 91 min more, 8
+threads), pin access and the four extra threads left 12% fewer violations after the first
+iteration and 22% fewer after the second, and took 27% and 30% less time. The first
+iteration's count is that of run H's probe (65,895), so pin access did not change how many
+violations the first pass leaves. The second iteration still takes over an hour: the cost
+of each iteration, about 8 and 12 CPU hours here, is what keeps a full rebuild from
+fitting one session, and its cause is still open.
