@@ -68,6 +68,7 @@ gave it more than 8. Its own lines, iteration by iteration::
 
   iteration 0: Number of violations = 67152.  cpu time = 07:54:22, elapsed time = 00:41:13, peak = 32830.58 (MB)
   iteration 1: Number of violations = 16436.  cpu time = 12:25:19, elapsed time = 01:03:57, peak = 36140.84 (MB)
+  iteration 2: Number of violations = 14304.  cpu time = 10:50:53, elapsed time = 00:56:03, peak = 36140.84 (MB)
 
 Its table after the first iteration::
 
@@ -90,10 +91,20 @@ and after the second::
   Short                0    958     18    510      9    413      2     13      0      6      0      1
   eolKeepOut           0   4416      0    726      0   1232      0    105      0     18      0      0
 
-Against run G (runs, route_split: 76,073 after 56 min and 20,987 after 91 min more, 8
-threads), pin access and the four extra threads left 12% fewer violations after the first
-iteration and 22% fewer after the second, and took 27% and 30% less time. The first
+Against run G (runs, route_split: 76,073 after 56 min, 20,987 after 91 min more and 18,917
+after 82 min more, 8 threads), pin access and the four extra threads left 12%, 22% and 24%
+fewer violations after the first three iterations, and took 27%, 30% and 32% less time.
+The route was still running at its fourth iteration when this record was written, and it
+stops with the session, so run J has no routed database. The first
 iteration's count is that of run H's probe (65,895), so pin access did not change how many
 violations the first pass leaves. The second iteration still takes over an hour: the cost
-of each iteration, about 8 and 12 CPU hours here, is what keeps a full rebuild from
+of each iteration, 8 to 12 CPU hours here, is what keeps a full rebuild from
 fitting one session, and its cause is still open.
+
+What the router's cost may come from is not yet measured. Of run J's 99,920 cells at
+``10_hold`` (fill and taps left out), 6,091 are ``HB*xp67`` delay cells of the tree and of
+hold repair and 15,327 are ``SDFH`` scan flops; the platform's own flow keeps both kinds
+from use, and its fractional cells were first kept out for their pin access. Whether these
+cells hold a larger share of the violations than of the cells has not been counted, since
+the router's report is written only at the end. A detailed route also cannot be resumed:
+one stopped with a session is lost whole.
