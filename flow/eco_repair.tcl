@@ -84,6 +84,8 @@ if {$eco_corner eq "fast"} {
   }
   lappend lines "nets to route in detail: $unrouted"
   if {$unrouted > 0} {
+    # The router runs alone here, on the detailed route's thread count (flow/flow.mk).
+    set_thread_count $::env(DRT_THREADS)
     detailed_route -output_drc $reports/11_eco_violations.rpt -verbose 1
     lappend lines "router violations: [detailed_route_num_drvs]"
   }
