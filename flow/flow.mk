@@ -29,7 +29,9 @@ OPENROAD = FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FLOW_SDC) FILL_INPUT=$(FILL_INPUT) FL
   openroad -no_init -no_splash -threads $(FLOW_THREADS)
 
 # A stage reruns when the content of its inputs changes, whatever their dates. Its hash
-# covers its scripts, the database before it, the constraints and the settings.
+# covers its scripts, the database before it, the constraints and the settings, and the
+# stage's script sees it as STAGE_HASH. The log of the stage's previous start is kept as
+# its .prev.log.
 # $(1) stage, $(2) script, $(3) further inputs
 define stage
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
@@ -40,8 +42,9 @@ define stage
 	else \
 	  rm -f $(FLOW_DIR)/$(1).hash; \
 	  echo "$(1): running, log in $(FLOW_DIR)/logs/$(1).log"; \
+	  if [ -f $(FLOW_DIR)/logs/$(1).log ]; then mv -f $(FLOW_DIR)/logs/$(1).log $(FLOW_DIR)/logs/$(1).prev.log; fi; \
 	  start=$$(date +%s); \
-	  $(OPENROAD) -exit $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 \
+	  STAGE_HASH=$$hash $(OPENROAD) -exit $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/logs/$(1).log; echo "$(1): failed"; exit 1; }; \
 	  if grep -E "(WARNING|ERROR) STA-[0-9]+.*not found" $(FLOW_DIR)/logs/$(1).log; then \
 	    echo "$(1): a constraint matches nothing"; exit 1; \
