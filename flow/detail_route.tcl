@@ -17,7 +17,8 @@ set drt_end_iter 10
 # its session starts again from its newest whole snapshot with the same hash: the router
 # keeps the wires of a routed database, routes in its first three iterations only the
 # nets that have none, and then repairs the violations. Each start runs the schedule from
-# its first iteration again.
+# its first iteration again, so a snapshot from before iteration 2 is not resumed: its
+# restart would lose the router's two passes that rip up and route again every net.
 set snapshots $::env(FLOW_DIR)/11_drt_snapshots
 set start $::env(FLOW_DIR)/10_hold.odb
 set resumed ""
@@ -28,6 +29,10 @@ if {[file exists $hash_file] && [string trim [exec cat $hash_file]] eq $::env(ST
   set candidates [lsort -decreasing -command {apply {{a b} {
     expr {[file mtime $a] - [file mtime $b]}
   }}} [glob -nocomplain $snapshots/drt_iter*.odb $snapshots/resume.odb]]
+  set candidates [lmap candidate $candidates {
+    if {[regexp {drt_iter([01])\.odb$} $candidate]} continue
+    set candidate
+  }]
   foreach candidate $candidates {
     set probe $snapshots/probe.tcl
     set f [open $probe w]

@@ -8,6 +8,18 @@ set stage [expr {[info exists ::env(PROBE_STAGE)] ? $::env(PROBE_STAGE) : "10_ho
 load_stage $::env(FLOW_DIR)/$stage.odb
 if {![grt::have_routes]} { error "$stage.odb holds no global routes" }
 set reports $::env(FLOW_DIR)/reports
+
+# Every placed standard cell with its master and outline, so that flow/drc_cells.py can
+# count the violations that sit on each kind of cell.
+set stream [open $reports/probe_drt0_cells.txt w]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER}} continue
+  set box [$inst getBBox]
+  puts $stream "[$master getName] [lmap corner [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $corner }]"
+}
+close $stream
+
 detailed_route -droute_end_iter 0 -output_drc $reports/probe_drt0_violations.rpt -verbose 1
 puts "probe: [detailed_route_num_drvs] violations after the first iteration"
 write_db $::env(FLOW_DIR)/probe_drt0.odb

@@ -131,7 +131,8 @@ tree the clocks are ideal.
    * - `route_pin_access`_ (run J)
      - 4f2f994 (RTL), e51c866 (flow) with pin access before global route
      - rebuild from an empty build, global route, hold with routed estimates, detailed
-       route
+       route to iteration 10 (62 violations after 4 h 0 min, 45 of them at scan flops'
+       M2 shapes), stopped in iteration 11 without a database
      - -1.2 after global route, -13.3 after hold with routed estimates
      - -1.5, -224.6
      - FF -1.9 after hold with routed estimates
@@ -162,7 +163,8 @@ delay at the gates, delay cells for hold and branches of their own for the free-
 gates, for idle power and setup after global route, are in `tree_share`_, and run G's
 detailed route, stopped after three iterations, in `route_split`_. Run J, a rebuild with
 the router's pin access ahead of global routing and a trial of heavier M2 and M3
-derating, is in `route_pin_access`_.
+derating, is in `route_pin_access`_, with its detailed route to iteration 10, the
+violations that stayed and the resumable route stage that followed.
 
 Testbench runs that changed the design are recorded too: `bench_bank_priority`_ and
 `bench_credits`_, and the mutant and coverage runs in `bench_mutants`_. The own check that

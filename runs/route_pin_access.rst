@@ -94,17 +94,114 @@ and after the second::
 Against run G (runs, route_split: 76,073 after 56 min, 20,987 after 91 min more and 18,917
 after 82 min more, 8 threads), pin access and the four extra threads left 12%, 22% and 24%
 fewer violations after the first three iterations, and took 27%, 30% and 32% less time.
-The route was still running at its fourth iteration when this record was written, and it
-stops with the session, so run J has no routed database. The first
-iteration's count is that of run H's probe (65,895), so pin access did not change how many
-violations the first pass leaves. The second iteration still takes over an hour: the cost
-of each iteration, 8 to 12 CPU hours here, is what keeps a full rebuild from
-fitting one session, and its cause is still open.
+The first iteration's count is that of run H's probe (65,895), so pin access did not
+change how many violations the first pass leaves.
 
-What the router's cost may come from is not yet measured. Of run J's 99,920 cells at
-``10_hold`` (fill and taps left out), 6,091 are ``HB*xp67`` delay cells of the tree and of
-hold repair and 15,327 are ``SDFH`` scan flops; the platform's own flow keeps both kinds
-from use, and its fractional cells were first kept out for their pin access. Whether these
-cells hold a larger share of the violations than of the cells has not been counted, since
-the router's report is written only at the end. A detailed route also cannot be resumed:
-one stopped with a session is lost whole.
+Detailed route again, to its eleventh iteration
+-----------------------------------------------
+
+The route above stopped with its session. In the next session ``make route`` found every
+stage up to ``10_hold`` unchanged by hash and started the detailed route again from
+``10_hold`` with the same scripts and 12 threads (flow of commit 2bd7d51). It repeated the
+first three iterations' counts exactly, and went on::
+
+  iteration  0: Number of violations = 67152.  elapsed time = 00:40:45, peak = 33112.53 (MB)
+  iteration  1: Number of violations = 16436.  elapsed time = 01:02:03, peak = 35351.55 (MB)
+  iteration  2: Number of violations = 14304.  elapsed time = 00:52:09, peak = 35621.33 (MB)
+  iteration  3: Number of violations = 1801.   elapsed time = 00:39:17
+  iteration  4: Number of violations = 401.    elapsed time = 00:19:11
+  iteration  5: Number of violations = 230.    elapsed time = 00:08:28
+  iteration  6: Number of violations = 150.    elapsed time = 00:05:11
+  iteration  7: Number of violations = 69.     elapsed time = 00:04:12
+  iteration  8: Number of violations = 64.     elapsed time = 00:03:11  (guides tiles)
+  iteration  9: Number of violations = 62.     elapsed time = 00:02:52  (guides tiles)
+  iteration 10: Number of violations = 62.     elapsed time = 00:02:35  (guides tiles)
+  iteration 11: (stubborn tiles) Completing 20% with 62 violations.  elapsed time = 00:14:43
+
+Iterations 0 to 10 took 4 h 0 min. The twelfth iteration, the router's first "stubborn
+tiles" pass, had reached 20% of its windows after 15 minutes without removing a
+violation, and was stopped: its pace gave more than an hour for the pass, and the
+router's schedule repeats such passes up to its 65th iteration, whenever a pass leaves the
+count unchanged. The router writes its database only when the whole schedule ends, so this
+route, too, left no routed database.
+
+The router's report after iteration 10 (``-drc_report_iter_step 10``) lists the 62:
+
+===================================== ===== ===== =====================================
+violation                             M2    other sources
+===================================== ===== ===== =====================================
+metal spacing, wire to a cell's shape 45    0     a net's M2 wire against the M2 pin or
+                                                  obstruction of an ``SDFHx1`` scan flop
+                                                  (41 RVT, 4 LVT); 23 of the nets are
+                                                  clock nets of the tree
+metal spacing, wire to wire           3     1
+end-of-line keep-out                  6     3     (M4)
+end-of-line spacing                   1     1     (M4)
+short                                 1     1     (M3, once with VDD)
+===================================== ===== ===== =====================================
+
+Every violation that names a cell names a scan flop. ``SDFH`` is the only cell on the die
+with pins on M2 (D, SE and SI) besides its M1 pins, and it has M2 obstructions: 15,327 of
+the 99,920 cells (15%), and 45 of the 62 violations (73%). No violation names one of the
+6,091 ``HB*xp67`` delay cells, the other kind that the platform keeps from use. This is the
+first measured link between the scan flops and the router's cost; the violations of the
+first iterations, which hold most of the route's 4 hours (8 to 12 CPU hours each), were
+not counted by cell, since the router reports them only every ten iterations.
+
+A route that can be stopped
+---------------------------
+
+Since a stopped route is lost whole, the detailed route stage (``flow/detail_route.tcl``)
+now
+
+- has the router write the database after every iteration into ``11_drt_snapshots``
+  (``detailed_route_debug -snapshot_dir`` with the router's ``snapshot`` debug level),
+  beside the hash of the stage's inputs, which ``flow/flow.mk`` passes as ``STAGE_HASH``;
+- on a start with the same hash, loads the newest snapshot that loads in a session of its
+  own (one cut short by a stop is deleted), and routes from it: the router keeps the wires
+  of a routed database, routes only nets without wires in its first three iterations, and
+  then repairs violations. Snapshots from iterations 0 and 1 are not resumed, since a
+  restart runs the schedule from its start with those three iterations in that mode, and
+  so would lose the two passes that rip up and route every net again;
+- ends after iteration 10 (``-droute_end_iter``), where run J's route stood at 62
+  violations after 4 hours; the violations left go to the ECO's route and the record;
+- deletes the snapshots once ``11_drt.odb`` is written.
+
+This was tried on the flow's small ASAP7 example design (gcd, 376 cells) in a scratch
+folder, with 2 threads, on snapshots that the router wrote after its iterations 0, 1 and 2
+(63, 9 and 8 violations; it ended with 0 after iteration 3):
+
+============================================ ===========================================
+snapshots left by a stop                     what the stage did
+============================================ ===========================================
+iterations 0 and 1                           started again from ``10_hold``; 0
+                                             violations after iteration 3
+iterations 0, 1 and 2                        resumed from iteration 2's snapshot; 12
+                                             violations through the three routing-only
+                                             iterations, 0 after the fourth
+iterations 0, 1 and 2, the last cut to half  ``drt_iter2.odb does not load, deleted``,
+                                             then started again from ``10_hold``
+============================================ ===========================================
+
+Each ended by writing ``11_drt.odb``, its SPEF and summary, and deleting the snapshots.
+The stage has not yet run to its end on this design.
+
+Where the first iteration's violations sit
+------------------------------------------
+
+``flow/drc_cells.py`` counts the router's violations by the kind of cell under the centre
+of each one's box, against each kind's share of the cell area, from a list of the placed
+cells that ``flow/route_probe.tcl`` now writes. On the report after iteration 10 above:
+
+::
+
+  62 violations, 105446 cells, 14623.1 um2 of cell area
+  kind                       cells  area % violations  viol. %  ratio
+  scan flop (SDFH)           15327   38.20         47    75.81   1.98
+  delay cell (HB*xp67)        6091    3.86          0     0.00   0.00
+  buffer                     19123   13.61          0     0.00   0.00
+  logic                      50004   37.70         15    24.19   0.64
+
+(clock gates, inverters, taps and ties hold none). The probe of the first iteration on
+run J's ``10_hold`` (``make route-probe``, 12 threads) was started to give the same count
+where the route's time goes.
