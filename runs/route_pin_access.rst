@@ -203,5 +203,23 @@ cells that ``flow/route_probe.tcl`` now writes. On the report after iteration 10
   logic                      50004   37.70         15    24.19   0.64
 
 (clock gates, inverters, taps and ties hold none). The probe of the first iteration on
-run J's ``10_hold`` (``make route-probe``, 12 threads) was started to give the same count
-where the route's time goes.
+run J's ``10_hold`` (``make route-probe``, 8 threads, 1 h 9 min) gave the same count of
+67,152 violations as the route; its report lists 45,767 boxes, which the count below
+uses::
+
+  kind                       cells  area % violations  viol. %  ratio
+  scan flop (SDFH)           15327   38.20      13863    30.29   0.79
+  clock gate (ICG)            1592    3.07       1735     3.79   1.23
+  delay cell (HB*xp67)        6091    3.86        926     2.02   0.52
+  buffer                     19123   13.61       2466     5.39   0.40
+  inverter                    7401    2.35        446     0.97   0.42
+  tap                         5538    1.10         39     0.09   0.08
+  tie                          370    0.11          4     0.01   0.08
+  logic                      50004   37.70      18464    40.34   1.07
+  no cell                        0    0.00       7824    17.10      -
+
+"No cell" is row space not yet filled (fill comes after the route) and the macros. After
+the first iteration the scan flops hold fewer violations than their area gives them
+(0.79), and the delay cells half as many; logic and clock gates hold slightly more. So
+the scan flops' M2 shapes explain the violations that stay to the end, not the cost of
+the first iterations, whose cause is still open. The probe's picture was not committed.
