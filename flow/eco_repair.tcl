@@ -29,8 +29,12 @@ if {$eco_corner eq "slow"} {
   repair_design -slew_margin $slew_margin
   repair_timing -setup
 }
+# The hold margin of the stages before the route (flow/settings.tcl), unless the corner's
+# script gives the ECO its own.
+if {![info exists eco_hold_margin]} { set eco_hold_margin $hold_margin }
+lappend before "hold margin of the ECO: $eco_hold_margin ps"
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 [get_ports scan_en]
 
 # LEGALIZATION
@@ -61,6 +65,28 @@ foreach inst $changed {
     dict set nets [$net getName] $net
   }
 }
+set touched [dict size $nets]
+
+# The fast session also routes again every signal net that the detailed route left in a
+# violation (its report, 11_drt_violations.rpt), so that the router takes each afresh
+# around the cells and wires that now stand.
+set violation_nets 0
+if {$eco_corner eq "fast"} {
+  set f [open $reports/11_drt_violations.rpt]
+  set text [read $f]
+  close $f
+  foreach line [split $text \n] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+      if {$net eq "NULL"} { error "the violation report names an unknown net $name" }
+      if {[$net getSigType] in {POWER GROUND} || [dict exists $nets [$net getName]]} continue
+      dict set nets [$net getName] $net
+      incr violation_nets
+    }
+  }
+}
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -71,7 +97,8 @@ foreach line [split $route_log \n] {
   regexp {^Total\s.*/\s*(\d+)\s*$} $line -> overflow
 }
 if {$overflow eq ""} { error "no overflow total in the global route report" }
-set lines [concat $before [list "changed cells: [llength $changed], nets to route again: [dict size $nets]" \
+set lines [concat $before [list "changed cells: [llength $changed], their nets: $touched" \
+  "nets of the detailed route's violations routed again: $violation_nets" \
   "global route overflow: $overflow"]]
 
 # DETAILED ROUTE
@@ -86,7 +113,8 @@ if {$eco_corner eq "fast"} {
   if {$unrouted > 0} {
     # The router runs alone here, on the detailed route's thread count (flow/flow.mk).
     set_thread_count $::env(DRT_THREADS)
-    detailed_route -output_drc $reports/11_eco_violations.rpt -verbose 1
+    # Bounded as the detailed route is (flow/detail_route.tcl).
+    detailed_route -output_drc $reports/11_eco_violations.rpt -droute_end_iter 10 -verbose 1
     lappend lines "router violations: [detailed_route_num_drvs]"
   }
   if {![design_is_routed]} { error "nets are left unrouted" }
