@@ -259,8 +259,8 @@ layout-image:
 	@echo "layout-image: $(FLOW_DIR)/reports/layout.png"
 
 # The detailed router's first iteration alone on the global route, with a picture of
-# where its violations sit and their count by the kind of cell under them (about 45
-# minutes at 8 threads).
+# where its violations sit and their count by the kind of cell under them and by the
+# cell density around them (1 h 9 min at 8 threads on run J's global route).
 route-probe:
 	@$(OPENROAD) -exit flow/route_probe.tcl > $(FLOW_DIR)/logs/route_probe.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/route_probe.log; echo "route-probe: failed"; exit 1; }
@@ -268,7 +268,8 @@ route-probe:
 	python3 flow/drc_map.py $(FLOW_DIR)/reports/probe_drt0_violations.rpt \
 	  $(FLOW_DIR)/reports/probe_drt0_macros.txt $$die $(FLOW_DIR)/reports/probe_drt0.png
 	python3 flow/drc_cells.py $(FLOW_DIR)/reports/probe_drt0_violations.rpt \
-	  $(FLOW_DIR)/reports/probe_drt0_cells.txt $(FLOW_DIR)/reports/probe_drt0_cells_summary.txt
+	  $(FLOW_DIR)/reports/probe_drt0_cells.txt $(FLOW_DIR)/reports/probe_drt0_cells_summary.txt \
+	  $(FLOW_DIR)/reports/probe_drt0_macros.txt
 
 # CHECKS
 check-floorplan:
