@@ -42,30 +42,27 @@ def kind_of(master):
     raise ValueError(master)
 
 
-def read_cells(path):
-    cells = []
+# "NAME XMIN YMIN XMAX YMAX" a line, in um.
+def read_boxes(path):
+    boxes = []
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
             fields = line.split()
             if len(fields) != 5:
                 sys.exit(f"drc_cells: {path}:{number}: cannot read {line.strip()!r}")
-            master = fields[0]
-            box = tuple(float(value) for value in fields[1:])
-            cells.append((kind_of(master), box))
+            boxes.append((fields[0], tuple(float(value) for value in fields[1:])))
+    return boxes
+
+
+def read_cells(path):
+    cells = [(kind_of(master), box) for master, box in read_boxes(path)]
     if not cells:
         sys.exit(f"drc_cells: {path} lists no cells")
     return cells
 
 
 def read_macros(path):
-    macros = []
-    with open(path) as stream:
-        for number, line in enumerate(stream, 1):
-            fields = line.split()
-            if len(fields) != 5:
-                sys.exit(f"drc_cells: {path}:{number}: cannot read {line.strip()!r}")
-            macros.append(tuple(float(value) for value in fields[1:]))
-    return macros
+    return [box for _, box in read_boxes(path)]
 
 
 # Violations by the cell density of their window. A window's area off the macros is
