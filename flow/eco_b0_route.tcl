@@ -1,5 +1,6 @@
 source flow/settings.tcl
-set_thread_count $::env(FLOW_THREADS)
+# The router runs alone, on the detailed route's thread count (flow/flow.mk).
+set_thread_count $::env(DRT_THREADS)
 read_db $::env(FLOW_DIR)/11_eco_setup.odb
 set block [ord::get_db_block]
 set reports $::env(FLOW_DIR)/reports
@@ -13,11 +14,13 @@ set lines [list "nets to route in detail: $unrouted"]
 
 # DETAILED ROUTE
 # Nets that kept their wires are left alone in the first passes, which route only the
-# nets without wires. A pin without access (DRT-1231) stops the router, and its net is
-# then taken off and routed again in full.
+# nets without wires. The route ends after iteration 10, as the A0 route does. A pin
+# without access (DRT-1231) stops the router, and its net is then taken off and routed
+# again in full.
 for {set round 1} {1} {incr round} {
   set log $reports/11_eco_route_$round.log
-  if {![catch {tee -file $log [list detailed_route -output_drc $reports/11_eco_route_violations.rpt -verbose 1]} err]} break
+  if {![catch {tee -file $log [list detailed_route -output_drc $reports/11_eco_route_violations.rpt \
+    -droute_end_iter 10 -verbose 1]} err]} break
   set in [open $log]
   set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $in]]
   close $in

@@ -203,7 +203,8 @@ views: final
 # $(A0_DIR), with the B0 constraints: slew, setup and hold at SS in func, hold at FF in
 # func and then in shift, setup at SS once more, each in its own session, and the
 # detailed route of the changed nets in a fifth. Every result goes to build/flow/b0, and
-# the fill, final and view scripts are the A0 ones. Its recorded runs use 4 threads.
+# the fill, final and view scripts are the A0 ones. Its recorded runs use 4 threads, and
+# its detailed route the A0 route's 12.
 b0 b0-views: FLOW_DIR := $(FLOW_DIR)/b0
 b0 b0-views: FLOW_SDC := constraints/sylvanite_sb_b0_func.sdc
 b0 b0-views: FILL_INPUT := 11_eco_route
