@@ -139,6 +139,17 @@ tree the clocks are ideal.
      - 0
      - see the record
      - 99,908, 14,462 um2; hold buffers 2.67%
+   * - `route_signoff_j`_ (run J)
+     - 4f2f994 (RTL), 5b257c0 (flow)
+     - detailed route to iteration 10 (62 violations, 4 h 36 min), fill, final database and
+       GDS without ECO (the ECO stopped on a global-route overflow of 76), whole
+       ``signoff`` run (SIGNOFF FAIL) and the own checks
+     - -68.1 (sign-off)
+     - -3,310
+     - FF -9.8 in func, -13.4 in shift (sign-off)
+     - 0
+     - no judged marker; 62 router violations
+     - 99,908, 14,462 um2; hold buffers 2.67%
    * - `b0_trial`_
      - d4676fd (RTL), 40d163f (flow)
      - B0 ECO to global route; detailed route stopped at 12 GB
@@ -195,3 +206,4 @@ takes the unit gates' enables from registers, for nested gates, in `rtl_gating`_
 .. _tree_share: tree_share.rst
 .. _route_split: route_split.rst
 .. _route_pin_access: route_pin_access.rst
+.. _route_signoff_j: route_signoff_j.rst
