@@ -12,13 +12,14 @@ foreach name {ROOM_DB ROOM_SPEF ROOM_MODE ROOM_CORNER ROOM_OUT} {
 foreach name {ROOM_DB ROOM_SPEF} {
   if {![file exists $::env($name)]} { error "b0_room: $::env($name) does not exist" }
 }
-set mode $::env(ROOM_MODE)
-set corner $::env(ROOM_CORNER)
-if {$mode ni {func shift}} { error "b0_room: unknown mode $mode" }
-if {$corner ni {slow fast}} { error "b0_room: unknown corner $corner" }
+# flow/corners.tcl loops over a variable named corner, so the session's own names differ.
+set room_mode $::env(ROOM_MODE)
+set room_corner $::env(ROOM_CORNER)
+if {$room_mode ni {func shift}} { error "b0_room: unknown mode $room_mode" }
+if {$room_corner ni {slow fast}} { error "b0_room: unknown corner $room_corner" }
 
-set ::env(FLOW_SDC) constraints/sylvanite_sb_b0_$mode.sdc
-set corner_names [list $corner]
+set ::env(FLOW_SDC) constraints/sylvanite_sb_b0_$room_mode.sdc
+set corner_names [list $room_corner]
 source flow/settings.tcl
 source flow/corners.tcl
 load_clocked_stage $::env(ROOM_DB)
@@ -32,8 +33,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set slew [sta::max_slew_violation_count]
 set hold [sta::endpoint_violation_count min]
+# sta::worst_slack gives the time in the libraries' unit, ps.
 set line [format "%s %s: %d pins over their transition limit, %d hold endpoints missing, hold WNS %.1f ps; %d instances without fill and taps, B0 budget %d (3%%), half of it %d" \
-  $mode $corner $slew $hold [sta::time_sta_ui [sta::worst_slack -min]] $instances \
+  $room_mode $room_corner $slew $hold [sta::worst_slack -min] $instances \
   [expr {int($instances * 0.03)}] [expr {int($instances * 0.015)}]]
 puts $line
 set stream [open $::env(ROOM_OUT) w]
