@@ -1,5 +1,6 @@
 set eco_corner fast
-set eco_input  11_eco_slow
+set eco_input  11_eco_shift
+set eco_route  1
 set eco_output 11_eco
 # Hold at FF is repaired to 5 ps above sign-off's bound, not to the 12 ps margin of the
 # stages before the route: the route has already taken what it eats, and every new buffer

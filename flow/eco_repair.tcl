@@ -1,14 +1,36 @@
 # ECO ON THE ROUTED DATABASE
-# One corner a session, as in hold repair. The slow session repairs setup and hold at SS
-# and leaves the changed nets globally routed; the fast one repairs hold at FF and then
+# One corner and mode a session, as in hold repair. The slow session repairs slew, setup
+# and hold at SS in func; the shift session repairs hold at FF with the shift constraints,
+# the only ones that time the AXI4-Lite inputs against clk itself; both leave the changed
+# nets globally routed. The last session (eco_route) repairs hold at FF in func and then
 # routes every changed net in detail.
-set corner_names [list $eco_corner]
+if {![info exists eco_mode]} { set eco_mode func }
+if {![info exists eco_route]} { set eco_route 0 }
+if {$eco_mode eq "shift"} { set ::env(FLOW_SDC) constraints/sylvanite_sb_shift.sdc }
+if {![info exists eco_corners]} { set eco_corners [list $eco_corner] }
+set corner_names $eco_corners
 source flow/settings.tcl
 source flow/corners.tcl
 load_clocked_stage $::env(FLOW_DIR)/$eco_input.odb
 set reports $::env(FLOW_DIR)/reports
 source flow/route_layers.tcl
+# PARASITICS
+# The resizer times the nets it changes only with a source of estimates of its own, which
+# read_spef does not set: without one it warns (EST-0027) and times its new nets with wire
+# load models. So every net is estimated from placement first, and the extraction then
+# replaces the estimates of all nets that keep their wires.
+# Nets that an earlier session changed have lost their wires, and their entries in the
+# extraction name pins they no longer have (STA-1651), so each of them takes its
+# placement estimate again.
+estimate_parasitics -placement
 read_spef $::env(FLOW_DIR)/11_drt.spef
+set estimated 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL"} continue
+  if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+  est::estimate_parasitic_net [get_nets [$net getName]]
+  incr estimated
+}
 
 set before {}
 foreach check {max min} {
@@ -25,17 +47,26 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 global_route -start_incremental
-if {$eco_corner eq "slow"} {
-  repair_design -slew_margin $slew_margin
-  repair_timing -setup
+# The stages before the route hold slew 35% under the A0 limit, B0's 100 ps. On the
+# extraction of run J's route, 1,492 data nets were over 97.5 ps at SS and 112 pins over
+# 150 ps; repairing them all took 1,730 buffers and overflowed the ECO's global route by
+# 76 (runs, route_signoff_j). The ECO aims 20% under the limit, 120 ps, and leaves the
+# nets between 100 and 120 ps to B0, whose 3% budget holds them.
+set eco_slew_margin 20
+if {$eco_corner eq "slow" && $eco_mode eq "func"} {
+  repair_design -slew_margin $eco_slew_margin
+  # No buffer is removed: that would join two routed nets, and the global router's merge
+  # of their routes stopped the session (GRT-0703) on run J's database.
+  repair_timing -setup -skip_buffer_removal
 }
 # The hold margin of the stages before the route (flow/settings.tcl), unless the corner's
 # script gives the ECO its own.
 if {![info exists eco_hold_margin]} { set eco_hold_margin $hold_margin }
 lappend before "hold margin of the ECO: $eco_hold_margin ps"
-unset_case_analysis [get_ports scan_en]
+# In func, scan_en is freed for the repair, so that the scan paths are timed too.
+if {$eco_mode eq "func"} { unset_case_analysis [get_ports scan_en] }
 repair_timing -hold -hold_margin $eco_hold_margin
-set_case_analysis 0 [get_ports scan_en]
+if {$eco_mode eq "func"} { set_case_analysis 0 [get_ports scan_en] }
 
 # LEGALIZATION
 # Only new and resized cells may move, so that the routed wires of the rest stand.
@@ -67,11 +98,11 @@ foreach inst $changed {
 }
 set touched [dict size $nets]
 
-# The fast session also routes again every signal net that the detailed route left in a
+# The last session also routes again every signal net that the detailed route left in a
 # violation (its report, 11_drt_violations.rpt), so that the router takes each afresh
 # around the cells and wires that now stand.
 set violation_nets 0
-if {$eco_corner eq "fast"} {
+if {$eco_route} {
   set f [open $reports/11_drt_violations.rpt]
   set text [read $f]
   close $f
@@ -91,19 +122,22 @@ dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
+# A small overflow is left to the detailed route, whose violations the routing check
+# counts; the summary keeps the figure.
 tee -variable route_log {global_route -end_incremental -allow_congestion -verbose}
 set overflow ""
 foreach line [split $route_log \n] {
   regexp {^Total\s.*/\s*(\d+)\s*$} $line -> overflow
 }
 if {$overflow eq ""} { error "no overflow total in the global route report" }
-set lines [concat $before [list "changed cells: [llength $changed], their nets: $touched" \
+set lines [concat $before [list "nets without wires, estimated from placement: $estimated" \
+  "changed cells: [llength $changed], their nets: $touched" \
   "nets of the detailed route's violations routed again: $violation_nets" \
   "global route overflow: $overflow"]]
 
 # DETAILED ROUTE
-# Only when either session left a net without wires.
-if {$eco_corner eq "fast"} {
+# Only when a session left a net without wires.
+if {$eco_route} {
   set unrouted 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -113,12 +147,34 @@ if {$eco_corner eq "fast"} {
   if {$unrouted > 0} {
     # The router runs alone here, on the detailed route's thread count (flow/flow.mk).
     set_thread_count $::env(DRT_THREADS)
-    # Bounded as the detailed route is (flow/detail_route.tcl).
-    detailed_route -output_drc $reports/11_eco_violations.rpt -droute_end_iter 10 -verbose 1
+    # Bounded as the detailed route is (flow/detail_route.tcl). The router can stop on a
+    # pin of an untouched net that finds no access point beside the new cells (DRT-1231,
+    # on run J's ECO); the wires of each such pin's net are then taken away too, and the
+    # route starts again, up to four times.
+    for {set round 1} {1} {incr round} {
+      set log $reports/11_eco_route_$round.log
+      if {![catch {tee -file $log {detailed_route -output_drc $reports/11_eco_violations.rpt \
+          -droute_end_iter 10 -verbose 1}} message]} break
+      set f [open $log]
+      set text [read $f]
+      close $f
+      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+      if {![llength $pins] || $round == 4} { error "detailed route, round $round: $message" }
+      set freed {}
+      foreach {- pin} $pins {
+        # The router writes the instance's name as the database holds it, escapes and all.
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} { error "DRT-1231 names an unknown instance in $pin" }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        lappend freed [$net getName]
+      }
+      lappend lines "route round $round stopped on pins without access: nets routed again: $freed"
+    }
     lappend lines "router violations: [detailed_route_num_drvs]"
   }
   if {![design_is_routed]} { error "nets are left unrouted" }
 }
 write_db $::env(FLOW_DIR)/$eco_output.odb
 write_summary $eco_output $lines
-if {$overflow > 0} { error "global route overflow $overflow in the ECO" }

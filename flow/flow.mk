@@ -163,11 +163,12 @@ define stream_gds
 endef
 
 # ECO
-# Setup and hold left after detailed routing are repaired on the routed database, one
-# corner a session.
+# Slew, setup and hold left after detailed routing are repaired on the routed database,
+# one corner and mode a session (flow/eco_repair.tcl).
 eco: route
 	$(call stage,11_eco_slow,flow/eco_slow.tcl,flow/eco_repair.tcl flow/route_layers.tcl flow/corners.tcl $(FLOW_DIR)/11_drt.odb $(FLOW_DIR)/11_drt.spef)
-	$(call stage,11_eco,flow/eco_fast.tcl,flow/eco_repair.tcl flow/route_layers.tcl flow/corners.tcl $(FLOW_DIR)/11_eco_slow.odb)
+	$(call stage,11_eco_shift,flow/eco_shift.tcl,flow/eco_repair.tcl flow/route_layers.tcl flow/corners.tcl $(FLOW_DIR)/11_eco_slow.odb)
+	$(call stage,11_eco,flow/eco_fast.tcl,flow/eco_repair.tcl flow/route_layers.tcl flow/corners.tcl $(FLOW_DIR)/11_eco_shift.odb)
 
 # ECO=0 takes the detailed route to fill as it stands, with its setup and hold misses.
 ECO        ?= 1
