@@ -99,7 +99,8 @@ Resets and the L2 link
 ``rst_n`` resets the core domain, which is every unit but the register block, and
 ``axil_rst_n`` the register block. Each passes through a two-flop synchronizer in its own
 domain (``rst_n`` on ``clk``, ``axil_rst_n`` on ``axil_clk``), for assertion and release
-alike, and then acts at the flops' data inputs two to three edges after the pin changes.
+alike, and then acts at the flops' data inputs: ``axil_rst_n`` two to three edges after the
+pin changes, and ``rst_n``, which passes one register stage more, three to four.
 The pins may therefore change at any time. The SDC bounds each pin's wire to its first
 synchronizer stage to 1.111 ns and sets no hold check on it.
 
@@ -121,7 +122,7 @@ either direction. The L2 directory must drop the block as a sharer of every line
 
 ``l2_link_ready`` is a core-domain register that is cleared while the synchronized reset
 is high and set otherwise. It falls at the ``clk`` edge after the synchronized reset rises,
-three to four edges after ``rst_n`` falls, and rises in the same way after ``rst_n``
+four to five edges after ``rst_n`` falls, and rises in the same way after ``rst_n``
 rises. The block leaves reset with no credit. The L2 must grant credits on ``l2_credit``
 only while it sees ``l2_link_ready`` high, so that no credit reaches the counter while it
 is still in reset, whichever end leaves reset first. To sustain one line every two cycles at

@@ -256,8 +256,10 @@ alternate in every cycle while ``clk`` runs, because the gate's enable is built 
 previous cycle's value. In scan modes (``test_mode`` high) the gate is open.
 
 Both resets are synchronized in their own domain, for assertion and release alike, and then
-act as synchronous resets. A reset therefore takes effect two to three edges of its domain's
-clock after the pin falls, and ends two to three edges after it rises. Each reset must be
+act as synchronous resets. ``axil_rst_n`` therefore takes effect two to three ``axil_clk``
+edges after the pin falls, and ends two to three edges after it rises; ``rst_n``, which
+passes one register stage more, takes effect and ends three to four ``clk`` edges after the
+pin changes. Each reset must be
 held low for at least eight edges of its domain's clock, with ``clk`` running.
 
 Core-domain reset (``rst_n``)

@@ -537,24 +537,25 @@ Resets
 ~~~~~~
 
 ``rst_n`` and ``axil_rst_n`` each pass through a two-flop synchronizer clocked in their own
-domain, for assertion and release alike, and every flop of the domain takes the
+domain, ``rst_n`` then through one register stage more, for assertion and release alike, and every flop of the domain takes the
 synchronized reset at its data input. So no flop changes between clock edges, and every
 path from a reset into other flops is timed. An asynchronous assertion would clear the
 register block's write register inside the setup window of descriptor flops that are not in
 reset. The register block reads the core domain's synchronized reset to refuse core-domain
 accesses. ``l2_link_ready`` is a register that is low while the core domain is in reset.
 
-The core synchronizer's last stage has a copy, with the same input and clock, whose output
-``gate_reset`` equals ``core_reset`` in every cycle and feeds only the enables of the unit
-clock gates (see Clock gating). ``core_reset`` reaches the synchronous reset of every core
-flop and arrives late wherever it goes, while the copy has about 40 loads. The copy is safe
-because both last stages sample the first stage a full cycle after it was loaded, so a
-metastable first stage has had that cycle to settle, and both take the same value. A
-disagreement for one cycle would still do no harm, since the reset lasts at least eight
-edges and a unit gate that opens an edge late or early then misses or adds an edge on which
-its flops hold their values. Both last stages carry the ``keep`` attribute, because Yosys
-merges two flops with the same input and clock into one and would put every gate back on
-``core_reset`` (runs, rtl_gating).
+The core synchronizer is followed by one register stage of two flops, each sampling the
+synchronizer's second stage: one drives ``core_reset``, and the other, ``gate_reset``,
+feeds only the enables of the unit clock gates (see Clock gating). ``core_reset`` reaches
+the synchronous reset of every core flop and arrives late wherever it goes, while the copy
+has about 40 loads. Both flops sample a settled value, so ``gate_reset`` equals
+``core_reset`` in every cycle, and the first stage feeds the second stage alone. An earlier
+form took the copy from the first stage beside the second stage, and the sign-off crossings
+check refused it, since a metastable first stage may resolve differently in two flops (runs,
+route_signoff_j). The register stage makes the core reset act one edge later than the
+register block's. Both flops carry the ``keep`` attribute, because Yosys merges two flops
+with the same input and clock into one and would put every gate back on ``core_reset``
+(runs, rtl_gating).
 
 The macros have no reset. Nothing reads a bank row or a tag word whose slot or way was not
 written since the reset, because the slot states and allocation bits are cleared.
@@ -695,9 +696,9 @@ allocation bits load by row of eight sets and the L2 unit's rotate bits by port,
 each row or port shares one enable. The data and tag wrappers gate each macro's clock with
 its enable, directly on ``clk``.
 
-Five flops stay on the free clock: the three of the core reset synchronizer (its two
-stages and the copy that feeds ``gate_reset``), ``axil_phase`` and ``reg_wr_refused``, a
-single flop whose own gate would cost as much as it saves.
+Six flops stay on the free clock: the four of the core reset synchronizer (its two stages
+and the register stage that drives ``core_reset`` and ``gate_reset``), ``axil_phase`` and
+``reg_wr_refused``, a single flop whose own gate would cost as much as it saves.
 
 The layout keeps the RTL's nesting below every unit gate but two. The snoop and L2 gates
 open on ``snp_valid``, ``l2_fill_valid`` and ``l2_credit`` within their input budgets,

@@ -1,4 +1,5 @@
-// Two-flop reset synchronizer with an active-high output.
+// Two-flop reset synchronizer with an active-high output. With GATE_COPY, a register
+// stage after the synchronizer drives the reset, and a copy of it the clock-gate enables.
 module sb_reset_sync #(
   parameter bit GATE_COPY = 1'b0
 ) (
@@ -11,35 +12,40 @@ module sb_reset_sync #(
   logic first_stage;
   logic second_stage;
 
-  // The first stage may go metastable, so it drives nothing but the second stage and
-  // its copy.
+  // The first stage may go metastable, so it drives nothing but the second stage.
   always_ff @(posedge clk) begin
     first_stage <= rst_n;
   end
 
-  // Both last stages are kept, so that synthesis does not merge the copy into the stage
-  // that every flop's reset reads.
-  (* keep *)
   always_ff @(posedge clk) begin
     second_stage <= first_stage;
   end
 
-  assign reset = ~second_stage;
-
   // GATE COPY
   // The clock-gate enables take a flop of their own, whose few loads let it arrive
-  // early at gates that sit high in the clock tree.
+  // early at gates that sit high in the clock tree. It and the flop that drives the
+  // reset both sample the second stage, which has settled, so the two are equal in
+  // every cycle. Both are kept, so that synthesis does not merge the copy into the flop
+  // that every flop's reset reads.
   if (GATE_COPY) begin : gen_gate_copy
+    logic reset_stage;
     logic gate_stage;
 
     (* keep *)
     always_ff @(posedge clk) begin
-      gate_stage <= first_stage;
+      reset_stage <= second_stage;
     end
 
+    (* keep *)
+    always_ff @(posedge clk) begin
+      gate_stage <= second_stage;
+    end
+
+    assign reset      = ~reset_stage;
     assign gate_reset = ~gate_stage;
   end
   else begin : gen_no_copy
+    assign reset      = ~second_stage;
     assign gate_reset = reset;
   end
 
