@@ -848,6 +848,10 @@ e45d8b9 every unit gate's enable is an OR of registers with few loads idle power
         ports and a copy of the hits for the port gates (c9fc45b),    too late for nested
         registered stand-ins at the other gates (e45d8b9)             gates (runs,
                                                                       idle_nesting)
+e3011b3 the core reset and ``gate_reset`` come from a register stage  sign-off crossings:
+        after the synchronizer's second stage, whose first stage fed  first stage fed two
+        the copy as well (Resets)                                     flops (runs,
+                                                                      route_signoff_j)
 ======= ============================================================= ====================
 
 B0 revision
