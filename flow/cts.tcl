@@ -628,11 +628,15 @@ while {[llength $check]} {
   incr removed_cells
   if {$parent ne "NULL"} { lappend check [$parent getInst] }
 }
-# Each middle buffer hangs on the tree buffer, among the 40 nearest, that brings the latest
-# group below it closest to the target without passing it, measured in two passes, and a
-# chain of delay cells at its input brings that group the rest of the way. One root for
-# all of them stood 100 fF and up to 170 ps of wire at SS from its middle buffers, which
-# spread the flops at FF to 69 ps.
+# Each middle buffer hangs on the tree buffer, among the 40 nearest within free_reach um,
+# that brings the latest group below it closest to the target without passing it,
+# measured in two passes, and a chain of delay cells at its input brings that group the
+# rest of the way. One root for all of them stood 100 fF and up to 170 ps of wire at SS
+# from its middle buffers, which spread the flops at FF to 69 ps. The 40 nearest alone
+# reached across the die: on run J one leaf buffer fed chains up to 170 um away, and
+# their first delay cells saw 260 ps of slew at SS (runs, eco_signoff_j). The nearest
+# buffer stays a candidate wherever none is within reach.
+set free_reach 40.0
 set free_middle_of {}
 foreach middle_buffer $free_middles {
   foreach buffer [lmap term [[[$middle_buffer findITerm Y] getNet] getITerms] {
@@ -660,7 +664,9 @@ set free_nearest {}
 set free_source {}
 foreach middle_buffer $free_middles {
   set nearest [lsort -real -index 1 [lmap buffer $tree { list $buffer [distance $middle_buffer $buffer] }]]
-  dict set free_nearest $middle_buffer [lmap candidate [lrange $nearest 0 39] { lindex $candidate 0 }]
+  set reach [lmap candidate [lrange $nearest 1 39] {
+    expr {[lindex $candidate 1] <= $free_reach ? [lindex $candidate 0] : [continue]} }]
+  dict set free_nearest $middle_buffer [concat [list [lindex $nearest 0 0]] $reach]
   dict set free_source $middle_buffer [lindex [dict get $free_nearest $middle_buffer] 0]
   [$middle_buffer findITerm A] connect [[[dict get $free_source $middle_buffer] findITerm Y] getNet]
 }
