@@ -150,6 +150,26 @@ tree the clocks are ideal.
      - 0
      - no judged marker; 62 router violations
      - 99,908, 14,462 um2; hold buffers 2.67%
+   * - `eco_j`_ (run J)
+     - 4f2f994 (RTL), c84923f (flow)
+     - ECO on the routed database: SS, shift and FF sessions; its detailed route rerouted
+       every net (71,445 violations after iteration 0) and was stopped in iteration 1
+       without a database
+     - +0.3 after the SS session (flow, changed nets estimated)
+     - 0 (same basis)
+     - FF +10.9 in shift after its session (flow); 77 hold buffers for func FF
+     - 4 after the SS session
+     - not run
+     - 100,045 after the SS session
+   * - `front_k`_ (run K)
+     - e3011b3 (RTL), 70e90e6 (flow)
+     - rebuild from an empty build to global route and hold with routed estimates
+     - -26.1 after hold with routed estimates
+     - -211.4
+     - FF +5.5
+     - 0
+     - not run
+     - 98,910, 14,362 um2; hold buffers 2.30%
    * - `b0_trial`_
      - d4676fd (RTL), 40d163f (flow)
      - B0 ECO to global route; detailed route stopped at 12 GB
@@ -175,7 +195,10 @@ gates, for idle power and setup after global route, are in `tree_share`_, and ru
 detailed route, stopped after three iterations, in `route_split`_. Run J, a rebuild with
 the router's pin access ahead of global routing and a trial of heavier M2 and M3
 derating, is in `route_pin_access`_, with its detailed route to iteration 10, the
-violations that stayed and the resumable route stage that followed.
+violations that stayed and the resumable route stage that followed. Run J's final
+database, sign-off and own checks are in `route_signoff_j`_, its ECO on the routed
+database in `eco_j`_, and run K, the reset-synchronizer RTL with the free-clock branches
+kept within 40 um, to global route in `front_k`_.
 
 Testbench runs that changed the design are recorded too: `bench_bank_priority`_ and
 `bench_credits`_, and the mutant and coverage runs in `bench_mutants`_. The own check that
@@ -207,3 +230,5 @@ takes the unit gates' enables from registers, for nested gates, in `rtl_gating`_
 .. _route_split: route_split.rst
 .. _route_pin_access: route_pin_access.rst
 .. _route_signoff_j: route_signoff_j.rst
+.. _eco_j: eco_j.rst
+.. _front_k: front_k.rst
