@@ -634,7 +634,7 @@ while {[llength $check]} {
 # rest of the way. One root for all of them stood 100 fF and up to 170 ps of wire at SS
 # from its middle buffers, which spread the flops at FF to 69 ps. The 40 nearest alone
 # reached across the die: on run J one leaf buffer fed chains up to 170 um away, and
-# their first delay cells saw 260 ps of slew at SS (runs, eco_j). The nearest
+# their first delay cells saw 260 ps of slew at SS (runs, eco_signoff_j). The nearest
 # buffer stays a candidate wherever none is within reach.
 set free_reach 40.0
 set free_middle_of {}

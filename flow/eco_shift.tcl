@@ -7,7 +7,7 @@ set eco_output 11_eco_shift
 # SS, TT and FF, and on run J it took a pin 22 ps before the FF mean, so the AXI4-Lite
 # inputs missed hold by 13.4 ps at FF where a session with FF alone saw 2.0 ps of slack.
 # With SS and FF loaded this session saw -0.2 ps before its repair, still 13 ps from
-# sign-off's figure, so its pin is not yet sign-off's (runs, eco_j). Shift has no
+# sign-off's figure, so its pin is not yet sign-off's (runs, eco_signoff_j). Shift has no
 # generated clock, whose latency would mix the corners.
 set eco_corners {slow fast}
 # Hold in shift, to the margin of the func session at FF (flow/eco_fast.tcl).

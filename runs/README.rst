@@ -150,7 +150,7 @@ tree the clocks are ideal.
      - 0
      - no judged marker; 62 router violations
      - 99,908, 14,462 um2; hold buffers 2.67%
-   * - `eco_j`_ (run J)
+   * - `eco_signoff_j`_ (run J)
      - 4f2f994 (RTL), c84923f (flow)
      - ECO on the routed database: SS, shift and FF sessions; its detailed route rerouted
        every net (71,445 violations after iteration 0) and was stopped in iteration 1
@@ -197,7 +197,7 @@ the router's pin access ahead of global routing and a trial of heavier M2 and M3
 derating, is in `route_pin_access`_, with its detailed route to iteration 10, the
 violations that stayed and the resumable route stage that followed. Run J's final
 database, sign-off and own checks are in `route_signoff_j`_, its ECO on the routed
-database in `eco_j`_, and run K, the reset-synchronizer RTL with the free-clock branches
+database in `eco_signoff_j`_, and run K, the reset-synchronizer RTL with the free-clock branches
 kept within 40 um, to global route in `front_k`_.
 
 Testbench runs that changed the design are recorded too: `bench_bank_priority`_ and
@@ -230,5 +230,5 @@ takes the unit gates' enables from registers, for nested gates, in `rtl_gating`_
 .. _route_split: route_split.rst
 .. _route_pin_access: route_pin_access.rst
 .. _route_signoff_j: route_signoff_j.rst
-.. _eco_j: eco_j.rst
+.. _eco_signoff_j: eco_signoff_j.rst
 .. _front_k: front_k.rst

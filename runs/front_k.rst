@@ -23,7 +23,7 @@ Why the two changes
 - On run J's final database one leaf of the tree, ``clkbuf_leaf_76_clk``, fed the delay
   chains of six free-clock middle buffers up to 170 um away across the die, and the first
   delay cells of the two farthest saw 260.3 and 248.4 ps of slew at SS, the worst pins of
-  the electrical check (`eco_j <eco_j.rst>`_). The 40 nearest tree buffers
+  the electrical check (`eco_signoff_j <eco_signoff_j.rst>`_). The 40 nearest tree buffers
   had been the candidates, and at this tree's size they reach across the die.
 
 Function

@@ -1,5 +1,5 @@
-Run J: the ECO on the routed database
-=====================================
+Run J: the ECO on the routed database and its sign-off misses
+=============================================================
 
 Run J's routed database (``11_drt.odb`` and its extraction, RTL of commit 4f2f994, see
 `route_signoff_j <route_signoff_j.rst>`_) went through ``make eco`` again, with the ECO
