@@ -1,16 +1,17 @@
 # ECO ON THE ROUTED DATABASE
 # One corner and mode a session, as in hold repair. The slow session repairs slew, setup
 # and hold at SS in func; the shift session repairs hold at FF with the shift constraints,
-# the only ones that time the AXI4-Lite inputs against clk itself; both leave the changed
-# nets globally routed. The last session (eco_route) repairs hold at FF in func and then
-# routes every changed net in detail.
+# the only ones that time the AXI4-Lite inputs against clk itself; the last session
+# (eco_violations) repairs hold at FF in func. Each leaves the changed nets globally routed,
+# and a session of its own routes them in detail (flow/eco_route.tcl).
 if {![info exists eco_mode]} { set eco_mode func }
-if {![info exists eco_route]} { set eco_route 0 }
+if {![info exists eco_violations]} { set eco_violations 0 }
 if {$eco_mode eq "shift"} { set ::env(FLOW_SDC) constraints/sylvanite_sb_shift.sdc }
 if {![info exists eco_corners]} { set eco_corners [list $eco_corner] }
 set corner_names $eco_corners
 source flow/settings.tcl
 source flow/corners.tcl
+if {"typ" in $corner_names} { source flow/typical.tcl }
 load_clocked_stage $::env(FLOW_DIR)/$eco_input.odb
 set reports $::env(FLOW_DIR)/reports
 source flow/route_layers.tcl
@@ -33,10 +34,12 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 set before {}
-foreach check {max min} {
-  lappend before [format "before the ECO, %s: WNS %.1f ps, TNS %.1f ps" \
-    [expr {$check eq "max" ? "setup" : "hold"}] [sta::worst_slack -$check] \
-    [sta::total_negative_slack -$check]]
+foreach corner $corner_names {
+  foreach check {max min} {
+    lappend before [format "before the ECO, %s %s: WNS %.1f ps, TNS %.1f ps" $corner \
+      [expr {$check eq "max" ? "setup" : "hold"}] [sta::worst_slack -$check -scene $corner] \
+      [sta::total_negative_slack -$check -scene $corner]]
+  }
 }
 
 set block [ord::get_db_block]
@@ -98,11 +101,11 @@ foreach inst $changed {
 }
 set touched [dict size $nets]
 
-# The last session also routes again every signal net that the detailed route left in a
-# violation (its report, 11_drt_violations.rpt), so that the router takes each afresh
+# The last session also takes the wires off every signal net that the detailed route left
+# in a violation (its report, 11_drt_violations.rpt), so that the router takes each afresh
 # around the cells and wires that now stand.
 set violation_nets 0
-if {$eco_route} {
+if {$eco_violations} {
   set f [open $reports/11_drt_violations.rpt]
   set text [read $f]
   close $f
@@ -135,46 +138,5 @@ set lines [concat $before [list "nets without wires, estimated from placement: $
   "nets of the detailed route's violations routed again: $violation_nets" \
   "global route overflow: $overflow"]]
 
-# DETAILED ROUTE
-# Only when a session left a net without wires.
-if {$eco_route} {
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} { incr unrouted }
-  }
-  lappend lines "nets to route in detail: $unrouted"
-  if {$unrouted > 0} {
-    # The router runs alone here, on the detailed route's thread count (flow/flow.mk).
-    set_thread_count $::env(DRT_THREADS)
-    # Bounded as the detailed route is (flow/detail_route.tcl). The router can stop on a
-    # pin of an untouched net that finds no access point beside the new cells (DRT-1231,
-    # on run J's ECO); the wires of each such pin's net are then taken away too, and the
-    # route starts again, up to four times.
-    for {set round 1} {1} {incr round} {
-      set log $reports/11_eco_route_$round.log
-      if {![catch {tee -file $log {detailed_route -output_drc $reports/11_eco_violations.rpt \
-          -droute_end_iter 10 -verbose 1}} message]} break
-      set f [open $log]
-      set text [read $f]
-      close $f
-      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-      if {![llength $pins] || $round == 4} { error "detailed route, round $round: $message" }
-      set freed {}
-      foreach {- pin} $pins {
-        # The router writes the instance's name as the database holds it, escapes and all.
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} { error "DRT-1231 names an unknown instance in $pin" }
-        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        lappend freed [$net getName]
-      }
-      lappend lines "route round $round stopped on pins without access: nets routed again: $freed"
-    }
-    lappend lines "router violations: [detailed_route_num_drvs]"
-  }
-  if {![design_is_routed]} { error "nets are left unrouted" }
-}
 write_db $::env(FLOW_DIR)/$eco_output.odb
 write_summary $eco_output $lines

@@ -31,8 +31,9 @@ OPENROAD = FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FLOW_SDC) FILL_INPUT=$(FILL_INPUT) FL
 # A stage reruns when the content of its inputs changes, whatever their dates. Its hash
 # covers its scripts, the database before it, the constraints and the settings, and the
 # stage's script sees it as STAGE_HASH. The log of the stage's previous start is kept as
-# its .prev.log.
-# $(1) stage, $(2) script, $(3) further inputs
+# its .prev.log. A script that prints STAGE RETRY before it fails is started again, up to
+# the stage's number of attempts, and sees the attempt as STAGE_ATTEMPT.
+# $(1) stage, $(2) script, $(3) further inputs, $(4) attempts (1 if empty)
 define stage
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	@hash=$$( { cat $(2) $(3) flow/settings.tcl flow/load.tcl $(FLOW_SDC_FILES); \
@@ -43,9 +44,15 @@ define stage
 	  rm -f $(FLOW_DIR)/$(1).hash; \
 	  echo "$(1): running, log in $(FLOW_DIR)/logs/$(1).log"; \
 	  if [ -f $(FLOW_DIR)/logs/$(1).log ]; then mv -f $(FLOW_DIR)/logs/$(1).log $(FLOW_DIR)/logs/$(1).prev.log; fi; \
-	  start=$$(date +%s); \
-	  STAGE_HASH=$$hash $(OPENROAD) -exit $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 \
-	    || { tail -20 $(FLOW_DIR)/logs/$(1).log; echo "$(1): failed"; exit 1; }; \
+	  start=$$(date +%s); attempt=1; \
+	  until STAGE_HASH=$$hash STAGE_ATTEMPT=$$attempt $(OPENROAD) -exit $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1; do \
+	    tail -20 $(FLOW_DIR)/logs/$(1).log; \
+	    if [ $$attempt -ge $(or $(4),1) ] || ! grep -q "STAGE RETRY" $(FLOW_DIR)/logs/$(1).log; then \
+	      echo "$(1): failed"; exit 1; \
+	    fi; \
+	    mv -f $(FLOW_DIR)/logs/$(1).log $(FLOW_DIR)/logs/$(1).attempt$$attempt.log; \
+	    attempt=$$((attempt + 1)); echo "$(1): attempt $$attempt"; \
+	  done; \
 	  if grep -E "(WARNING|ERROR) STA-[0-9]+.*not found" $(FLOW_DIR)/logs/$(1).log; then \
 	    echo "$(1): a constraint matches nothing"; exit 1; \
 	  fi; \
@@ -164,11 +171,14 @@ endef
 
 # ECO
 # Slew, setup and hold left after detailed routing are repaired on the routed database,
-# one corner and mode a session (flow/eco_repair.tcl).
+# one corner and mode a session (flow/eco_repair.tcl), and the changed nets are then
+# routed in detail in a session of their own (flow/eco_route.tcl).
 eco: route
 	$(call stage,11_eco_slow,flow/eco_slow.tcl,flow/eco_repair.tcl flow/route_layers.tcl flow/corners.tcl $(FLOW_DIR)/11_drt.odb $(FLOW_DIR)/11_drt.spef)
-	$(call stage,11_eco_shift,flow/eco_shift.tcl,flow/eco_repair.tcl flow/route_layers.tcl flow/corners.tcl $(FLOW_DIR)/11_eco_slow.odb)
-	$(call stage,11_eco,flow/eco_fast.tcl,flow/eco_repair.tcl flow/route_layers.tcl flow/corners.tcl $(FLOW_DIR)/11_eco_shift.odb)
+	$(call stage,11_eco_shift,flow/eco_shift.tcl,flow/eco_repair.tcl flow/route_layers.tcl flow/corners.tcl flow/typical.tcl $(FLOW_DIR)/11_eco_slow.odb)
+	$(call stage,11_eco_hold,flow/eco_fast.tcl,flow/eco_repair.tcl flow/route_layers.tcl flow/corners.tcl $(FLOW_DIR)/11_eco_shift.odb)
+	$(call stage,11_eco,flow/eco_route.tcl,flow/corners.tcl $(FLOW_DIR)/11_eco_hold.odb,4)
+	$(call corner_report,11_eco,fast)
 
 # ECO=0 takes the detailed route to fill as it stands, with its setup and hold misses.
 ECO        ?= 1
@@ -188,7 +198,7 @@ final: $(if $(filter 0,$(ECO)),route,eco)
 # Abstract, netlists, parasitics, GDS, the SDC of each mode and a timing view of each
 # corner, in build/flow/views.
 define write_views
-	@for step in lib-slow lib-fast sdc-func sdc-shift; do \
+	@for step in lib-slow lib-typ lib-fast sdc-func sdc-shift; do \
 	  echo "views: $$step, log in $(FLOW_DIR)/logs/views_$$step.log"; \
 	  VIEW_STEP=$$step $(OPENROAD) -exit flow/views.tcl > $(FLOW_DIR)/logs/views_$$step.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/logs/views_$$step.log; echo "views: $$step failed"; exit 1; }; \
@@ -222,7 +232,7 @@ b0:
 	  $(FLOW_DIR)/11_eco_fast.odb $(FLOW_DIR)/b0_setup_slack.txt)
 	$(call stage,11_eco_setup,flow/eco_b0_setup.tcl,flow/eco_b0.tcl flow/route_layers.tcl flow/corners.tcl $(B0_SDC_FILES) \
 	  $(FLOW_DIR)/11_eco_shift.odb)
-	$(call stage,11_eco_route,flow/eco_b0_route.tcl,$(B0_SDC_FILES) $(FLOW_DIR)/11_eco_setup.odb)
+	$(call stage,11_eco_route,flow/eco_b0_route.tcl,flow/eco_route.tcl flow/corners.tcl $(B0_SDC_FILES) $(FLOW_DIR)/11_eco_setup.odb,4)
 	$(call stage,12_fill,flow/fill.tcl,flow/corners.tcl $(B0_SDC_FILES) $(FLOW_DIR)/11_eco_route.odb)
 	$(call stage,final,flow/final.tcl,flow/corners.tcl $(B0_SDC_FILES) $(FLOW_DIR)/12_fill.odb)
 	$(call corner_report,final,fast)

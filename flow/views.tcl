@@ -12,6 +12,7 @@ if {[string match lib-* $step]} {
   set corner_names [string range $step 4 end]
   source flow/settings.tcl
   source flow/corners.tcl
+  if {$corner_names eq "typ"} { source flow/typical.tcl }
   set_thread_count $::env(FLOW_THREADS)
   rename set_driving_cell sdc_set_driving_cell
   proc set_driving_cell { args } {}
