@@ -137,20 +137,22 @@ database of the release run, after its ECO, fill and GDS, and from that database
 each view in an OpenROAD session of its own. They are the GDS (the macros as empty cells),
 the LEF abstract, the netlist without and with supply pins (``sylvanite_sb.v`` and
 ``sylvanite_sb_pg.v``, taps and fillers left out), the SPEF, the SDC of each mode as the
-timer read it, and a Liberty view at SS and at FF (``sylvanite_sb_slow.lib`` and
-``sylvanite_sb_fast.lib``).
+timer read it, and a Liberty view at SS, TT and FF (``sylvanite_sb_slow.lib``,
+``sylvanite_sb_typ.lib`` and ``sylvanite_sb_fast.lib``).
 
-Each Liberty view is written with its one corner loaded, because with both corners loaded
-the fast view would get the slow clock-to-output and hide hold misses at the top. Both are
+Each Liberty view is written with its one corner loaded, because with several corners
+loaded the fast view would get the slow clock-to-output and hide hold misses at the top.
+All three are
 written under the func SDC without its input driving cells, whose delay would otherwise
 count into every arc and again in the cluster's own timing. The kit has one set of
-extraction rules, so there is one SPEF, read at both corners.
+extraction rules, so there is one SPEF, read at every corner.
 
 The slow corner is SS (0.63 V, 100 C) and the fast corner FF (0.77 V, 0 C), each with the
 kit's LVT, RVT and SLVT libraries. The SRAM macros (``fakeram_256x64`` and
 ``fakeregfile_64x64``) have a typical view only (0.7 V, 25 C), read into both corners with
-twice the cells' derate, so their timing at SS and FF is an estimate. Sign-off also times
-TT, for which no view is written.
+twice the cells' derate, so their timing at SS and FF is an estimate. The TT view reads
+the kit's TT libraries (0.7 V, 25 C) and the macros' typical view; no release has written
+it yet.
 
 =========================== ========================= =========================
 constraint                  A0                        B0

@@ -12,9 +12,9 @@ set corner_names $eco_corners
 source flow/settings.tcl
 source flow/corners.tcl
 if {"typ" in $corner_names} { source flow/typical.tcl }
-load_clocked_stage $::env(FLOW_DIR)/$eco_input.odb
 set reports $::env(FLOW_DIR)/reports
 source flow/route_layers.tcl
+
 # PARASITICS
 # The resizer times the nets it changes only with a source of estimates of its own, which
 # read_spef does not set: without one it warns (EST-0027) and times its new nets with wire
@@ -23,14 +23,36 @@ source flow/route_layers.tcl
 # Nets that an earlier session changed have lost their wires, and their entries in the
 # extraction name pins they no longer have (STA-1651), so each of them takes its
 # placement estimate again.
-estimate_parasitics -placement
-read_spef $::env(FLOW_DIR)/11_drt.spef
-set estimated 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL"} continue
-  if {[$net getITermCount] + [$net getBTermCount] < 2} continue
-  est::estimate_parasitic_net [get_nets [$net getName]]
-  incr estimated
+proc eco_parasitics {} {
+  estimate_parasitics -placement
+  read_spef $::env(FLOW_DIR)/11_drt.spef
+  set estimated 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL"} continue
+    if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+    est::estimate_parasitic_net [get_nets [$net getName]]
+    incr estimated
+  }
+  return $estimated
+}
+
+# DATABASE AND CONSTRAINTS
+# The SDC counts the port budgets from the register clock pin nearest the mean arrival
+# (at_mean_arrival), picked with the timing that the session has when it reads the SDC.
+# Sign-off picks it with its extraction read, and the stages before the route pick it
+# with none; so here the parasitics come first, and are read again after the SDC, whose
+# output loads are timed wrongly until they are.
+read_db $::env(FLOW_DIR)/$eco_input.odb
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+eco_parasitics
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global -left $cell_padding -right $cell_padding
+set estimated [eco_parasitics]
+set picked {}
+foreach {key pin} [array get ::clock_arrival::chosen] {
+  lappend picked "[lindex [split $key ,] 0] from [get_full_name $pin]"
 }
 
 set before {}
@@ -133,7 +155,8 @@ foreach line [split $route_log \n] {
   regexp {^Total\s.*/\s*(\d+)\s*$} $line -> overflow
 }
 if {$overflow eq ""} { error "no overflow total in the global route report" }
-set lines [concat $before [list "nets without wires, estimated from placement: $estimated" \
+set lines [concat $before [list "port budgets: [join $picked {; }]" \
+  "nets without wires, estimated from placement: $estimated" \
   "changed cells: [llength $changed], their nets: $touched" \
   "nets of the detailed route's violations routed again: $violation_nets" \
   "global route overflow: $overflow"]]
