@@ -22,8 +22,8 @@ set ::env(FLOW_SDC) constraints/sylvanite_sb_b0_$room_mode.sdc
 set corner_names [list $room_corner]
 source flow/settings.tcl
 source flow/corners.tcl
-load_clocked_stage $::env(ROOM_DB)
-read_spef $::env(ROOM_SPEF)
+source flow/load_routed.tcl
+lassign [load_routed_stage $::env(ROOM_DB) {read_spef $::env(ROOM_SPEF)}] picked
 
 set instances 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -34,9 +34,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 set slew [sta::max_slew_violation_count]
 set hold [sta::endpoint_violation_count min]
 # sta::worst_slack gives the time in the libraries' unit, ps.
-set line [format "%s %s: %d pins over their transition limit, %d hold endpoints missing, hold WNS %.1f ps; %d instances without fill and taps, B0 budget %d (3%%), half of it %d" \
+set line [format "%s %s: %d pins over their transition limit, %d hold endpoints missing, hold WNS %.1f ps; %d instances without fill and taps, B0 budget %d (3%%), half of it %d; port budgets: %s" \
   $room_mode $room_corner $slew $hold [sta::worst_slack -min] $instances \
-  [expr {int($instances * 0.03)}] [expr {int($instances * 0.015)}]]
+  [expr {int($instances * 0.03)}] [expr {int($instances * 0.015)}] $picked]
 puts $line
 set stream [open $::env(ROOM_OUT) w]
 puts $stream $line

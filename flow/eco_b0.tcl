@@ -25,13 +25,15 @@ set new_cell_limit    {20 5} ;# um, x and y, for a new cell
 # EST-0104. So after each such pass everything is estimated and read again, and the nets
 # changed so far, which have no wire or a stale A0 entry, are estimated once more.
 set ::env(FLOW_SDC) [string map [list _func.sdc _$b0_mode.sdc] $::env(FLOW_SDC)]
-load_clocked_stage $b0_input
-set block [ord::get_db_block]
-set start_masters [dict create]
-set start_places [dict create]
-foreach inst [$block getInsts] {
-  dict set start_masters [$inst getName] [[$inst getMaster] getName]
-  dict set start_places [$inst getName] [$inst getLocation]
+# The block's cells at the start are recorded before the first annotation.
+proc record_start {} {
+  set ::block [ord::get_db_block]
+  set ::start_masters [dict create]
+  set ::start_places [dict create]
+  foreach inst [$::block getInsts] {
+    dict set ::start_masters [$inst getName] [[$inst getMaster] getName]
+    dict set ::start_places [$inst getName] [$inst getLocation]
+  }
 }
 
 proc annotate {} {
@@ -53,7 +55,8 @@ proc annotate {} {
   foreach name [dict keys $nets] { est::estimate_parasitic_net [get_nets $name] }
   return [dict size $nets]
 }
-set stale [annotate]
+source flow/load_routed.tcl
+lassign [load_routed_stage $b0_input {if {![info exists ::block]} record_start; annotate}] picked stale
 
 # The resizer reads only the design's slew limit, and none that the SDC sets on a
 # clock's data paths, so the session holds every net to the data-net limit. Clock nets

@@ -37,23 +37,8 @@ proc eco_parasitics {} {
 }
 
 # DATABASE AND CONSTRAINTS
-# The SDC counts the port budgets from the register clock pin nearest the mean arrival
-# (at_mean_arrival), picked with the timing that the session has when it reads the SDC.
-# Sign-off picks it with its extraction read, and the stages before the route pick it
-# with none; so here the parasitics come first, and are read again after the SDC, whose
-# output loads are timed wrongly until they are.
-read_db $::env(FLOW_DIR)/$eco_input.odb
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-eco_parasitics
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_dont_use $::env(DONT_USE_CELLS)
-set_placement_padding -global -left $cell_padding -right $cell_padding
-set estimated [eco_parasitics]
-set picked {}
-foreach {key pin} [array get ::clock_arrival::chosen] {
-  lappend picked "[lindex [split $key ,] 0] from [get_full_name $pin]"
-}
+source flow/load_routed.tcl
+lassign [load_routed_stage $::env(FLOW_DIR)/$eco_input.odb eco_parasitics] picked estimated
 
 set before {}
 foreach corner $corner_names {
@@ -155,7 +140,7 @@ foreach line [split $route_log \n] {
   regexp {^Total\s.*/\s*(\d+)\s*$} $line -> overflow
 }
 if {$overflow eq ""} { error "no overflow total in the global route report" }
-set lines [concat $before [list "port budgets: [join $picked {; }]" \
+set lines [concat $before [list "port budgets: $picked" \
   "nets without wires, estimated from placement: $estimated" \
   "changed cells: [llength $changed], their nets: $touched" \
   "nets of the detailed route's violations routed again: $violation_nets" \

@@ -174,9 +174,9 @@ endef
 # one corner and mode a session (flow/eco_repair.tcl), and the changed nets are then
 # routed in detail in a session of their own (flow/eco_route.tcl).
 eco: route
-	$(call stage,11_eco_slow,flow/eco_slow.tcl,flow/eco_repair.tcl flow/route_layers.tcl flow/corners.tcl $(FLOW_DIR)/11_drt.odb $(FLOW_DIR)/11_drt.spef)
-	$(call stage,11_eco_shift,flow/eco_shift.tcl,flow/eco_repair.tcl flow/route_layers.tcl flow/corners.tcl flow/typical.tcl $(FLOW_DIR)/11_eco_slow.odb)
-	$(call stage,11_eco_hold,flow/eco_fast.tcl,flow/eco_repair.tcl flow/route_layers.tcl flow/corners.tcl $(FLOW_DIR)/11_eco_shift.odb)
+	$(call stage,11_eco_slow,flow/eco_slow.tcl,flow/eco_repair.tcl flow/load_routed.tcl flow/route_layers.tcl flow/corners.tcl $(FLOW_DIR)/11_drt.odb $(FLOW_DIR)/11_drt.spef)
+	$(call stage,11_eco_shift,flow/eco_shift.tcl,flow/eco_repair.tcl flow/load_routed.tcl flow/route_layers.tcl flow/corners.tcl flow/typical.tcl $(FLOW_DIR)/11_eco_slow.odb)
+	$(call stage,11_eco_hold,flow/eco_fast.tcl,flow/eco_repair.tcl flow/load_routed.tcl flow/route_layers.tcl flow/corners.tcl $(FLOW_DIR)/11_eco_shift.odb)
 	$(call stage,11_eco,flow/eco_route.tcl,flow/corners.tcl $(FLOW_DIR)/11_eco_hold.odb,4)
 	$(call corner_report,11_eco,fast)
 
@@ -224,13 +224,13 @@ b0 b0-views: FLOW_THREADS := 4
 b0:
 	@test -f $(A0_DIR)/final.odb -a -f $(A0_DIR)/final.spef \
 	  || { echo "b0: needs the A0 routed database and its SPEF in $(A0_DIR)"; exit 1; }
-	$(call stage,11_eco_slow,flow/eco_b0_slow.tcl,flow/eco_b0.tcl flow/route_layers.tcl flow/corners.tcl $(B0_SDC_FILES) \
+	$(call stage,11_eco_slow,flow/eco_b0_slow.tcl,flow/eco_b0.tcl flow/load_routed.tcl flow/route_layers.tcl flow/corners.tcl $(B0_SDC_FILES) \
 	  $(A0_DIR)/final.odb $(A0_DIR)/final.spef)
-	$(call stage,11_eco_fast,flow/eco_b0_fast.tcl,flow/eco_b0.tcl flow/route_layers.tcl flow/corners.tcl $(B0_SDC_FILES) \
+	$(call stage,11_eco_fast,flow/eco_b0_fast.tcl,flow/eco_b0.tcl flow/load_routed.tcl flow/route_layers.tcl flow/corners.tcl $(B0_SDC_FILES) \
 	  $(FLOW_DIR)/11_eco_slow.odb $(FLOW_DIR)/b0_setup_slack.txt)
-	$(call stage,11_eco_shift,flow/eco_b0_shift.tcl,flow/eco_b0.tcl flow/route_layers.tcl flow/corners.tcl $(B0_SDC_FILES) \
+	$(call stage,11_eco_shift,flow/eco_b0_shift.tcl,flow/eco_b0.tcl flow/load_routed.tcl flow/route_layers.tcl flow/corners.tcl $(B0_SDC_FILES) \
 	  $(FLOW_DIR)/11_eco_fast.odb $(FLOW_DIR)/b0_setup_slack.txt)
-	$(call stage,11_eco_setup,flow/eco_b0_setup.tcl,flow/eco_b0.tcl flow/route_layers.tcl flow/corners.tcl $(B0_SDC_FILES) \
+	$(call stage,11_eco_setup,flow/eco_b0_setup.tcl,flow/eco_b0.tcl flow/load_routed.tcl flow/route_layers.tcl flow/corners.tcl $(B0_SDC_FILES) \
 	  $(FLOW_DIR)/11_eco_shift.odb)
 	$(call stage,11_eco_route,flow/eco_b0_route.tcl,flow/eco_route.tcl flow/corners.tcl $(B0_SDC_FILES) $(FLOW_DIR)/11_eco_setup.odb,4)
 	$(call stage,12_fill,flow/fill.tcl,flow/corners.tcl $(B0_SDC_FILES) $(FLOW_DIR)/11_eco_route.odb)
