@@ -22,10 +22,12 @@ source flow/route_layers.tcl
 # replaces the estimates of all nets that keep their wires.
 # Nets that an earlier session changed have lost their wires, and their entries in the
 # extraction name pins they no longer have (STA-1651), so each of them takes its
-# placement estimate again.
+# placement estimate again. With several corners loaded the extraction is read for each
+# corner by name: read once, it left FF hold 6 ps off sign-off's on another block (the
+# closing notes of the sign-off command).
 proc eco_parasitics {} {
   estimate_parasitics -placement
-  read_spef $::env(FLOW_DIR)/11_drt.spef
+  foreach corner $::corner_names { read_spef -corner $corner $::env(FLOW_DIR)/11_drt.spef }
   set estimated 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL"} continue
