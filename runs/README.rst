@@ -170,6 +170,16 @@ tree the clocks are ideal.
      - 0
      - not run
      - 98,910, 14,362 um2; hold buffers 2.30%
+   * - `route_k`_ (run K)
+     - e3011b3 (RTL), 70e90e6 (flow), built from 1830a3b
+     - rebuild on a new machine to ``10_hold``, then the detailed route, stopped with the
+       session in iteration 2; the machine was replaced
+     - -26.1 after hold with routed estimates (the same as front_k)
+     - -211.4
+     - FF +5.5
+     - 0
+     - router: 14,872 violations after iteration 1
+     - 98,910, 14,362 um2; hold buffers 2.30%
    * - `b0_trial`_
      - d4676fd (RTL), 40d163f (flow)
      - B0 ECO to global route; detailed route stopped at 12 GB
@@ -198,7 +208,9 @@ derating, is in `route_pin_access`_, with its detailed route to iteration 10, th
 violations that stayed and the resumable route stage that followed. Run J's final
 database, sign-off and own checks are in `route_signoff_j`_, its ECO on the routed
 database in `eco_signoff_j`_, and run K, the reset-synchronizer RTL with the free-clock branches
-kept within 40 um, to global route in `front_k`_.
+kept within 40 um, to global route in `front_k`_, and its rebuild on a new machine with
+the first iterations of its detailed route, and the ECO's route in a session of its own,
+in `route_k`_.
 
 Testbench runs that changed the design are recorded too: `bench_bank_priority`_ and
 `bench_credits`_, and the mutant and coverage runs in `bench_mutants`_. The own check that
@@ -232,3 +244,4 @@ takes the unit gates' enables from registers, for nested gates, in `rtl_gating`_
 .. _route_signoff_j: route_signoff_j.rst
 .. _eco_signoff_j: eco_signoff_j.rst
 .. _front_k: front_k.rst
+.. _route_k: route_k.rst
