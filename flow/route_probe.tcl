@@ -2,12 +2,19 @@
 # The detailed router's first iteration alone, on a global-routed database, to show where
 # its violations sit before the later iterations repair them. PROBE_STAGE names the
 # database (10_hold by default); the report and database go to reports/ and probe_drt0.odb.
+# A database without global routes (a clock-tree stage) is first routed globally with the
+# pin access and layers of flow/global_route.tcl, without its repair, so that the router
+# can be judged before timing repair ends.
 source flow/settings.tcl
 source flow/load.tcl
 set stage [expr {[info exists ::env(PROBE_STAGE)] ? $::env(PROBE_STAGE) : "10_hold"}]
 load_stage $::env(FLOW_DIR)/$stage.odb
-if {![grt::have_routes]} { error "$stage.odb holds no global routes" }
 set reports $::env(FLOW_DIR)/reports
+if {![grt::have_routes]} {
+  source flow/route_layers.tcl
+  pin_access
+  global_route -congestion_report_file $reports/probe_grt_congestion.rpt -allow_congestion -verbose
+}
 
 # Every placed standard cell with its master and outline, so that flow/drc_cells.py can
 # count the violations that sit on each kind of cell.
