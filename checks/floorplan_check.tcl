@@ -10,87 +10,14 @@ proc result { ok label detail } {
   }
 }
 
-# The flop that a scan multiplexer drives at D, through any buffers that repair put in, or
-# "" for any other cell.
-proc mux_flop { inst } {
-  if {![string match AO22* [[$inst getMaster] getName]]} { return "" }
-  set net [[$inst findITerm Y] getNet]
-  while {$net ne "NULL"} {
-    set loads {}
-    foreach term [$net getITerms] {
-      if {[$term isInputSignal]} { lappend loads $term }
-    }
-    if {[llength $loads] != 1} { return "" }
-    set term [lindex $loads 0]
-    set master [[[$term getInst] getMaster] getName]
-    if {[[$term getMTerm] getName] eq "D" && [string match DFFHQN* $master]} { return [$term getInst] }
-    if {![string match BUF* $master]} { return "" }
-    set net [[[$term getInst] findITerm Y] getNet]
-  }
-  return ""
-}
-
-# The scan multiplexer that drives a flop's D, through any buffers, or "".
-proc flop_mux { flop } {
-  set net [[$flop findITerm D] getNet]
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return "" }
-    set cell [$driver getInst]
-    set master [[$cell getMaster] getName]
-    if {[string match AO22* $master]} { return $cell }
-    if {![string match BUF* $master]} { return "" }
-    set net [[$cell findITerm A] getNet]
-  }
-  return ""
-}
-
-# A scan multiplexer's pins by role: {scan_in scan_en functional scan_en_n}. Timing repair
-# may swap the pins of an AND pair, or the pairs, so the scan side is the pair that holds
-# the net from scan_en, and the scan input the other pin of that pair.
-proc mux_roles { mux } {
-  foreach {scan_pair functional_pair} {{B1 B2} {A1 A2} {A1 A2} {B1 B2}} {
-    foreach {data enable} [concat $scan_pair [lreverse $scan_pair]] {
-      if {[source_port [[$mux findITerm $enable] getNet]] ne "scan_en"} continue
-      foreach {f_data f_enable} [concat $functional_pair [lreverse $functional_pair]] {
-        if {[source_port [[$mux findITerm $f_enable] getNet]] eq "scan_en_n"} {
-          return [list $data $enable $f_data $f_enable]
-        }
-      }
-    }
-  }
-  return {}
-}
-
-# The net's port, traced back through buffers and inverters (repair may give scan_en a
-# buffer tree); an inverted port is named with a trailing "_n".
-proc source_port { net } {
-  set inverted 0
-  while {$net ne "NULL"} {
-    set bterms [$net getBTerms]
-    if {[llength $bterms]} { return "[[lindex $bterms 0] getName][expr {$inverted ? "_n" : ""}]" }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return "" }
-    set master [[[$driver getInst] getMaster] getName]
-    if {[string match INV* $master]} {
-      set inverted [expr {!$inverted}]
-    } elseif {![string match BUF* $master]} {
-      return ""
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return ""
-}
-
-# Scan flops and ports that a net reaches, at the scan input of their multiplexer, through
-# any buffers that repair put in.
+# Scan flops and ports that a net reaches, through any buffers that repair put in.
 proc scan_loads { net } {
   set flops {}
   set ports [$net getBTerms]
   foreach term [$net getITerms] {
     set inst [$term getInst]
-    if {[mux_flop $inst] ne "" && [[$term getMTerm] getName] eq [lindex [mux_roles $inst] 0]} {
-      lappend flops [mux_flop $inst]
+    if {[[$term getMTerm] getName] eq "SI"} {
+      lappend flops $inst
     } elseif {[$term isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -370,26 +297,27 @@ proc check_all {} {
     [expr {[llength $wrong] ? "[llength $wrong] wrong: [lrange $wrong 0 9]" : $sides}]
 
   # SCAN
-  # A scan flop takes at D a multiplexer whose scan side opens on scan_en and whose
-  # functional side opens on its inverse, each traced back to the port (source_port).
+  # Ports are buffered, and repair may give scan_en a buffer tree, so a test enable is
+  # traced back through buffers to its port.
+  proc source_port { net } {
+    while {$net ne "NULL"} {
+      set bterms [$net getBTerms]
+      if {[llength $bterms]} { return [[lindex $bterms 0] getName] }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return "" }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+  }
   set plain {}
   set scan_flops {}
   set stitched 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match DFFHQN* $master]} {
-      set mux [flop_mux $inst]
-      if {$mux eq "" || [mux_flop $mux] ne $inst} {
-        lappend plain "[$inst getName] D"
-        continue
-      }
-      set roles [mux_roles $mux]
-      if {![llength $roles]} {
-        lappend plain "[$inst getName] multiplexer enables"
-        continue
-      }
+    if {[string match SDF* $master]} {
       dict set scan_flops $inst 1
-      if {[[$mux findITerm [lindex $roles 0]] getNet] ne "NULL"} { incr stitched }
+      if {[source_port [[$inst findITerm SE] getNet]] ne "scan_en"} { lappend plain "[$inst getName] SE" }
+      if {[[$inst findITerm SI] getNet] ne "NULL"} { incr stitched }
     } elseif {[regexp {^DFF|^DHL|^DLL} $master]} {
       lappend plain [$inst getName]
     }

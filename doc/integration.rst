@@ -229,11 +229,8 @@ estimated 63.1 mW over the workload window, macros included (runs, first_pass_ro
 Scan and test modes
 -------------------
 
-Every flop is a scan flop on one of 16 chains from ``scan_in[i]`` to ``scan_out[i]``: a
-``DFFHQN`` with a scan multiplexer at D, an ``AO22`` whose scan side opens on ``scan_en``
-and whose functional side opens on its inverse (``scan_en_n``, from one inverter at the
-port's net). The flow does not use the kit's scan flop (``SDFH``): its M2 pins and
-obstructions cover most of the M2 tracks of its row (runs, scan_mux). The chains are stitched after global placement. The flops are first
+Every flop is a scan flop (``SDFH``) on one of 16 chains from ``scan_in[i]`` to
+``scan_out[i]``. The chains are stitched after global placement. The flops are first
 grouped by the clock gate that drives them, within squares of 10 um, so that most chain
 links join two flops behind one gate: a link between two gates is timed from where their
 clock paths part, and the derate on the rest costs hold at FF. The groups are taken from
@@ -243,10 +240,9 @@ along the northern half, so it starts and ends near its pins. A chain never ends
 that drives a port or on the first stage of a reset synchronizer. The RTL ties ``scan_out`` low, so the chains exist only in
 the netlist views, and test patterns must take the chain order from the netlist.
 
-The flop has only a QN output, so every stage inverts, and a chain of odd length returns
+``SDFH`` has only a QN output, so every stage inverts, and a chain of odd length returns
 its bits inverted at ``scan_out``. The first pass had chains of 938 to 939 flops, and
-every chain shifted in our shift check (runs, first_pass_route); those runs and the
-ones up to run K used ``SDFH``, which has only QN as well. The RTL of run J had
+every chain shifted in our shift check (runs, first_pass_route). The current RTL has
 15,327 scan flops at placement, which the stitching rule cuts into 15 chains of 958 and
 one of 957 (floorplan and scan check, runs, tree_split), and every chain shifted in the
 shift check on a global-routed database (runs, tree_split, with the nets that the flow

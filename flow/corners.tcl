@@ -57,7 +57,7 @@ proc clock_arrival { pin corner side } {
 proc insertion_summary {} {
   set registers {}
   foreach pin [all_registers -clock_pins] {
-    if {[string match DFFHQN* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend registers $pin }
+    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend registers $pin }
   }
   sta::worst_slack -max
   set lines {}

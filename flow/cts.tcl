@@ -67,7 +67,7 @@ foreach gate [$block getInsts] {
   set flops {}
   foreach term [$output getITerms] {
     if {![$term isInputSignal]} continue
-    if {![string match DFFHQN* [[[$term getInst] getMaster] getName]]} { set flops {}; break }
+    if {![string match SDF* [[[$term getInst] getMaster] getName]]} { set flops {}; break }
     lappend flops $term
   }
   if {![llength $flops] || ([llength $flops] <= $leaf_flops && [flop_span $flops] <= $leaf_span)} continue
@@ -171,7 +171,7 @@ proc gate_subtree { gate } {
       } elseif {[string match INV* $master] && ([$output getNet] eq "NULL"
           || [llength [[$output getNet] getITerms]] == 1)} {
         lappend cells $inst
-      } elseif {[string match DFFHQN* $master] && [[$term getMTerm] getName] eq "CLK"} {
+      } elseif {[string match SDF* $master] && [[$term getMTerm] getName] eq "CLK"} {
         lappend flops $term
       } else {
         return {}
@@ -286,7 +286,7 @@ foreach inst [$block getInsts] {
   if {$net eq "NULL" || ![ungated [[$inst findITerm A] getNet]]} continue
   lappend tree $inst
   foreach term [$net getITerms] {
-    if {[regexp {^(DFFHQN|ICG|HB)} [[[$term getInst] getMaster] getName]] && [$term isInputSignal]} {
+    if {[regexp {^(SDF|ICG|HB)} [[[$term getInst] getMaster] getName]] && [$term isInputSignal]} {
       dict set leaves $inst 1
       break
     }

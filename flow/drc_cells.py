@@ -22,9 +22,7 @@ from collections import Counter, defaultdict
 # Cell kinds, first match wins.
 KINDS = [
     ("scan flop (SDFH)", re.compile(r"^SDFH")),
-    ("flop (DFFHQN)", re.compile(r"^DFFHQN")),
     ("other flop or latch", re.compile(r"^(DFF|DHL|DLL|SDF)")),
-    ("AND-OR (AO22), the scan multiplexers among them", re.compile(r"^AO22")),
     ("clock gate (ICG)", re.compile(r"^ICG")),
     ("delay cell (HB*xp67)", re.compile(r"^HB\dxp67")),
     ("buffer", re.compile(r"^BUF")),

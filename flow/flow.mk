@@ -14,9 +14,8 @@ FLOORPLAN_SETTINGS ?= flow/settings.tcl
 FLOW_THREADS   ?= 8
 DRT_THREADS    ?= 12
 
-# The platform's list plus the flops that scan insertion does not take (it takes DFFHQN
-# only). It must stand on make's command line, because the platform sets the variable
-# itself.
+# The platform's list plus the flops that have no scan twin. It must stand on make's
+# command line, because the platform sets the variable itself.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \

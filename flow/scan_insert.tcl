@@ -7,44 +7,34 @@ set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # SCAN FLOPS
-# Every flop takes a scan multiplexer at D, an AO22 of the flop's threshold: the functional
-# input with scan_en_n on one side, the scan input with scan_en on the other. The kit's
-# scan flop (SDFH) holds the same multiplexer, but its D, SE and SI pins on M2 and its M2
-# obstructions cover five of the seven M2 tracks of its row over most of its width, and on
-# run K 15,328 of them held 38.5% of the cell area, where the detailed route left most of
-# its violations on M2 (runs, scan_mux). The flop and its AO22 have their pins on M1 only.
-# The flop keeps its QN function, so the logic is unchanged and the chains invert.
-set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_R] scan_en_inverter]
-set scan_enable_n [odb::dbNet_create $block scan_en_n]
-[$inverter findITerm A] connect $scan_enable
-[$inverter findITerm Y] connect $scan_enable_n
-set muxed 0
+# Every flop becomes its scan twin of the same drive and threshold, under its own name.
+# SDFH keeps the QN function of DFFHQN, so the logic is unchanged and the chains invert.
+set swapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![regexp {^DFFHQNx[0-9](_ASAP7_75t_[A-Z]+)$} $master -> flavor]} {
+  if {![regexp {^DFFHQN(x[0-9])(_ASAP7_75t_[A-Z]+)$} $master -> drive flavor]} {
     set sequential [expr {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]}]
-    if {$sequential && ![string match ICG* $master]} {
-      error "[$inst getName] is a $master, which takes no scan multiplexer"
+    if {$sequential && ![string match ICG* $master] && ![string match SDF* $master]} {
+      error "[$inst getName] is a $master, which has no scan twin"
     }
     continue
   }
-  set mux_master [$db findMaster AO22x1$flavor]
-  if {$mux_master eq "NULL"} { error "no AO22x1$flavor for $master" }
+  set scan_master [$db findMaster SDFH$drive$flavor]
+  if {$scan_master eq "NULL"} { error "no scan twin for $master" }
   set name [$inst getName]
-  set data [$inst findITerm D]
-  set functional [$data getNet]
-  if {$functional eq "NULL"} { error "$name has no net at D" }
-  set mux [odb::dbInst_create $block $mux_master ${name}_scan_mux]
-  set muxed_net [odb::dbNet_create $block ${name}_scan_d]
-  $data disconnect
-  [$mux findITerm A1] connect $functional
-  [$mux findITerm A2] connect $scan_enable_n
-  [$mux findITerm B2] connect $scan_enable
-  [$mux findITerm Y] connect $muxed_net
-  $data connect $muxed_net
-  incr muxed
+  set nets {}
+  foreach pin {CLK D QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan_flop [odb::dbInst_create $block $scan_master $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} { [$scan_flop findITerm $pin] connect $net }
+  }
+  [$scan_flop findITerm SE] connect $scan_enable
+  incr swapped
 }
-puts "scan flops: $muxed, each with a scan multiplexer"
+puts "scan flops: $swapped"
 
 # CLOCK GATE TEST ENABLES
 # Synthesis ties the test enable of its clock gates low. Every gate opens on scan_en,

@@ -19,25 +19,8 @@ set reset_ports {}
 foreach name {rst_n axil_rst_n} {
   lappend reset_ports [[$block findBTerm $name] getNet]
 }
-# The scan input of a flop is the B1 pin of the scan multiplexer that drives its D, through
-# any buffers that timing-driven placement kept on that net.
-proc scan_mux { inst } {
-  set net [[$inst findITerm D] getNet]
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set cell [$driver getInst]
-    set master [[$cell getMaster] getName]
-    if {[string match AO22* $master]} { return $cell }
-    if {![string match BUF* $master]} {
-      error "[$inst getName] has no scan multiplexer at D, but a $master"
-    }
-    set net [[$cell findITerm A] getNet]
-  }
-  error "[$inst getName] has no scan multiplexer at D"
-}
 foreach inst [$block getInsts] {
-  if {![string match DFFHQN* [[$inst getMaster] getName]]} continue
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
   lassign [$inst getLocation] x y
   lappend flops [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [clock_gate $inst]]
 }
@@ -45,13 +28,12 @@ set total [llength $flops]
 if {$total < $scan_chains} { error "only $total scan flops for $scan_chains chains" }
 
 # A chain ends on a flop whose output drives no port and that is no synchronizer's first
-# stage, which takes a reset pin at its functional input, directly or through one
-# inverter or buffer.
+# stage, which takes a reset pin at D, directly or through one inverter or buffer.
 proc may_end_chain { inst } {
   global reset_ports
   set output [[$inst findITerm QN] getNet]
   if {$output ne "NULL" && [llength [$output getBTerms]] > 0} { return 0 }
-  set net [[[scan_mux $inst] findITerm A1] getNet]
+  set net [[$inst findITerm D] getNet]
   if {$net in $reset_ports} { return 0 }
   foreach term [$net getITerms] {
     if {![$term isOutputSignal]} continue
@@ -133,7 +115,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $port connect $net
   }
   foreach flop $order {
-    [[scan_mux $flop] findITerm B1] connect $net
+    [$flop findITerm SI] connect $net
     set output [$flop findITerm QN]
     set net [$output getNet]
     if {$net eq "NULL"} {

@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
     if {[$term isOutputSignal]} {
       if {[$net getSigType] eq "CLOCK"} { set clock_cell 1 }
       lappend pins [get_pins $instance_name/$pin_name]
-    } elseif {[string match DFFHQN* $name] && $pin_name eq "D"} {
+    } elseif {[string match SDF* $name] && $pin_name in {D SI SE}} {
       lappend pins [get_pins $instance_name/$pin_name]
     }
   }

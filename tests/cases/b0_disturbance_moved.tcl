@@ -7,7 +7,7 @@ read_db $source
 set block [ord::get_db_block]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach inst [$block getInsts] {
-  if {[string match DFFHQN* [[$inst getMaster] getName]]} break
+  if {[string match SDF* [[$inst getMaster] getName]]} break
 }
 lassign [$inst getLocation] x y
 $inst setLocation $x [expr {$y + 10 * $row_height}]

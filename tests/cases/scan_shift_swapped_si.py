@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Deliberate test bug: the netlist of a database with the scan inputs of two scan flops swapped.
+# Deliberate test bug: the netlist of a database with the SI pins of two scan flops swapped.
 import re
 import sys
 from pathlib import Path
@@ -11,16 +11,10 @@ database, target = sys.argv[1], Path(sys.argv[2]).resolve()
 target.parent.mkdir(parents=True, exist_ok=True)
 write_netlist(database, target, target.parent)
 text = target.read_text()
-# The scan input of a flop is the B1 pin of its scan multiplexer, an AO22 named after it.
-pins = []
-for mux in re.finditer(r"AO22x\w+\s+\S*_scan_mux\s*\(.*?\);", text, re.DOTALL):
-    pin = re.search(r"\.B1\(([^()]*)\)", mux.group(0))
-    if pin:
-        pins.append(re.search(re.escape(pin.group(0)), text[mux.start():]).span())
-        pins[-1] = (mux.start() + pins[-1][0], mux.start() + pins[-1][1], pin.group(1))
+pins = list(re.finditer(r"\.SI\(([^()]*)\)", text))
 if len(pins) < 2:
-    sys.exit(f"no two scan multiplexers in the netlist of {database}")
+    sys.exit(f"no two SI pins in the netlist of {database}")
 first, second = pins[0], pins[len(pins) // 2]
-target.write_text(text[:first[0]] + f".B1({second[2]})" + text[first[1]:second[0]] + f".B1({first[2]})"
-                  + text[second[1]:])
-print(f"{target}: scan input nets {first[2]} and {second[2]} swapped")
+target.write_text(text[:first.start()] + second.group(0) + text[first.end():second.start()] + first.group(0)
+                  + text[second.end():])
+print(f"{target}: SI nets {first.group(1)} and {second.group(1)} swapped")
