@@ -180,6 +180,17 @@ tree the clocks are ideal.
      - 0
      - router: 14,872 violations after iteration 1
      - 98,910, 14,362 um2; hold buffers 2.30%
+   * - `scan_mux`_ (run L)
+     - e3011b3 (RTL), 8c103c1 (flow; probe 5387147)
+     - scan multiplexer (AO22) and DFFHQN in place of SDFH; rebuild to ``10_hold``, a
+       route probe on ``9_cts``, then the detailed route, stopped in iteration 1; the
+       flow returned to SDFH (2cbe383)
+     - -23.0 after hold with routed estimates
+     - -97.9
+     - FF +12.1
+     - 0
+     - probe on ``9_cts``: 70,627 after iteration 0; route: 69,937 after iteration 0
+     - 114,319, 15,331 um2; hold buffers 1.77%
    * - `b0_trial`_
      - d4676fd (RTL), 40d163f (flow)
      - B0 ECO to global route; detailed route stopped at 12 GB
@@ -210,7 +221,8 @@ database, sign-off and own checks are in `route_signoff_j`_, its ECO on the rout
 database in `eco_signoff_j`_, and run K, the reset-synchronizer RTL with the free-clock branches
 kept within 40 um, to global route in `front_k`_, and its rebuild on a new machine with
 the first iterations of its detailed route, and the ECO's route in a session of its own,
-in `route_k`_.
+in `route_k`_. Run L, the same RTL with a scan multiplexer in place of the kit's scan
+flop, with a route probe on its clock-tree database, is in `scan_mux`_.
 
 Testbench runs that changed the design are recorded too: `bench_bank_priority`_ and
 `bench_credits`_, and the mutant and coverage runs in `bench_mutants`_. The own check that
@@ -245,3 +257,4 @@ takes the unit gates' enables from registers, for nested gates, in `rtl_gating`_
 .. _eco_signoff_j: eco_signoff_j.rst
 .. _front_k: front_k.rst
 .. _route_k: route_k.rst
+.. _scan_mux: scan_mux.rst
