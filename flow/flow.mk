@@ -10,9 +10,11 @@ SIGNOFF_CONFIG ?= signoff/sylvanite_sb.toml
 FLOORPLAN_SETTINGS ?= flow/settings.tcl
 
 # Results repeat exactly only at one thread count, so every recorded run uses 8, and
-# the detailed route, which runs alone, 12.
+# the detailed route, which runs alone, 14 of the machine's 15 cores. The router's peak
+# memory hardly follows its threads (32.9 GB at 8, 34.2 GB at 12 in its first iteration).
+# Runs to K routed on 12.
 FLOW_THREADS   ?= 8
-DRT_THREADS    ?= 12
+DRT_THREADS    ?= 14
 
 # The platform's list plus the flops that have no scan twin. It must stand on make's
 # command line, because the platform sets the variable itself.
