@@ -13,7 +13,6 @@ source flow/settings.tcl
 source flow/corners.tcl
 if {"typ" in $corner_names} { source flow/typical.tcl }
 set reports $::env(FLOW_DIR)/reports
-source flow/route_layers.tcl
 
 # PARASITICS
 # The resizer times the nets it changes only with a source of estimates of its own, which
@@ -41,6 +40,8 @@ proc eco_parasitics {} {
 # DATABASE AND CONSTRAINTS
 source flow/load_routed.tcl
 lassign [load_routed_stage $::env(FLOW_DIR)/$eco_input.odb eco_parasitics] picked estimated
+# The layers' derating needs the technology, which comes with the database.
+source flow/route_layers.tcl
 
 set before {}
 foreach corner $corner_names {
