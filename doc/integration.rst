@@ -292,15 +292,16 @@ Open items
 The README (Closed and open) and the pending list of the sign-off configuration
 (``signoff/pending``) give the figures.
 
-- idle power on the routed database with its parasitics (14.36% before routing without
-  parasitics, against the 15% bound, runs, tree_share, run I)
-- core-domain clock skew on the routed database (49.2 ps at SS and 59.6 ps at FF before
-  routing, runs, tree_share, run I)
-- detailed routing, ECO, fill, GDS, views and sign-off of the current RTL, and the
-  router's run time (a detailed route of run G was stopped after three iterations with
-  18,917 violations, runs, route_split)
-- setup in func at SS, and hold in func at FF and in shift at every corner
-- max slew, and clock-pin slew at TT, first-pass misses not yet measured on the current RTL
-- port buffers, in the flow but not yet checked by sign-off
-- DRC rule M6.W.2, and the M7 straps that replace the stacks, not yet checked by DRC
-- B0 fill, GDS, views and sign-off
+- no routed database of the current RTL (commit e3011b3) has been signed. The figures
+  below are those of run J, the previous RTL (commit 4f2f994), routed and signed without
+  ECO (runs, route_signoff_j), unless they name another run
+- setup in func at SS (-68.1 ps), hold in func at FF (-9.8 ps) and in shift (-13.4 ps at
+  FF, at the AXI4-Lite inputs)
+- max slew at SS (112 pins over 150 ps), port-register skew at FF (60.9 ps against
+  55.6 ps) and register skew at SS (81.5 ps against 80 ps, own script)
+- the detailed route's leftovers (62 violations, two of them shorts, which LVS fails)
+- idle power, 14.25% on run J's routed database with its parasitics, against 15%, to be
+  measured again on the current RTL
+- the ECO on a routed database of the current RTL, fill, GDS, views and sign-off, and the
+  router's run time (about 4 h to iteration 10 on run J; runs, route_pin_access)
+- B0 on a routed database of the current RTL: fill, GDS, views and sign-off
