@@ -191,6 +191,16 @@ tree the clocks are ideal.
      - 0
      - probe on ``9_cts``: 70,627 after iteration 0; route: 69,937 after iteration 0
      - 114,319, 15,331 um2; hold buffers 1.77%
+   * - `route_m`_ (run M)
+     - e3011b3 (RTL), cb65d78 (flow)
+     - run K's flow rebuilt to ``10_hold``, then the detailed route on 14 threads, stopped
+       with the session in iteration 5
+     - -26.1 after hold with routed estimates (the same as route_k)
+     - -211.4
+     - FF +5.5
+     - 0
+     - router: 292 violations after iteration 4; stopped with the session in iteration 5
+     - 98,910, 14,362 um2; hold buffers 2.30%
    * - `b0_trial`_
      - d4676fd (RTL), 40d163f (flow)
      - B0 ECO to global route; detailed route stopped at 12 GB
@@ -222,7 +232,9 @@ database in `eco_signoff_j`_, and run K, the reset-synchronizer RTL with the fre
 kept within 40 um, to global route in `front_k`_, and its rebuild on a new machine with
 the first iterations of its detailed route, and the ECO's route in a session of its own,
 in `route_k`_. Run L, the same RTL with a scan multiplexer in place of the kit's scan
-flop, with a route probe on its clock-tree database, is in `scan_mux`_.
+flop, with a route probe on its clock-tree database, is in `scan_mux`_. Run M, run K's
+flow rebuilt with its detailed route on 14 threads, and the sessions after the detailed
+route tried on run L's first-iteration route, is in `route_m`_.
 
 Testbench runs that changed the design are recorded too: `bench_bank_priority`_ and
 `bench_credits`_, and the mutant and coverage runs in `bench_mutants`_. The own check that
@@ -258,3 +270,4 @@ takes the unit gates' enables from registers, for nested gates, in `rtl_gating`_
 .. _front_k: front_k.rst
 .. _route_k: route_k.rst
 .. _scan_mux: scan_mux.rst
+.. _route_m: route_m.rst

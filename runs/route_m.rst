@@ -40,7 +40,34 @@ Detailed route
 --------------
 
 The detailed route started at 08:07 on 14 threads (``flow/detail_route.tcl``, to iteration
-10, with a snapshot after each iteration).
+10, with a snapshot after each iteration). Its own lines, against run K on 12 threads
+(`route_k <route_k.rst>`_) and run J on 12 (`route_pin_access <route_pin_access.rst>`_)::
+
+  iteration 0: Number of violations = 63582.  cpu time = 07:31:33, elapsed time = 00:33:51, peak = 33242.47 (MB)
+  iteration 1: Number of violations = 14872.  cpu time = 14:17:00, elapsed time = 01:03:37, peak = 37107.77 (MB)
+  iteration 2: Number of violations = 13029.  cpu time = 13:47:00, elapsed time = 01:01:31
+  iteration 3: Number of violations = 1453.   cpu time = 09:13:20, elapsed time = 00:41:12
+  iteration 4: Number of violations = 292.    cpu time = 03:44:23, elapsed time = 00:17:26
+
+The first two counts are run K's to the digit, so the thread count did not change the
+route; iteration 0 took 34 min against 50, iteration 1 64 against 70. Run J's route, on
+the previous RTL, stood at 14,304, 1,801 and 401 after iterations 2 to 4 (52, 39 and 19
+min).
+The table after iteration 3::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     M6
+  CutSpcTbl            0      0      0      0     27      0      2      0      0
+  EOL                  0     46      0     10      0      4      0      1      0
+  Metal Spacing       26    382      0    298      0     45      0      5      1
+  Recheck              0     17      0     24      0      7      0      0      0
+  Short                0     88      1     54      0     34      0      0      0
+  eolKeepOut           0    315      0     34      0     26      0      6      0
+
+Iterations 0 to 4 took 3 h 38 min. The route was still running, in iteration 5, when the
+session had to end, about 5 h 50 min after the rebuild began, so it stops with the session.
+Its snapshots from iterations 2 to 4 stay in the build folder: a new start of the stage,
+with the same inputs, resumes from the newest of them (``flow/detail_route.tcl``), if the
+machine and its cache are kept.
 
 The routed-database sessions on run L's first-iteration route
 -------------------------------------------------------------
