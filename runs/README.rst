@@ -193,13 +193,13 @@ tree the clocks are ideal.
      - 114,319, 15,331 um2; hold buffers 1.77%
    * - `route_m`_ (run M)
      - e3011b3 (RTL), cb65d78 (flow)
-     - run K's flow rebuilt to ``10_hold``, then the detailed route on 14 threads, stopped
-       with the session in iteration 5
+     - run K's flow rebuilt to ``10_hold``, then the detailed route on 14 threads to
+       iteration 10 (setup at SS -32.1 ps after it)
      - -26.1 after hold with routed estimates (the same as route_k)
      - -211.4
      - FF +5.5
      - 0
-     - router: 292 violations after iteration 4; stopped with the session in iteration 5
+     - router: 69 violations after iteration 10
      - 98,910, 14,362 um2; hold buffers 2.30%
    * - `b0_trial`_
      - d4676fd (RTL), 40d163f (flow)

@@ -63,10 +63,12 @@ The table after iteration 3::
   Short                0     88      1     54      0     34      0      0      0
   eolKeepOut           0    315      0     34      0     26      0      6      0
 
-Iterations 0 to 4 took 3 h 38 min. The route was still running, in iteration 5, when the
-session had to end, about 5 h 50 min after the rebuild began, so it stops with the session.
-Its snapshots from iterations 2 to 4 stay in the build folder: a new start of the stage,
-with the same inputs, resumes from the newest of them (``flow/detail_route.tcl``), if the
+Iterations 5 to 10 left 106, 81, 73, 71, 71 and 69 violations, about 4 min each. The
+stage ended after iteration 10 in 15,205 s (4 h 13 min) and wrote ``build/flow/11_drt.odb``
+and its SPEF; its summary: setup at SS -32.1 ps, TNS -1,134.5 ps, hold at SS +12.1 ps, 69
+router violations, no antenna violation, 98,910 cells. The session had to end then, so the
+ECO, fill, GDS, sign-off, the own checks, b0-room, B0 and the views were not run; the
+routed database stays in the build folder, where the ECO's stages can start from it if the
 machine and its cache are kept.
 
 The routed-database sessions on run L's first-iteration route
@@ -131,4 +133,4 @@ netlist, which the multiplexer does not touch, it found:
 - the bench, coverage, mutants, equivalence, power, gate-level simulation, SDC,
   exceptions, constraints, grid and macros groups passed.
 
-Not run on run M: the ECO, fill, GDS, sign-off, the own checks, B0 and the views.
+Not run on run M: the ECO, fill, GDS, sign-off, the own checks, b0-room, B0 and the views.
