@@ -98,6 +98,7 @@ module sb_l2_alloc #(
   logic [33:0]          pick_line;
   logic                 pick_rehome;
   logic [PORTS-1:0]     next_mask;
+  logic                 ways_ok;  // from the set check below
 
   always_comb begin
     busy = '0;
@@ -132,25 +133,37 @@ module sb_l2_alloc #(
     end
   end
 
+  // A candidate refused only for want of a credit, or because a refetch went first,
+  // keeps its turn: it stays the candidate and is judged again, because those refusals
+  // apply to every port. A candidate refused for its set gives up its turn. A record
+  // candidate whose port's head is evicted in this cycle gives up its turn as well, so
+  // that the evicted head is offered before the record.
+  logic keep;
+  logic load;
+
+  assign keep = candidate_valid && ways_ok && !(credit_held && !refetch_ready)
+                && !(evict_valid && evict_slot[7:5] == candidate_port && !candidate_rehome);
+  assign load = |eligible && !keep;
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       candidate_valid <= 1'b0;
     end
     else begin
-      candidate_valid <= |eligible;
+      candidate_valid <= keep || |eligible;
     end
   end
 
   // Reset is part of the enable, because synthesis gates no register whose reset
   // overrides its enable.
   always_ff @(posedge clk) begin
-    if (core_reset || |eligible) begin
+    if (core_reset || load) begin
       priority_mask <= core_reset ? '1 : next_mask;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (|eligible) begin
+    if (load) begin
       candidate_port <= pick_port;
       candidate_set <= set_index(pick_line);
       candidate_rehome <= pick_rehome;
@@ -163,7 +176,6 @@ module sb_l2_alloc #(
   logic [WAYS-1:0]     free;
   logic [WAY_BITS:0]   free_count;
   logic [WAY_BITS-1:0] free_way;
-  logic                ways_ok;
 
   assign alloc_query_set = candidate_set;
 
