@@ -128,7 +128,9 @@ puts "gates split by place: $split_gates, new gates: $new_gates"
 # The builder puts the 400 register clock gates on a tree of their own. Its stock
 # clusters of 4 gates up to 84 um across gave 50 ps of skew at FF between neighbouring
 # flops, and most of that reached the scan chains as hold misses. Clusters of up to 10
-# gates within 20 um, and SLVT buffers, cut the hold that repair must add by a third.
+# gates within 20 um cut the hold that repair must add by a third. The tree is built
+# from LVT buffers (clock_buffer in flow/settings.tcl); those below a clock gate are
+# then swapped to RVT (GATED SUBTREES IN RVT).
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
   -sink_clustering_enable -macro_clustering_size 10 -macro_clustering_max_diameter 20 \
