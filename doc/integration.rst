@@ -116,9 +116,10 @@ synchronizer stage to 1.111 ns and sets no hold check on it.
   streams, snoops and fills go on. It must be the reset of the AXI4-Lite master as well.
 
 ``rst_n`` must be the same reset that the L2 uses for its end of the request, fill and
-snoop channels, as ARESETn is for an AXI interface. While it is low nothing crosses in
-either direction. The L2 directory must drop the block as a sharer of every line when
-``rst_n`` is asserted, and both ends forget the fills and acknowledges owed before it.
+snoop channels, as ARESETn is for an AXI interface. The block's channels stay live until
+its synchronized reset takes effect, so the L2 must ignore what the block sends from the
+fall of ``rst_n`` on, and its directory may drop the block as a sharer only once it has
+sampled ``l2_link_ready`` low (interface note, Core-domain reset).
 
 ``l2_link_ready`` is a core-domain register that is cleared while the synchronized reset
 is high and set otherwise. It falls at the ``clk`` edge after the synchronized reset rises,

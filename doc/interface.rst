@@ -65,8 +65,11 @@ channel has no ready, so a core asks only for what it can take. A response with
 and the port delivers the same element later. Over any stream the unsquashed responses are
 the stream's elements, in order, each exactly once.
 
-A port holds at most four requests that have not yet been sent to a bank. ``req_ready`` is
-low while four are waiting and while the core domain is in reset.
+A port holds at most four requests whose elements have not yet entered its bank request
+register, and one more element can wait there for its line. A squash can move that element
+back, so that five briefly wait. ``req_ready`` is low while four or more are waiting and
+while the core domain is in reset. A core may lower ``req_valid`` before the request is
+taken.
 
 A request waits while the element it asks for is not in the buffer, for example before the
 port's next stream is started or while a line is being fetched again after a snoop.
@@ -95,13 +98,16 @@ returns one credit for each request when it no longer needs the request's storag
 every two cycles the L2 must grant enough credits to cover its round trip and its own
 queueing: at least 48 for a latency of up to 40 cycles (specification, Sizes and margins).
 
-The L2 answers a request that it samples after presenting a snoop with data no older than
-that snoop's write.
+A request that the L2 samples at a later edge than the first one at which a snoop is
+presented must be answered with data no older than that snoop's write. A request sampled at
+that edge may be answered with either data.
 
 Each request is answered by exactly one fill of two beats on consecutive edges, beat 0
 first, both naming the request's slot. Fills may return in any order, and a line's beat 0
 may follow the previous line's beat 1 on the next edge, so at most one line arrives every
-two cycles. The fill channel never stalls. The buffer never has two requests in flight for one slot.
+two cycles. The fill channel never stalls. The buffer never has two requests in flight for
+one slot. The L2 sends every fill and returns every credit without waiting for a snoop
+acknowledge.
 
 Snoop (north edge)
 ~~~~~~~~~~~~~~~~~~
@@ -120,10 +126,11 @@ port              dir width description
 Every accepted snoop is acknowledged exactly once, in acceptance order. When the
 acknowledge is seen, the buffer holds no copy of the line that a later response could
 deliver: every copy has been dropped, and every element of the line that reaches a core in
-or after the acknowledge's cycle carries squash. Without contention the acknowledge comes 5
-edges after the accepting edge. ``snp_ready`` is low while the snoop queue is full, which
-it becomes while the refetch queues are too full to take another hit, and while the core
-domain is in reset.
+or after the acknowledge's cycle carries squash. Without contention from earlier snoops,
+their refetches or a head eviction (see `Accesses that meet`_, a full set against a waiting
+core), the acknowledge comes 5 edges after the accepting edge. A head eviction adds at most
+one edge. ``snp_ready`` is low while the snoop queue is full, which it becomes while the
+refetch queues are too full to take another hit, and while the core domain is in reset.
 
 AXI4-Lite (west edge)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -152,19 +159,23 @@ port                dir width description
 ``axil_rresp``      out 2     0 OKAY, 2 SLVERR
 =================== === ===== ===========================================================
 
-The register block takes one write and one read at a time. A write reaches the descriptor
-table two ``axil_clk`` edges after its handshake and ``bvalid`` follows one edge later. A
-read answers two edges after its handshake. It raises ``awready`` and
+The register block takes one write and one read at a time. It raises ``awready`` and
 ``wready`` together, in the same cycle, once both ``awvalid`` and ``wvalid`` are high and no
-write response is waiting. The write takes effect before ``bvalid`` is raised. ``arready``
-is raised when no read response is waiting. Addresses are word aligned, and bits 1:0 are
-ignored.
+write response is waiting. ``arready`` is raised when no read response is waiting.
+Addresses are word aligned, and bits 1:0 are ignored.
+
+A write to a core-domain register (counters and descriptors) reaches it two ``axil_clk``
+edges after its handshake, and ``bvalid`` follows one edge later. A write that the register
+block refuses itself (``wstrb`` other than 4'hf, a read-only or unmapped address, or the
+core domain in reset) is answered two edges after its handshake. A read is answered two
+edges after its handshake.
 
 Registers
 ---------
 
 All registers are 32 bits. Descriptor ``d`` (0 to ``NUM_DESC`` - 1) has its registers at
-``0x100 + 0x20 * d``. ``NUM_DESC`` is 12.
+``0x100 + 0x20 * d``. ``NUM_DESC`` is 12. Bits that the tables do not list read 0, and
+offsets that they do not list are unmapped.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -174,18 +185,23 @@ offset name           type description
 ====== ============== ==== ===================================================================
 0x000  ``ID``         RO   0x5342_0100
 0x004  ``CONFIG``     RO   [7:0] ``NUM_DESC``, [15:8] ports (8), [23:16] credits now held
-0x008  ``STATUS``     RO   [0] core domain out of reset, [1] snoop queue empty, [2] no L2
-                           request outstanding
+0x008  ``STATUS``     RO   [0] core domain out of reset, [1] snoop queue and pipeline empty
+                           (0 also while a head eviction probes a set), [2] no L2 request
+                           outstanding
 0x00C  ``ACTIVE``     RO   bit ``d`` is 1 while descriptor ``d`` is active
 0x010  ``SNOOPS``     RW0  snoops accepted
-0x014  ``SNOOP_HITS`` RW0  snoops that dropped at least one line copy
-0x018  ``REFETCHES``  RW0  refetch requests sent
+0x014  ``SNOOP_HITS`` RW0  snoops that queued a refetch: a hit on a VALID copy, or on one
+                           being fetched that no earlier snoop had marked stale
+0x018  ``REFETCHES``  RW0  refetch requests sent after snoops (the second request of an
+                           evicted head is not counted)
 0x01C  ``FILLS``      RW0  lines written into the banks
 ====== ============== ==== ===================================================================
 
 RW0 counters count up by one per event, wrap at 2^32, and are cleared by any write. A
 write that meets an event in the same cycle clears the counter, and the event is not
-counted. The core-domain reset clears them, and every descriptor register, to 0.
+counted. The core-domain reset clears them, and every descriptor register, to 0. From the
+edge after ``l2_link_ready`` falls until the reset ends, STATUS reads 6 and the CONFIG
+credit field reads 0.
 
 Descriptor registers
 ~~~~~~~~~~~~~~~~~~~~
@@ -206,7 +222,8 @@ Element ``i`` of a stream (0 <= i < ``COUNT``) is the 8-byte word at ``BASE + i 
 modulo 2^40. A write of CTRL with bit 31 set starts the descriptor on the port that the
 same write names. The start is refused with SLVERR, and nothing changes, if the descriptor is
 already active, if ``COUNT`` is 0, or if ``STRIDE`` bits 31:3 are 0. A descriptor stays
-active until its last element has been delivered unsquashed to its core.
+active until its last element has been delivered unsquashed to its core. Descriptor
+registers keep what was written while the descriptor is active and after it completes.
 
 The streams of one port run one at a time, in the order in which they were started, both
 for prefetch and for delivery. The first line of a stream is requested only after the last
@@ -267,17 +284,23 @@ Core-domain reset (``rst_n``)
 
 The core domain is every unit but the register block. Its reset clears the descriptor table
 (every stream ends), the line slots and tags, the snoop queue and pipeline, the refetch
-queues, the credit counter, the fill path and the core ports' requests. ``req_ready``,
-``snp_ready``, ``rsp_valid``, ``snp_ack_valid``, ``l2_req_valid`` and ``l2_link_ready`` are
-low while it is in effect.
+queues, the credit counter, the fill path and the core ports' requests.
+
+Because the reset is synchronized (see `Clocks and resets`_), the buffer's channels stay
+live until it takes effect. Until then the buffer can send requests and acknowledges, take
+snoops, fills, credits and core requests, and deliver elements. One edge later the reset
+clears the core domain. From that edge ``l2_link_ready``, ``req_ready``, ``snp_ready``,
+``rsp_valid``, ``snp_ack_valid`` and ``l2_req_valid`` are low, and ``l2_link_ready`` and
+the two readies rise again one edge after the reset ends.
 
 ``rst_n`` is shared with the L2's end of the request, fill and snoop channels, as ARESETn is
-for an AXI interface. Both ends reset together. While ``rst_n`` is low nothing crosses in
-either direction: no request, fill, credit, snoop or acknowledge. The L2 directory drops the
-buffer as a sharer of every line, and every fill and acknowledge owed before the reset is
-forgotten on both sides. After the reset the buffer holds no credit. The L2 grants its
-credits again only once it has seen ``l2_link_ready`` high, so a credit can never be sent
-while the buffer's counter is still in reset, whichever end leaves reset first.
+for an AXI interface. The L2 ignores what the buffer sends from the fall of ``rst_n`` on.
+The L2 directory drops the buffer as a sharer only once it has sampled ``l2_link_ready``
+low, and until then it completes no remote write to a line that the buffer holds. Every
+fill and acknowledge owed before the reset is forgotten on both sides. After the reset the
+buffer holds no credit. The L2 grants its credits again only once it has seen
+``l2_link_ready`` high, so a credit can never be sent while the buffer's counter is still in
+reset, whichever end leaves reset first.
 
 A core whose request was accepted before the reset gets no response for it. The cores and
 their software must start their streams again.

@@ -189,12 +189,13 @@ The rotation is left out for strides under 64 bytes, because there it would move
 two at every line crossing. Without it, a stream at unit stride steps exactly one bank per
 element, across line crossings too, and a stream at 64 bytes or more also steps exactly one
 bank per element, since the slot advances by one and 32 is a multiple of 8. Ports that step
-one bank a cycle each and start on distinct banks never meet. Ports that start on the same
-bank meet once, one waits a cycle, and they never meet again. So eight ports with no fills
-and unit or large positive strides each take one element per cycle. A negative unit stride
-steps one bank back per element and meets forward streams repeatedly. Strides of 16 to 56
-bytes step several banks at once and can meet other streams. Neither case has a throughput
-guarantee.
+one bank a cycle each and start on distinct banks never meet. Where two ports start on the
+same bank, one waits until no port granted in the previous cycle wants that bank, up to
+seven cycles (see Bank schedule), and from then on no two ports meet. So eight ports with
+no fills and unit or large positive strides each take one element per cycle. A negative
+unit stride steps one bank back per element and meets forward streams repeatedly. Strides
+of 16 to 56 bytes step several banks at once and can meet other streams. Neither case has a
+throughput guarantee.
 
 Fill beat 0 carries words 0 to 3 and beat 1 words 4 to 7. Each beat goes through a 256-bit
 rotator to four distinct banks.
