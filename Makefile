@@ -15,7 +15,7 @@ help:
 	@echo "make ci-flow    synthesis to detailed placement, signoff --early and the floorplan check"
 	@echo "make ci         what CI runs: bench, coverage and mutants through signoff, then ci-flow"
 	@echo "make views      final database, GDS, LEF, netlists, SPEF, SDC and Liberty (build/flow/views)"
-	@echo "make signoff    rebuild to GDS and the views, then the whole signoff run and the own checks (hours)"
+	@echo "make signoff    rebuild A0 and B0 to GDS and their views, then signoff and the own checks on both (hours)"
 
 # FUNCTION
 bench:
@@ -38,11 +38,19 @@ ci:
 	@echo "ci: 2 passed, 0 failed"
 
 # SIGN-OFF
-# Outside CI. Both the command and the own checks run, and the target fails if either did.
+# Outside CI. A0 is built to its views, B0 on the A0 database just built, and then the
+# command and the own checks run on both levels. Every step runs, and the target fails if
+# any of them failed.
+B0_SIGNOFF_CONFIG := signoff/sylvanite_sb_b0.toml
+
 signoff: views
 	@status=0; \
+	$(MAKE) --no-print-directory b0-views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/sylvanite_sb || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_DB=build/flow/final.odb || status=1; \
+	signoff run $(B0_SIGNOFF_CONFIG) --out build/signoff/sylvanite_sb_b0 || status=1; \
+	$(MAKE) --no-print-directory checks-b0 || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: A0 or B0 failed a step above"; fi; \
 	exit $$status
 
 include flow/flow.mk
