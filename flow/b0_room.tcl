@@ -21,6 +21,7 @@ if {$room_corner ni {slow fast}} { error "b0_room: unknown corner $room_corner" 
 set ::env(FLOW_SDC) constraints/sylvanite_sb_b0_$room_mode.sdc
 set corner_names [list $room_corner]
 source flow/settings.tcl
+if {$room_mode eq "shift"} { source flow/shift_views.tcl }
 source flow/corners.tcl
 source flow/load_routed.tcl
 lassign [load_routed_stage $::env(ROOM_DB) {read_spef $::env(ROOM_SPEF)}] picked

@@ -12,11 +12,15 @@ if {![info exists corner_names]} { set corner_names {slow fast} }
 define_corners {*}$corner_names
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set lib_dates {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+# A shift-mode session names its own copies of the SEQ views in seq_lib_dir
+# (flow/shift_views.tcl).
+if {![info exists seq_lib_dir]} { set seq_lib_dir $lib_dir }
 foreach {corner process} {slow SS fast FF} {
   if {$corner ni $corner_names} continue
   foreach vt {LVT RVT SLVT} {
     dict for {group date} $lib_dates {
-      read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_${date}.lib*]
+      set dir [expr {$group eq "SEQ" ? $seq_lib_dir : $lib_dir}]
+      read_liberty -corner $corner [glob $dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_${date}.lib*]
     }
   }
   read_liberty -corner $corner $lib_dir/fakeram_256x64.lib

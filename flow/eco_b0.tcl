@@ -1,5 +1,6 @@
 set corner_names [list $b0_corner]
 source flow/settings.tcl
+if {$b0_mode eq "shift"} { source flow/shift_views.tcl }
 source flow/corners.tcl
 set_thread_count $::env(FLOW_THREADS)
 set reports $::env(FLOW_DIR)/reports

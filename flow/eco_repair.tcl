@@ -7,11 +7,10 @@
 if {![info exists eco_mode]} { set eco_mode func }
 if {![info exists eco_violations]} { set eco_violations 0 }
 if {$eco_mode eq "shift"} { set ::env(FLOW_SDC) constraints/sylvanite_sb_shift.sdc }
-if {![info exists eco_corners]} { set eco_corners [list $eco_corner] }
-set corner_names $eco_corners
+set corner_names [list $eco_corner]
 source flow/settings.tcl
+if {$eco_mode eq "shift"} { source flow/shift_views.tcl }
 source flow/corners.tcl
-if {"typ" in $corner_names} { source flow/typical.tcl }
 set reports $::env(FLOW_DIR)/reports
 
 # PARASITICS

@@ -131,8 +131,8 @@ cts: place
 	$(call stage,9_vt,flow/vt_recover.tcl,flow/corners.tcl $(FLOW_DIR)/9_repair.odb)
 	$(call stage,9_hold_fast,flow/hold_fast.tcl,flow/hold_repair.tcl flow/corners.tcl $(FLOW_DIR)/9_vt.odb)
 	$(call stage,9_hold_slow,flow/hold_slow.tcl,flow/hold_repair.tcl flow/corners.tcl $(FLOW_DIR)/9_hold_fast.odb)
-	$(call stage,9_shift_fast,flow/shift_fast.tcl,flow/hold_shift.tcl flow/corners.tcl $(FLOW_DIR)/9_hold_slow.odb)
-	$(call stage,9_shift_slow,flow/shift_slow.tcl,flow/hold_shift.tcl flow/corners.tcl $(FLOW_DIR)/9_shift_fast.odb)
+	$(call stage,9_shift_fast,flow/shift_fast.tcl,flow/hold_shift.tcl flow/shift_views.tcl flow/corners.tcl $(FLOW_DIR)/9_hold_slow.odb)
+	$(call stage,9_shift_slow,flow/shift_slow.tcl,flow/hold_shift.tcl flow/shift_views.tcl flow/corners.tcl $(FLOW_DIR)/9_shift_fast.odb)
 
 # ROUTING
 # Global route and hold repair on its wires, where routing ideas are judged, then the
@@ -177,7 +177,7 @@ endef
 # routed in detail in a session of their own (flow/eco_route.tcl).
 eco: route
 	$(call stage,11_eco_slow,flow/eco_slow.tcl,flow/eco_repair.tcl flow/load_routed.tcl flow/route_layers.tcl flow/corners.tcl $(FLOW_DIR)/11_drt.odb $(FLOW_DIR)/11_drt.spef)
-	$(call stage,11_eco_shift,flow/eco_shift.tcl,flow/eco_repair.tcl flow/load_routed.tcl flow/route_layers.tcl flow/corners.tcl flow/typical.tcl $(FLOW_DIR)/11_eco_slow.odb)
+	$(call stage,11_eco_shift,flow/eco_shift.tcl,flow/eco_repair.tcl flow/shift_views.tcl flow/load_routed.tcl flow/route_layers.tcl flow/corners.tcl $(FLOW_DIR)/11_eco_slow.odb)
 	$(call stage,11_eco_hold,flow/eco_fast.tcl,flow/eco_repair.tcl flow/load_routed.tcl flow/route_layers.tcl flow/corners.tcl $(FLOW_DIR)/11_eco_shift.odb)
 	$(call stage,11_eco,flow/eco_route.tcl,flow/corners.tcl $(FLOW_DIR)/11_eco_hold.odb,4)
 	$(call corner_report,11_eco,fast)
@@ -230,7 +230,7 @@ b0:
 	  $(A0_DIR)/final.odb $(A0_DIR)/final.spef)
 	$(call stage,11_eco_fast,flow/eco_b0_fast.tcl,flow/eco_b0.tcl flow/load_routed.tcl flow/route_layers.tcl flow/corners.tcl $(B0_SDC_FILES) \
 	  $(FLOW_DIR)/11_eco_slow.odb $(FLOW_DIR)/b0_setup_slack.txt)
-	$(call stage,11_eco_shift,flow/eco_b0_shift.tcl,flow/eco_b0.tcl flow/load_routed.tcl flow/route_layers.tcl flow/corners.tcl $(B0_SDC_FILES) \
+	$(call stage,11_eco_shift,flow/eco_b0_shift.tcl,flow/eco_b0.tcl flow/shift_views.tcl flow/load_routed.tcl flow/route_layers.tcl flow/corners.tcl $(B0_SDC_FILES) \
 	  $(FLOW_DIR)/11_eco_fast.odb $(FLOW_DIR)/b0_setup_slack.txt)
 	$(call stage,11_eco_setup,flow/eco_b0_setup.tcl,flow/eco_b0.tcl flow/load_routed.tcl flow/route_layers.tcl flow/corners.tcl $(B0_SDC_FILES) \
 	  $(FLOW_DIR)/11_eco_shift.odb)

@@ -5,6 +5,7 @@
 set ::env(FLOW_SDC) constraints/sylvanite_sb_shift.sdc
 set corner_names [list $hold_corner]
 source flow/settings.tcl
+source flow/shift_views.tcl
 source flow/corners.tcl
 load_clocked_stage $::env(FLOW_DIR)/$hold_input.odb
 set_wire_rc -clock -layer $clock_wire_layer

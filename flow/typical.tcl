@@ -1,7 +1,6 @@
 # TT CORNER
-# flow/corners.tcl reads SS and FF. A session that names typ among its corners reads the
-# TT views here, after corners.tcl: the shift ECO, whose port budgets then count from the
-# clock pin that sign-off picks with its three corners, and the TT timing view.
+# flow/corners.tcl reads SS and FF. The TT timing view names typ as its one corner and
+# reads the TT views here, after corners.tcl.
 if {"typ" ni $corner_names} { error "typical.tcl: typ is not among the corners $corner_names" }
 dict for {group date} $lib_dates {
   foreach vt {LVT RVT SLVT} {
