@@ -12,9 +12,9 @@ specification, Sizes and margins).
 Outline and layers
 ------------------
 
-The die is 223.99 x 149.31 um (3:2), and the core 220.75 x 147.15 um inside margins of
+The die is 224.05 x 149.31 um (3:2), and the core 220.81 x 147.15 um inside margins of
 1.62 um at the sides and 1.08 um at top and bottom. That is the outline of the RTL of
-commit 49296d4 (runs, tree_eviction). It follows the cells at synthesis, so an RTL change
+commit 4d47562 (runs, route_n). It follows the cells at synthesis, so an RTL change
 can move it. The eight data banks stand in a row across the middle, bank ``b`` above core
 port ``b``, and the four tag macros at the north-east, under the snoop pins.
 

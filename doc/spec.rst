@@ -257,7 +257,13 @@ sends the request and spends a credit.
 
 The allocator works in registered steps: it picks a port in one cycle, checks that port's
 set through ``alloc_query_set`` in the next, and presents the allocation from registers in
-the cycle after. A port is left out of the pick while it is the candidate or its allocation
+the cycle after. A candidate that is refused only for want of a credit, or because a
+refetch goes first, stays the candidate and is judged again in the next cycle, because
+those refusals apply to every port and must not cost it its turn. With the fill channel
+busy a credit comes back every second cycle, and a pick that moved on at every judgement
+would then always judge the same ports in the cycles without one. A candidate refused for
+its set gives up its turn, and so does a record whose port's head is evicted in that
+cycle, so that the head is offered first. A port is left out of the pick while it is the candidate or its allocation
 is presented, so one port is allocated at most once every three cycles, and all ports
 together once a cycle. A single port then gets at most a line every three cycles, which is
 more than one port at unit stride needs and more than the L2's one line every two cycles
@@ -787,9 +793,11 @@ Sizes and margins
   reset and test west.
 - Outline: the core is sized for 54% utilization of the cells and macros at synthesis, at
   3:2. The die is 3:2 too, so its margins are 1.5 times as wide at the sides as at top and
-  bottom: 1.62 um (30 sites) and 1.08 um (4 rows). With the eviction of an idle head, the
-  cells and macros at synthesis take 17,540 um2, so the core is 220.75 x 147.15 um and the
-  die 223.99 x 149.31 um (33,444 um2, under the 33,500 um2 goal). Margins of 2.43 and
+  bottom: 1.62 um (30 sites) and 1.08 um (4 rows). With the allocator's turn rule (4d47562),
+  the cells and macros at synthesis take 17,549 um2, so the core is 220.81 x 147.15 um and
+  the die 224.05 x 149.31 um (33,452 um2, under the 33,500 um2 goal). Row pieces narrower
+  than 5.724 um, an M5 strap pitch and one VDD and VSS strap pair, are dropped because
+  they can miss one supply's strap, so the strips beside the outer banks hold no cells. Margins of 2.43 and
   1.62 um would have given 33,930 um2.
 
 Verification
@@ -853,6 +861,12 @@ e3011b3 the core reset and ``gate_reset`` come from a register stage  sign-off c
         after the synchronizer's second stage, whose first stage fed  first stage fed two
         the copy as well (Resets)                                     flops (runs,
                                                                       route_signoff_j)
+4d47562 a candidate refused only for want of a credit, or because a   bench run
+        refetch went first, keeps its turn (Allocation)               ``steady_credits``:
+                                                                      four of eight ports
+                                                                      starved with a
+                                                                      credit every second
+                                                                      cycle
 ======= ============================================================= ====================
 
 B0 revision

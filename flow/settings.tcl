@@ -10,7 +10,7 @@ set bank_south_share 0.40  ;# rows south of the bank row, of all rows beside it
 set tag_channel      8.0   ;# between the pin edges of a tag pair
 set tag_top_gap      6.48  ;# core top to the tag macros, for the snoop pin registers
 set macro_halo       {1.08 0.54}  ;# x, y keep-out around every macro
-set row_min_width    2.16
+set row_min_width    5.724 ;# an M5 strap pitch and one VDD and VSS pair, so that every row piece meets both
 
 # PINS
 set pin_layer_vertical   M5
