@@ -52,15 +52,20 @@ module sb_tb_axil (
   bit      arready_before;
   int      first_reads;      // reads taken in the first cycle of arready after it rose
 
-  initial begin
+  initial restart();
+
+  // settings and state as at power-on
+  function automatic void restart();
     stall_pct      = 0;
     random_state   = random_start(100);
     tickets        = 0;
     first_reads    = 0;
     arready_before = 0;
     busy           = 0;
+    queue.delete();
+    results.delete();
     idle_pins();
-  end
+  endfunction
 
   // Bus cycles end at the clk edges that follow a cycle with axil_clk_en high.
   always @(negedge clk) begin

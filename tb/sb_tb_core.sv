@@ -18,14 +18,18 @@ module sb_tb_core #(
   bit     ready_before;
   int unsigned random_state;
 
-  initial begin
+  initial restart();
+
+  // state as at power-on
+  function automatic void restart();
     req_valid    = 0;
     tokens       = 0;
     next_allowed = 0;
     raised       = 0;
     ready_before = 0;
     random_state = random_start(PORT);
-  end
+    accepted.delete();
+  endfunction
 
   always @(negedge clk) begin
     #(STEP_DELAY);

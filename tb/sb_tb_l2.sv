@@ -26,6 +26,7 @@ module sb_tb_l2 (
   int latency_min;
   int latency_max;
   int line_gap;            // cycles between the beat 0s of two fills
+  bit credit_late;         // a fill's credit comes back on the edge after its beat 1
 
   // STATE
   entry_t queue [$];
@@ -39,11 +40,14 @@ module sb_tb_l2 (
   longint last_start;
   int     to_grant;
   int     to_return;
+  int     returning;       // credits of the beat 1 on the pins, when credit_late
   bit     link_seen;
   longint granted;
   longint requests;
   longint fills;
   longint last_request;
+  logic [33:0] last_line;                 // line and slot of the latest request
+  logic [7:0]  last_slot;
   longint request_cycle [logic [33:0]];   // cycle of the latest request of each line
   logic [7:0] request_slot [logic [33:0]]; // slot of the latest request of each line
   bit     credits_held;    // returned credits wait for release_credits
@@ -51,15 +55,23 @@ module sb_tb_l2 (
   longint starved_slots;   // free fill slots with no request ready to fill them
   int unsigned random_state;
 
-  initial begin
+  initial restart();
+
+  // settings and history as at power-on
+  function automatic void restart();
     credit_budget = 48;
     latency_min   = 16;
     latency_max   = 40;
     line_gap      = 2;
+    credit_late   = 0;
     random_state  = random_start(200);
     hold_next.delete();
+    last_fill.delete();
+    request_count.delete();
+    request_cycle.delete();
+    request_slot.delete();
     clear();
-  end
+  endfunction
 
   always @(negedge clk) begin
     #(STEP_DELAY);
@@ -75,6 +87,7 @@ module sb_tb_l2 (
     last_start    = -100;
     to_grant      = credit_budget;
     to_return     = 0;
+    returning     = 0;
     credits_held  = 0;
     to_release    = 0;
     link_seen     = 0;
@@ -82,6 +95,8 @@ module sb_tb_l2 (
     requests      = 0;
     fills         = 0;
     last_request  = cycle;
+    last_line     = '0;
+    last_slot     = '0;
     starved_slots = 0;
     credit        = 0;
     fill_valid    = 0;
@@ -153,7 +168,7 @@ module sb_tb_l2 (
   endfunction
 
   function automatic bit idle();
-    return queue.size() == 0 && !second_beat && to_return == 0 && to_grant == 0;
+    return queue.size() == 0 && !second_beat && to_return == 0 && returning == 0 && to_grant == 0;
   endfunction
 
   function automatic bit fill_seen(logic [33:0] line, output longint when);
@@ -172,11 +187,15 @@ module sb_tb_l2 (
     end
 
     if (link_ready) link_seen = 1;
+    to_return += returning;
+    returning  = 0;
 
     // request of this cycle
     if (req_valid) begin
       requests++;
       last_request = cycle;
+      last_line    = req_addr;
+      last_slot    = req_slot;
       if (requests > granted)
         fail($sformatf("l2_req: request for line %h slot %h without a credit (%0d requests, %0d credits)",
                        req_addr, req_slot, requests, granted));
@@ -208,7 +227,8 @@ module sb_tb_l2 (
       fill_data   = beat_data(current.line, 1, current.version);
       second_beat = 0;
       slot_busy[current.slot] = 0;
-      to_return++;
+      if (credit_late) returning++;
+      else to_return++;
     end else if (cycle - last_start >= line_gap) begin
       pick = -1;
       foreach (queue[i])

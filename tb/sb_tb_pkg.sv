@@ -143,6 +143,11 @@ package sb_tb_pkg;
     cycle  = 0;
     errors = 0;
     quiet  = 0;
+    restart_controls();
+  endfunction
+
+  // Memory and core controls as at power-on. The cycle count and the failures go on.
+  function automatic void restart_controls();
     line_version.delete();
     for (int p = 0; p < NUM_PORTS; p++) begin
       core_mode[p]         = CORE_HOLD;

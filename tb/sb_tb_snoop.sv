@@ -44,7 +44,10 @@ module sb_tb_snoop (
   longint     next_random;
   int unsigned random_state;
 
-  initial begin
+  initial restart();
+
+  // settings and state as at power-on
+  function automatic void restart();
     random_period    = 0;
     next_random      = 0;
     random_state     = random_start(300);
@@ -57,7 +60,7 @@ module sb_tb_snoop (
     first_takes      = 0;
     last_take        = -1;
     clear();
-  end
+  endfunction
 
   always @(negedge clk) begin
     #(STEP_DELAY);

@@ -195,6 +195,8 @@ module sylvanite_sb_tb;
     .rresp      (axil_rresp)
   );
 
+  event cores_restart;
+
   for (genvar p = 0; p < NUM_PORTS; p++) begin : gen_core
     sb_tb_core #(.PORT(p)) u_core (
       .clk        (clk),
@@ -205,6 +207,8 @@ module sylvanite_sb_tb;
       .rsp_data   (core_rsp_data[p]),
       .rsp_squash (core_rsp_squash[p])
     );
+
+    always @(cores_restart) u_core.restart();
   end
 
   // CLOCK
@@ -387,6 +391,33 @@ module sylvanite_sb_tb;
   endtask
 
   task automatic finish_run();
+    end_checks();
+    summary();
+  endtask
+
+  // A fresh power-on for another test in the same run, after which the L2 grants the given
+  // number of credits. Every model, the scoreboard and the core controls start over, and only
+  // the cycle count and the failures are kept. The reset starts in a cycle of the same bus
+  // clock phase as the first one, so the test sees exactly what it would see as a run of its own.
+  task automatic power_on_again(int credits = 48);
+    @(negedge clk);
+    while (cycle % 2 != 0) @(negedge clk);
+    rst_n      = 0;
+    axil_rst_n = 0;
+    watchdog   = 0;
+    u_l2.restart();
+    u_l2.credit_budget = credits;
+    u_snoop.restart();
+    u_axil.restart();
+    -> cores_restart;
+    sb_tb_pkg::restart_controls();
+    sb_tb_scoreboard::init();
+    test_random = random_start(400);
+    power_on_reset();
+  endtask
+
+  // Drained and idle, with the registers at their end-of-run values.
+  task automatic end_checks();
     longint squashes;
 
     u_snoop.random_period = 0;
@@ -405,7 +436,6 @@ module sylvanite_sb_tb;
     note($sformatf("run end: %0d elements, %0d squashed responses, %0d snoops acknowledged (worst %0d cycles), %0d fills since the last reset, worst element latency %0d cycles",
                    delivered_total(), squashes, u_snoop.acked, u_snoop.worst_ack, u_l2.fills,
                    sb_tb_scoreboard::worst_latency));
-    summary();
   endtask
 
   // WORKLOAD
@@ -711,7 +741,83 @@ module sylvanite_sb_tb;
       fail($sformatf("snp_ack: expected an acknowledge latency of 1 to 5 cycles, seen %0d", snoop_worst));
 
     core_set(0, CORE_EVERY);
-    finish_run();
+    end_checks();
+
+    // The bench is held to twelve runs, so the steady-credit test shares this short one,
+    // from a fresh power-on.
+    note("latency: done, steady credits follow after a power-on reset");
+    power_on_again();
+    steady_credits();
+    summary();
+  endtask
+
+  // STEADY CREDITS
+  // Eight unit-stride streams, every core asking in every cycle. Within about 1,000 cycles
+  // the fill channel carries a line in every second cycle, so a credit comes back in every
+  // second cycle and is spent at once. The allocator can then grant only in alternate
+  // cycles, and its round robin must still give every port an eighth of the lines.
+  //
+  // The full channel carries 4.0 elements a cycle, 0.5 for each port. In the window a port's
+  // count differs from its share of the fills only by its ring's change of level and the
+  // fills in flight at the window's edges, a few lines or under 0.02 elements a cycle. A port
+  // outside 0.4 to 0.6 has therefore lost or gained turns, and an aggregate under 3.9 means
+  // that the channel was not kept full.
+  localparam int     STEADY_COUNT  = 8192;  // not reached by the window's end even at 1.0 a cycle
+  localparam longint STEADY_SETTLE = 2048;
+  localparam longint STEADY_WINDOW = 4096;
+
+  task automatic steady_credits();
+    longint origin [NUM_PORTS];
+    longint start;
+    longint t0;
+    longint starved;
+    longint count;
+    longint total;
+    real    share;
+    real    slowest;
+    real    fastest;
+    real    aggregate;
+
+    // Credits come back on the edge after each fill's beat 1, one edge later than in the
+    // other tests. That sets which of the allocator's cycles has a credit.
+    watchdog = cycle + 30000;
+    u_l2.set_latency(16, 40);
+    u_l2.credit_late = 1;
+    cores(CORE_EVERY);
+    for (int p = 0; p < NUM_PORTS; p++) stream(p, p, 40'h00_1000_0000 * 40'(p + 1), 8, STEADY_COUNT);
+    start = cycle;
+    while (cycle < start + STEADY_SETTLE) @(negedge clk);
+
+    // window
+    t0      = cycle;
+    starved = u_l2.starved_slots;
+    for (int p = 0; p < NUM_PORTS; p++) origin[p] = sb_tb_scoreboard::delivered[p];
+    while (cycle < t0 + STEADY_WINDOW) @(negedge clk);
+
+    // shares
+    total   = 0;
+    slowest = 2.0;
+    fastest = 0.0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      count  = sb_tb_scoreboard::delivered[p] - origin[p];
+      total += count;
+      share  = real'(count) / real'(STEADY_WINDOW);
+      if (share < slowest) slowest = share;
+      if (share > fastest) fastest = share;
+      note($sformatf("steady credits: port %0d %0d elements in cycles %0d to %0d, %0.4f per cycle",
+                     p, count, t0, t0 + STEADY_WINDOW, share));
+      if (share < 0.4 || share > 0.6)
+        fail($sformatf("steady credits: port %0d read %0.4f elements per cycle, expected 0.4 to 0.6", p, share));
+    end
+    aggregate = real'(total) / real'(STEADY_WINDOW);
+    note($sformatf("steady credits: %0d free fill slots of the window found no request to serve",
+                   u_l2.starved_slots - starved));
+    $display("FIGURE steady_elements_per_cycle %0.4f", aggregate);
+    $display("FIGURE steady_slowest_port_elements_per_cycle %0.4f", slowest);
+    $display("FIGURE steady_fastest_port_elements_per_cycle %0.4f", fastest);
+    if (aggregate < 3.9)
+      fail($sformatf("steady credits: %0.4f elements per cycle in the window, expected at least 3.9", aggregate));
+    end_checks();
   endtask
 
   // SNOOP AT A LINE BOUNDARY
@@ -1888,12 +1994,152 @@ module sylvanite_sb_tb;
     cores(CORE_HOLD);
   endtask
 
+  // SCARCE CREDITS
+  // After a power-on with a budget of two credits the L2 keeps every returned credit back,
+  // and the test lets one out at a time, each once the buffer has spent the one before. A
+  // port refused only for want of a credit stays the candidate and is judged in every cycle,
+  // so its request follows the credit after a fixed number of cycles, whatever the cycle in
+  // which the credit comes. Credits go out 40 and 41 cycles after the latest request in turn,
+  // so a candidate judged only in every second cycle would show as a latency that changes.
+  //
+  // Port 0 alone sets that latency. It must not change while port 1's next line is refused
+  // for its set, because that port gives up its turn at once. Last, port 5's head is evicted
+  // while its next record waits for a credit, and port 5's next request must be the head.
+  localparam int SCARCE_BUDGET = 2;
+  localparam int SCARCE_GAP    = 40;
+
+  // Lets one returned credit go and waits for the request that spends it.
+  task automatic one_credit(int gap, output int latency, output logic [33:0] line, output logic [7:0] slot);
+    longint granted;
+    longint requests;
+    longint sent;
+
+    if (u_l2.buffer_credits() != 0)
+      fail($sformatf("scarce credits: the buffer holds %0d credits before the next is let out, expected none",
+                     u_l2.buffer_credits()));
+    while (cycle < u_l2.last_request + gap) @(negedge clk);
+    granted  = u_l2.granted;
+    requests = u_l2.requests;
+    u_l2.release_credits(1);
+    `WAIT_FOR(u_l2.granted > granted, 200, "a returned credit")
+    sent = cycle;
+    `WAIT_FOR(u_l2.requests > requests, 200, "the request that spends the credit")
+    latency = int'(cycle - sent);
+    line    = u_l2.last_line;
+    slot    = u_l2.last_slot;
+  endtask
+
+  // One credit for each of lines first to first + count - 1 of a port's stream, each to be
+  // spent on that line as many cycles after it goes out as the first credit of the test.
+  task automatic credit_lines(string name, int port, logic [39:0] base, longint stride, int first, int count,
+                              inout int expected);
+    logic [33:0] line;
+    logic [7:0]  slot;
+    int          latency;
+
+    for (int i = first; i < first + count; i++) begin
+      one_credit(SCARCE_GAP + i % 2, latency, line, slot);
+      if (expected < 0) expected = latency;
+      if (slot[7:5] != 3'(port) || line != line_of(base, stride, i))
+        fail($sformatf("scarce credits, %0s: expected port %0d's line %h, seen line %h for slot %h",
+                       name, port, line_of(base, stride, i), line, slot));
+      else if (latency != expected)
+        fail($sformatf("scarce credits, %0s: port %0d's line %h requested %0d cycles after its credit, expected %0d",
+                       name, port, line, latency, expected));
+    end
+  endtask
+
+  task automatic scarce_credits();
+    logic [39:0] alone;
+    logic [39:0] refused;
+    logic [39:0] held;
+    logic [39:0] head;
+    logic [39:0] waiter;
+    logic [33:0] line;
+    logic [7:0]  slot;
+    int          latency;
+    int          expected;
+    bit          home;
+
+    watchdog = cycle + 20000;
+    u_l2.set_latency(16, 16);
+    u_l2.hold_credits();
+    expected = -1;
+
+    // port 0 alone
+    alone = 40'h0d_0000_0000;
+    stream(0, 0, alone, 8, 8 * 12);
+    `WAIT_FOR(u_l2.requests == SCARCE_BUDGET, 200, "the requests of the budget")
+    credit_lines("port 0 alone", 0, alone, 64, SCARCE_BUDGET, 12 - SCARCE_BUDGET, expected);
+    note($sformatf("scarce credits: a waiting port's request follows its credit by %0d cycles", expected));
+
+    // Port 1's fourth line has three ways of its set taken and is not needed next.
+    refused = 40'h0d_1000_0a00;
+    stream(1, 1, refused, SET_STRIDE, 4);
+    cycles(16);
+    credit_lines("port 1's first lines", 1, refused, SET_STRIDE, 0, 3, expected);
+    stream(2, 0, alone + 40'(12 * 64), 8, 8 * 10);
+    cycles(16);
+    credit_lines("port 1 refused for its set", 0, alone, 64, 12, 10, expected);
+    if (u_l2.requests_of(line_of(refused, SET_STRIDE, 3)) != 0)
+      fail("scarce credits: port 1's fourth line was requested while three ways of its set were taken");
+
+    // Port 6 holds three ways of a set, the first line's fill held at the L2, and port 5's
+    // head takes the fourth. Port 5's fifth line then waits for a credit, and port 7 waits
+    // on the set.
+    held   = 40'h0d_2000_0c00;
+    head   = held + 40'h8_0000_0000;
+    waiter = held + 40'h10_0000_0000;
+    u_l2.hold(held[39:6], 1);
+    stream(6, 6, held, SET_STRIDE, 3);
+    cycles(16);
+    credit_lines("port 6's lines", 6, held, SET_STRIDE, 0, 3, expected);
+    stream(5, 5, head, 8, 8 * 16);
+    cycles(16);
+    credit_lines("port 5's first lines", 5, head, 64, 0, 4, expected);
+    stream(7, 7, waiter, SET_STRIDE, 2);
+    core_set(7, CORE_EVERY);
+    cycles(16);
+    credit_lines("port 5's waiting record", 5, head, 64, 4, 1, expected);
+
+    // Port 7 is judged while port 5's allocation is presented and finds its set full, so
+    // port 5's head is evicted within a few cycles.
+    cycles(64);
+    core_set(5, CORE_EVERY);
+    home = 0;
+    for (int k = 0; k < 12 && !home; k++) begin
+      one_credit(SCARCE_GAP, latency, line, slot);
+      if (slot[7:5] == 3'd5) begin
+        home = 1;
+        if (line != head[39:6])
+          fail($sformatf("scarce credits: port 5's line %h requested before its evicted head %h",
+                         line, head[39:6]));
+        else
+          note($sformatf("scarce credits: port 5's evicted head requested again, after %0d requests of other ports", k));
+      end
+    end
+    if (u_l2.requests_of(head[39:6]) != 2)
+      fail($sformatf("scarce credits: port 5's head %h fetched %0d times, expected twice after its eviction",
+                     head[39:6], u_l2.requests_of(head[39:6])));
+
+    u_l2.free_credits();
+    void'(u_l2.release_line(held[39:6], cycle + 1));
+    cores(CORE_EVERY);
+  endtask
+
   task automatic test_sets_five();
     watchdog = cycle + 20000;
     barrier_set("sets_five", 4);
     barrier_set("sets_eight", NUM_PORTS - 1);
     freed_way();
     only_victim();
+    end_checks();
+
+    // The bench is held to twelve runs, so the scarce-credit cases share this one, from a
+    // fresh power-on.
+    note("sets_five: done, scarce credits follow after a power-on reset");
+    power_on_again(SCARCE_BUDGET);
+    scarce_credits();
     finish_run();
   endtask
 
