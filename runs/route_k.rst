@@ -115,9 +115,11 @@ varied, and ``at_mean_arrival``'s choice printed:
   means. Shift hold by this timing: SS +30.4, TT +19.4, FF +13.8 ps.
 
 So neither the corners nor the order explains run J's 22 ps at these stages. The ECO
-sessions now read the extraction first and the SDC after it, as sign-off's timing has it
-when it picks, and the shift session loads TT as sign-off does; whether that meets
-sign-off's pin can only be seen once a routed database of this RTL is signed.
+sessions were changed to read the extraction first and the SDC after it, and the shift
+session to load TT beside SS and FF. That rested on a false premise: sign-off reads the
+SDC in one session for each mode and corner, with that corner's views and its own
+extraction alone. The cause, found later, is that the flow's shift sessions left every
+register behind a clock gate untimed (`route_n <route_n.rst>`_).
 
 The ECO's detailed route
 ------------------------
