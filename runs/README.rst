@@ -201,6 +201,16 @@ tree the clocks are ideal.
      - 0
      - router: 69 violations after iteration 10
      - 98,910, 14,362 um2; hold buffers 2.30%
+   * - `route_n`_ (run N)
+     - 4d47562 (RTL), 06609c8 (flow)
+     - the allocator's turn rule, rows of 5.724 um at least and shift-mode gate views,
+       rebuilt from synthesis to ``10_hold``, then the detailed route, stopped with the session
+     - -19.1 after hold with routed estimates
+     - -52.1
+     - FF +12.0
+     - 0
+     - router: 66,746 violations after iteration 0
+     - 99,156, 14,395 um2; hold buffers 2.59%
    * - `b0_trial`_
      - d4676fd (RTL), 40d163f (flow)
      - B0 ECO to global route; detailed route stopped at 12 GB
@@ -234,7 +244,9 @@ the first iterations of its detailed route, and the ECO's route in a session of 
 in `route_k`_. Run L, the same RTL with a scan multiplexer in place of the kit's scan
 flop, with a route probe on its clock-tree database, is in `scan_mux`_. Run M, run K's
 flow rebuilt with its detailed route on 14 threads, and the sessions after the detailed
-route tried on run L's first-iteration route, is in `route_m`_.
+route tried on run L's first-iteration route, is in `route_m`_. Run N, the allocator's
+turn rule with a floorplan that drops narrow row pieces and shift sessions that time the
+gated registers, is in `route_n`_.
 
 Testbench runs that changed the design are recorded too: `bench_bank_priority`_ and
 `bench_credits`_, and the mutant and coverage runs in `bench_mutants`_. The own check that
@@ -271,3 +283,4 @@ takes the unit gates' enables from registers, for nested gates, in `rtl_gating`_
 .. _route_k: route_k.rst
 .. _scan_mux: scan_mux.rst
 .. _route_m: route_m.rst
+.. _route_n: route_n.rst
