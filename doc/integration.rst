@@ -293,7 +293,7 @@ Open items
 The README (Closed and open) and the pending list of the sign-off configuration
 (``signoff/pending``) give the figures.
 
-- no routed database of the current RTL (commit e3011b3) has been signed. The figures
+- no routed database of the current RTL (commit 4d47562) has been signed. The figures
   below are those of run J, the previous RTL (commit 4f2f994), routed and signed without
   ECO (runs, route_signoff_j), unless they name another run
 - setup in func at SS (-68.1 ps), hold in func at FF (-9.8 ps) and in shift (-13.4 ps at
@@ -304,5 +304,8 @@ The README (Closed and open) and the pending list of the sign-off configuration
 - idle power, 14.25% on run J's routed database with its parasitics, against 15%, to be
   measured again on the current RTL
 - the ECO on a routed database of the current RTL, fill, GDS, views and sign-off, and the
-  router's run time (about 4 h to iteration 10 on run J; runs, route_pin_access)
+  router's run time (4 h 13 min to iteration 10 on run M; runs, route_m)
+- the allocator can request a port's next line ahead of its evicted head, when the
+  record is picked in the cycle in which the head is evicted (runs, route_n). The L2 sees
+  the head's request after that line's
 - B0 on a routed database of the current RTL: fill, GDS, views and sign-off
