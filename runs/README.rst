@@ -209,7 +209,7 @@ tree the clocks are ideal.
      - -52.1
      - FF +12.0
      - 0
-     - router: 66,746 violations after iteration 0
+     - router: 14,157 violations after iteration 2
      - 99,156, 14,395 um2; hold buffers 2.59%
    * - `b0_trial`_
      - d4676fd (RTL), 40d163f (flow)

@@ -120,7 +120,18 @@ Detailed route
 The route started at 00:58 on 14 threads. Its first iteration left 66,746 violations in
 55 min at a peak of 33.1 GB (run M: 63,582 in 34 min), while a CI run shared the machine
 for 21 of those minutes; 35,192 of them are on M2, 15,228 of those end-of-line keep-outs.
-The route was still running when this record was written.
+The second iteration left 15,494 violations in 69 min (peak 36.8 GB; run M: 14,872 in
+64 min), and the third 14,157 in 66 min (peak 37.0 GB; run M: 13,029 in 62 min). The
+session ended in the fourth iteration, with the snapshot after the third in
+``build/flow/11_drt_snapshots``, from which the stage resumes if that folder is kept.
+
+============ ================== ==================
+iteration    run N              run M
+============ ================== ==================
+0            66,746, 55 min     63,582, 34 min
+1            15,494, 69 min     14,872, 64 min
+2            14,157, 66 min     13,029, 62 min
+============ ================== ==================
 
 Not run
 -------
