@@ -39,13 +39,12 @@ set lines [list "attempt $::env(STAGE_ATTEMPT), nets freed at pins without acces
   "nets to route in detail: $unrouted"]
 
 # DETAILED ROUTE
-# The router keeps the wires of every net that has them through its first three
-# iterations, which route only the nets without wires, and then repairs violations
-# wherever they sit. It runs once a session.
+# One pass routes the nets without wires and keeps the wires of the rest; the repair
+# passes follow (flow/step_route.tcl). It runs once a session.
+source flow/step_route.tcl
 set_thread_count $::env(DRT_THREADS)
 set log $reports/${route_output}_route.log
-if {[catch {tee -file $log [list detailed_route -output_drc $reports/${route_output}_violations.rpt \
-    -droute_end_iter 10 -verbose 1]} message]} {
+if {[catch {tee -file $log [list step_route $reports/${route_output}_violations.rpt]} message]} {
   set f [open $log]
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $f]]
   close $f
@@ -56,6 +55,7 @@ if {[catch {tee -file $log [list detailed_route -output_drc $reports/${route_out
   puts "STAGE RETRY: pins without access: [lmap {- pin} $pins {set pin}]"
   error "detailed route: $message"
 }
+set lines [concat $lines $::step_route_lines]
 lappend lines "router violations: [detailed_route_num_drvs]" \
   "antenna violations: [check_antennas -report_file $reports/${route_output}_antennas.rpt]"
 if {![design_is_routed]} { error "nets are left unrouted" }
