@@ -12,28 +12,38 @@ set reports $::env(FLOW_DIR)/reports
 set drt_end_iter 10
 
 # SNAPSHOTS
-# The router writes the database after each iteration into the snapshot folder, which
-# holds the hash of the stage's inputs (STAGE_HASH, flow/flow.mk). A route stopped with
-# its session starts again from its newest whole snapshot with the same hash: the router
-# keeps the wires of a routed database, routes in its first three iterations only the
-# nets that have none, and then repairs the violations. Each start runs the schedule from
-# its first iteration again, so a snapshot from before iteration 2 is not resumed: its
-# restart would lose the router's two passes that rip up and route again every net.
+# The router writes the database after each iteration into the snapshot folder. A route
+# stopped with its session starts again from its newest whole snapshot of iteration 2 or
+# later, if the folder's key matches: the hash of 10_hold.odb, the router's thread count
+# and the last iteration, which decide the route up to the snapshot (this script's other
+# lines do not).
+#
+# A plain detailed_route from a snapshot is no resume. It runs the schedule from its first
+# iteration, whose first three passes then route only the nets without wires, about 47
+# minutes each at 14 threads here. Its pin access, run afresh around the wires that
+# stand, also differs from the first run's: from run N's snapshot after iteration 2
+# (14,157 violations, which drt::check_drc on a box of the snapshot agrees with) the
+# router counted 49,769 after its first pass, 31,707 of them M1 spacing against 200, and
+# stopped in its third on a scan input without an access point (DRT-1231). So a resume
+# reads the access points that the database holds (-no_pin_access), and runs a pass at a
+# time (flow/step_route.tcl): one pass that finds the violations, then the schedule's
+# repair passes after the snapshot's iteration.
 set snapshots $::env(FLOW_DIR)/11_drt_snapshots
 set start $::env(FLOW_DIR)/10_hold.odb
+set key "[lindex [exec sha256sum $start] 0] $::env(DRT_THREADS) $drt_end_iter"
 set resumed ""
-set hash_file $snapshots/hash
-if {[file exists $hash_file] && [string trim [exec cat $hash_file]] eq $::env(STAGE_HASH)} {
-  # Newest first. A snapshot cut short by a stop fails to load in a session of its own
-  # and is deleted.
-  set candidates [lsort -decreasing -command {apply {{a b} {
-    expr {[file mtime $a] - [file mtime $b]}
-  }}} [glob -nocomplain $snapshots/drt_iter*.odb $snapshots/resume.odb]]
-  set candidates [lmap candidate $candidates {
-    if {[regexp {drt_iter([01])\.odb$} $candidate]} continue
-    set candidate
-  }]
-  foreach candidate $candidates {
+set resumed_iter -1
+set key_file $snapshots/key
+if {[file exists $key_file] && [string trim [exec cat $key_file]] eq $key} {
+  # Newest iteration first. A snapshot cut short by a stop fails to load in a session of
+  # its own and is deleted.
+  set candidates {}
+  foreach candidate [glob -nocomplain $snapshots/drt_iter*.odb $snapshots/resume_iter*.odb] {
+    regexp {_iter(\d+)\.odb$} $candidate -> iteration
+    if {$iteration >= 2} { lappend candidates [list $iteration $candidate] }
+  }
+  foreach pair [lsort -integer -decreasing -index 0 $candidates] {
+    lassign $pair iteration candidate
     set probe $snapshots/probe.tcl
     set f [open $probe w]
     puts $f "read_db $candidate"
@@ -44,34 +54,45 @@ if {[file exists $hash_file] && [string trim [exec cat $hash_file]] eq $::env(ST
       continue
     }
     set resumed [file tail $candidate]
-    file rename -force $candidate $snapshots/resume.odb
+    set resumed_iter $iteration
+    file rename -force $candidate $snapshots/resume_iter$iteration.odb
     break
   }
-  foreach old [glob -nocomplain $snapshots/drt_iter*.odb] { file delete $old }
-  if {$resumed ne ""} { set start $snapshots/resume.odb }
+  foreach old [glob -nocomplain $snapshots/drt_iter*.odb $snapshots/resume_iter*.odb] {
+    if {$old ne "$snapshots/resume_iter$resumed_iter.odb"} { file delete $old }
+  }
+  if {$resumed ne ""} { set start $snapshots/resume_iter$resumed_iter.odb }
 }
 if {$resumed eq ""} {
   file delete -force $snapshots
   file mkdir $snapshots
-  set f [open $hash_file w]
-  puts $f $::env(STAGE_HASH)
+  set f [open $key_file w]
+  puts $f $key
   close $f
   puts "detailed route: starting from 10_hold"
 } else {
-  puts "detailed route: resuming from the snapshot $resumed"
+  puts "detailed route: resuming from the snapshot $resumed (iteration $resumed_iter)"
 }
 
 load_clocked_stage $start
 if {$resumed eq "" && ![grt::have_routes]} { error "10_hold.odb holds no global routes" }
 
 # DETAILED ROUTE
-# It runs alone, on DRT_THREADS threads (flow/flow.mk).
+# It runs alone, on DRT_THREADS threads (flow/flow.mk). A resumed route writes no
+# snapshots, so a stop sends it back to the same one.
 set_thread_count $::env(DRT_THREADS)
-detailed_route_debug -snapshot_dir $snapshots
-set_debug_level DRT snapshot 1
-detailed_route -output_drc $reports/11_drt_violations.rpt -drc_report_iter_step 10 \
-  -droute_end_iter $drt_end_iter -verbose 1
-set_debug_level DRT snapshot 0
+set resume_lines {}
+if {$resumed eq ""} {
+  detailed_route_debug -snapshot_dir $snapshots
+  set_debug_level DRT snapshot 1
+  detailed_route -output_drc $reports/11_drt_violations.rpt -drc_report_iter_step 10 \
+    -droute_end_iter $drt_end_iter -verbose 1
+  set_debug_level DRT snapshot 0
+} else {
+  source flow/step_route.tcl
+  step_route $reports/11_drt_violations.rpt [expr {$resumed_iter + 1}] -no_pin_access
+  set resume_lines $::step_route_lines
+}
 set violations [detailed_route_num_drvs]
 set antennas [check_antennas -report_file $reports/11_drt_antennas.rpt]
 if {![design_is_routed]} { error "nets are left unrouted" }
@@ -89,5 +110,7 @@ read_spef $::env(FLOW_DIR)/11_drt.spef
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {fanout cap slew} > $reports/11_drt_setup.rpt
 set lines [list "router violations: $violations" "antenna violations: $antennas"]
-if {$resumed ne ""} { lappend lines "resumed from the snapshot $resumed" }
+if {$resumed ne ""} {
+  set lines [concat $lines [list "resumed from the snapshot $resumed"] $resume_lines]
+}
 write_summary 11_drt $lines

@@ -44,7 +44,7 @@ set lines [list "attempt $::env(STAGE_ATTEMPT), nets freed at pins without acces
 source flow/step_route.tcl
 set_thread_count $::env(DRT_THREADS)
 set log $reports/${route_output}_route.log
-if {[catch {tee -file $log [list step_route $reports/${route_output}_violations.rpt]} message]} {
+if {[catch {tee -file $log [list step_route $reports/${route_output}_violations.rpt 3]} message]} {
   set f [open $log]
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $f]]
   close $f

@@ -76,7 +76,7 @@ define corner_report
 	fi
 endef
 
-.PHONY: synth floorplan place place-reports cts route-global route eco final views b0 b0-views ci-flow check-floorplan \
+.PHONY: synth floorplan place place-reports cts route-global route eco-repair eco final views b0 b0-views ci-flow check-floorplan \
   check-floorplan-demo layout-image route-probe b0-room
 
 # SYNTHESIS
@@ -143,7 +143,7 @@ route-global: cts
 	$(call corner_report,10_hold,slow)
 
 route: route-global
-	$(call stage,11_drt,flow/detail_route.tcl,flow/corners.tcl $(FLOW_DIR)/10_hold.odb)
+	$(call stage,11_drt,flow/detail_route.tcl,flow/step_route.tcl flow/corners.tcl $(FLOW_DIR)/10_hold.odb)
 	$(call corner_report,11_drt,fast)
 
 # FILL, DATABASE AND GDS
@@ -174,11 +174,14 @@ endef
 # ECO
 # Slew, setup and hold left after detailed routing are repaired on the routed database,
 # one corner and mode a session (flow/eco_repair.tcl), and the changed nets are then
-# routed in detail in a session of their own (flow/eco_route.tcl).
-eco: route
+# routed in detail in a session of their own (flow/eco_route.tcl). eco-repair runs the
+# repair sessions alone.
+eco-repair: route
 	$(call stage,11_eco_slow,flow/eco_slow.tcl,flow/eco_repair.tcl flow/load_routed.tcl flow/route_layers.tcl flow/corners.tcl $(FLOW_DIR)/11_drt.odb $(FLOW_DIR)/11_drt.spef)
 	$(call stage,11_eco_shift,flow/eco_shift.tcl,flow/eco_repair.tcl flow/shift_views.tcl flow/load_routed.tcl flow/route_layers.tcl flow/corners.tcl $(FLOW_DIR)/11_eco_slow.odb)
 	$(call stage,11_eco_hold,flow/eco_fast.tcl,flow/eco_repair.tcl flow/load_routed.tcl flow/route_layers.tcl flow/corners.tcl $(FLOW_DIR)/11_eco_shift.odb)
+
+eco: eco-repair
 	$(call stage,11_eco,flow/eco_route.tcl,flow/step_route.tcl flow/corners.tcl $(FLOW_DIR)/11_eco_hold.odb,4)
 	$(call corner_report,11_eco,fast)
 
