@@ -19,15 +19,16 @@ set drt_end_iter 10
 # lines do not).
 #
 # A plain detailed_route from a snapshot is no resume. It runs the schedule from its first
-# iteration, whose first three passes then route only the nets without wires, about 47
-# minutes each at 14 threads here. Its pin access, run afresh around the wires that
-# stand, also differs from the first run's: from run N's snapshot after iteration 2
-# (14,157 violations, which drt::check_drc on a box of the snapshot agrees with) the
-# router counted 49,769 after its first pass, 31,707 of them M1 spacing against 200, and
-# stopped in its third on a scan input without an access point (DRT-1231). So a resume
-# reads the access points that the database holds (-no_pin_access), and runs a pass at a
-# time (flow/step_route.tcl): one pass that finds the violations, then the schedule's
-# repair passes after the snapshot's iteration.
+# iteration, whose first three passes then route only the nets without wires, yet visit
+# every clip, about 47 minutes each at 14 threads here; from run N's snapshot after
+# iteration 2 it stopped in its third pass on DRT-1231 (a scan input without an access
+# point) after running its pin access afresh. So a resume reads the access points that
+# the database holds (-no_pin_access), and runs a pass at a time (flow/step_route.tcl):
+# one pass that finds the violations, then the schedule's repair passes after the
+# snapshot's iteration. That first pass counts far more violations than the snapshot's
+# wires hold (49,769 against 14,157 on run N, 31,707 of them M1 spacing; drt::check_drc
+# on a box of the snapshot agrees with the smaller figure), with or without a new pin
+# access, and the repair passes judge those places again.
 set snapshots $::env(FLOW_DIR)/11_drt_snapshots
 set start $::env(FLOW_DIR)/10_hold.odb
 set key "[lindex [exec sha256sum $start] 0] $::env(DRT_THREADS) $drt_end_iter"
