@@ -293,18 +293,18 @@ Open items
 The README (Closed and open) and the pending list of the sign-off configuration
 (``signoff/pending``) give the figures.
 
-- no routed database of the current RTL (commit 4d47562) has been signed. The figures
-  below are those of run J, the previous RTL (commit 4f2f994), routed and signed without
-  ECO (runs, route_signoff_j), unless they name another run
-- setup in func at SS (-68.1 ps), hold in func at FF (-9.8 ps) and in shift (-13.4 ps at
-  FF, at the AXI4-Lite inputs)
-- max slew at SS (112 pins over 150 ps), port-register skew at FF (60.9 ps against
-  55.6 ps) and register skew at SS (81.5 ps against 80 ps, own script)
-- the detailed route's leftovers (62 violations, two of them shorts, which LVS fails)
-- idle power, 14.25% on run J's routed database with its parasitics, against 15%, to be
-  measured again on the current RTL
-- the ECO on a routed database of the current RTL, fill, GDS, views and sign-off, and the
-  router's run time (4 h 13 min to iteration 10 on run M; runs, route_m)
+- run N's routed database of the current RTL (commit 4d47562) was signed without ECO
+  (SIGNOFF FAIL; runs, route_n), and the figures below are that run's
+- setup in func at SS (-43.5 ps), hold at FF in func and in shift (-6.8 ps, bank write
+  data into a data-bank macro); hold in shift at the AXI4-Lite inputs passes
+- max slew over 150 ps (46 pins at SS, 23 at TT and FF)
+- the detailed route's leftovers: six rule violations, three of them shorts (one between
+  two clock nets), which LVS fails
+- two tag macros read-clocked 94.5 and 90.3 ps before their latest feeding flops at SS,
+  against 80 ps (own script); register skew passes (70.3 ps)
+- idle power 14.84% against 15% (own script), with little room
+- the ECO on run N's routed database, its sign-off and views, and the router's run time
+  (over four hours from global route to iteration 10; runs, route_m and route_n)
 - the allocator can request a port's next line ahead of its evicted head, when the
   record is picked in the cycle in which the head is evicted (runs, route_n). The L2 sees
   the head's request after that line's

@@ -202,14 +202,15 @@ tree the clocks are ideal.
      - router: 69 violations after iteration 10
      - 98,910, 14,362 um2; hold buffers 2.30%
    * - `route_n`_ (run N)
-     - 4d47562 (RTL), 06609c8 (flow)
+     - 4d47562 (RTL), 06609c8 (flow), 76c36ba (resumed route)
      - the allocator's turn rule, rows of 5.724 um at least and shift-mode gate views,
-       rebuilt from synthesis to ``10_hold``, then the detailed route, stopped with the session
-     - -19.1 after hold with routed estimates
-     - -52.1
-     - FF +12.0
+       rebuilt from synthesis, the detailed route resumed from iteration 2, fill, GDS,
+       ``signoff`` without ECO (SIGNOFF FAIL)
+     - -43.5 by sign-off (-19.1 at ``10_hold``)
+     - -2,094
+     - FF -6.8 (sign-off)
      - 0
-     - router: 14,157 violations after iteration 2
+     - router: 59 violations after iteration 10; sign-off: 6 rule violations, 3 shorts
      - 99,156, 14,395 um2; hold buffers 2.59%
    * - `b0_trial`_
      - d4676fd (RTL), 40d163f (flow)
@@ -246,7 +247,8 @@ flop, with a route probe on its clock-tree database, is in `scan_mux`_. Run M, r
 flow rebuilt with its detailed route on 14 threads, and the sessions after the detailed
 route tried on run L's first-iteration route, is in `route_m`_. Run N, the allocator's
 turn rule with a floorplan that drops narrow row pieces and shift sessions that time the
-gated registers, is in `route_n`_.
+gated registers, with its route resumed a pass at a time and its sign-off without ECO, is
+in `route_n`_.
 
 Testbench runs that changed the design are recorded too: `bench_bank_priority`_ and
 `bench_credits`_, and the mutant and coverage runs in `bench_mutants`_. The own check that

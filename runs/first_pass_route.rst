@@ -71,7 +71,7 @@ Sign-off
 ``signoff run signoff/sylvanite_sb.toml --record -j 11`` on the final database, both modes,
 at SS, TT and FF, took 24 minutes and ended SIGNOFF FAIL: 23 checks passed, five failed,
 and frozen, antenna, rebuilt, levels and faults had nothing to judge. The figures went
-to ``runs/signoff.csv``.
+to ``runs/signoff.csv``; the sign-off of run N (`route_n <route_n.rst>`_) has since replaced them.
 
 ================ ======================================================================
 check            result

@@ -133,7 +133,151 @@ iteration    run N              run M
 2            14,157, 66 min     13,029, 62 min
 ============ ================== ==================
 
+Resuming the route
+------------------
+
+The next session found the machine and its build folder kept, and ran ``make route``
+again (flow of commit 0db8972). The stage took the snapshot after iteration 2 and ran a
+plain ``detailed_route`` on it, which starts the router's schedule at its first
+iteration again. The database then holds wires for every net, so the first three
+iterations routed only nets without wires, yet each still visited every clip of the die:
+
+============ ======================= ==============
+iteration    violations after it     time
+============ ======================= ==============
+0            49,769                  47 min 44 s
+1            49,768                  45 min 25 s
+2            stopped at 90%          29 min 17 s
+============ ======================= ==============
+
+Iteration 2 stopped on ``DRT-1231``: pin ``u_l2/u_alloc/alloc_slot[2]`` SI had no access
+point.
+
+The snapshot's own wires do not hold those violations. ``drt::check_drc`` on a 20 x 20
+um box of the snapshot, south of the bank row, found 167 (75 M2 end-of-line keep-outs,
+two on M1), which scales to about the 14,157 that the router counted after iteration 2.
+The router, by its first pass after the restart, counted 31,707 M1 spacing violations
+against 200, and 7,004 on M2 against 1,769. A second resume with the database's access
+points (``-no_pin_access``, below) counted the same 49,769, so the rise does not come
+from a new pin access; it comes from how a pass that routes none of a clip's nets
+judges their wires, and the repair passes judge those places again.
+
+Changes (commits b9ae643 and 76c36ba):
+
+- ``flow/step_route.tcl`` drives the router a pass at a time (``detailed_route
+  -single_step_dr``, ``drt::step_dr``, ``drt::step_end``): one pass with the schedule's
+  first-iteration arguments that routes only the nets without wires, then the
+  schedule's repair passes, iterations 3 to 10, with its own arguments.
+- A resumed route reads the access points that the database holds (``-no_pin_access``)
+  and runs that pass, then the repair passes after the snapshot's iteration. A route
+  from ``10_hold`` is unchanged.
+- The snapshots' key is the hash of ``10_hold.odb`` with the router's thread count and
+  last iteration, so that a change of the script's resume lines keeps them. For this
+  run the key file was written once by hand into the kept folder, and the snapshot was
+  renamed to ``resume_iter2.odb``, the name that the new script gives it.
+- The ECO's detailed route (``flow/eco_route.tcl``) uses the same passes. On the flow's
+  gcd example with five nets freed on its routed database, the freed nets routed, no
+  violation was left after one repair pass, and 424 of 430 untouched nets kept their
+  wires (a plain ``detailed_route``: 428). It has not run on this design.
+- ``make eco-repair`` runs the ECO's three repair sessions without their route.
+
+The resumed route (flow of commit 76c36ba, 14 threads):
+
+============ ======================= ============== ==================
+iteration    violations after it     time           run M
+============ ======================= ============== ==================
+scan pass    49,769                  36 min 50 s    --
+3            2,313                   45 min 44 s    1,453, 41 min
+4            455                     22 min 36 s    292, 17 min
+5            140                     8 min 55 s     106
+6            75                      4 min 28 s     81
+7            61                      3 min 36 s     73
+8            60                      3 min 10 s     71
+9            60                      3 min 8 s      71
+10           59                      2 min 19 s     69
+============ ======================= ============== ==================
+
+The stage took 7,979 s (2 h 13 min) and wrote ``build/flow/11_drt.odb`` and its
+extraction, with a peak of 36.8 GB. Its summary, by the flow's extraction:
+
+- setup at SS -43.5 ps, TNS -2,088.0 ps; hold at SS +17.8 ps
+- hold at FF -6.8 ps, TNS -32.6 ps; setup at FF +174.1 ps
+- 99,156 cells, 14,394.5 um2, hold buffers 2.59%; no antenna violation
+- insertion at SS 398.9 to 462.9 ps (spread 64.1 ps), at FF 226.7 to 280.1 ps (53.4 ps)
+
+After the route, only the comment of ``flow/detail_route.tcl`` about the cause of the
+first pass's count was corrected (the text of commit 76c36ba blamed the new pin access,
+which the second resume ruled out), and ``build/flow/11_drt.hash`` was rewritten by hand
+to the stage hash of the corrected script, so that the stage does not run again for a
+comment.
+
+Fill, final database and GDS
+----------------------------
+
+``make final ECO=0`` filled the detailed route as it stands (``12_fill`` 6 s, ``final``
+89 s, GDS 14 s); the final summary repeats the route's figures. The layout picture is
+``layout_a0_run_n.png`` (``make layout-image``).
+
+.. image:: layout_a0_run_n.png
+
+Sign-off of the route without ECO
+---------------------------------
+
+``signoff run signoff/sylvanite_sb.toml -j 10 --record`` (figures in ``signoff.csv``) on ``build/flow/final.odb``
+and its GDS, with the views built beside it (``make views ECO=0``). It took 26 min. Its
+verdict is SIGNOFF FAIL: 23 groups passed (among them bench, coverage, mutants,
+equivalence, gate-level simulation, faults, DRC, grid, IR drop, power, macros, SDC,
+exceptions, parasitics and corners); slack, crossings and clocks failed, and routing,
+LVS and electrical stand open under their pending rows. Crossings and clocks failed only
+because their pending rows had nothing left to fail, and those rows are removed.
+
+================ ==========================================================================
+group            result
+================ ==========================================================================
+slack            setup at SS in func -43.5 ps, 143 of 33,066 endpoints, TNS -2.094 ns,
+                 worst from ``u_tags/hit_slot[15]`` to a clock gate's enable. Hold at FF
+                 -6.8 ps, 15 endpoints, TNS -32.6 ps, bank write data
+                 (``gen_bank[1].u_bank/entry_word[185]`` into its macro's ``wd_in[57]``),
+                 the same in func and shift. Hold in shift at TT passes, and so do the
+                 AXI4-Lite inputs at FF (run J: -9.3 and -13.4 ps there): the shift
+                 sessions' gate views repaired them.
+electrical       slew over 150 ps: 46 pins at SS (worst ``input30489/A`` 219.3 ps and
+                 ``hold39129/Y`` 219.1 ps), 23 at TT and FF (worst ``clkpad_205033325/A``,
+                 175.6 ps at TT), the same in both modes
+routing          six rule violations where the router counted 59: one V3 cut spacing on
+                 ``_142357__split1_clk``, two M2 shorts (``_061992_`` with ``_076793_``, and
+                 ``gen_port[1].u_port/gen_group[0].u_gate/gated_clk`` with ``net27088``) and
+                 three M4 short edges between the clock nets ``_142357__split1_clk`` and
+                 ``_142364__split1_clk``
+lvs              the same three shorts
+crossings        every item passed, the reset synchronizer too: its pending row is removed
+clocks           every item passed, clock slew and port-register skew too: the pending row
+                 ``port_skew/*`` is removed
+================ ==========================================================================
+
+Own checks (``make checks`` on the same database and its SPEF): scan chains, four-state,
+idle gates, SLVT share (1.7%), hold buffers (2.59%), outline and idle power (14.84%
+against 15%) pass. ``clock_skew`` fails: the register spread passes (70.3 ps at SS, 59.3
+ps at FF), but tag macros 0 and 1 are read-clocked at 431.6 and 435.8 ps at SS, 94.5 and
+90.3 ps before their latest feeding flops (479.8 to 526.1 ps), against 80 ps.
+
+``make b0-room`` (B0's constraints on this database, before any B0 change):
+
+====== ====== ========================= ================== ==============
+mode   corner pins over their limit     hold endpoints     hold WNS (ps)
+                                        missing
+====== ====== ========================= ================== ==============
+func   SS     5,867                     0                  +12.8
+func   FF     154                       47                 -11.8
+shift  SS     5,867                     0                  +12.8
+shift  FF     154                       47                 -11.8
+====== ====== ========================= ================== ==============
+
+The budget is 2,975 changes (3% of 99,168 instances without fill and taps), half of it
+1,487.
+
 Not run
 -------
 
-The ECO, fill, GDS, ``signoff``, the own checks, ``make b0-room``, B0 and the views.
+The ECO (``make eco-repair`` was started while sign-off ran; its figures are not part of this
+record), its sign-off, B0 and B0's views.

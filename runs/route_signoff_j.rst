@@ -69,7 +69,7 @@ others           PASS: lock, design, placement, macros, grid, corners, parasitic
 ================ ======================================================================
 
 The die is 223.884 x 149.31 um (33,428 um2) and the cell area 14,461.6 um2. The figures went to
-``runs/signoff.csv``.
+``runs/signoff.csv``; the sign-off of run N (`route_n <route_n.rst>`_) has since replaced them.
 
 Own checks (``make checks`` on the final database with its SPEF)
 -----------------------------------------------------------------
