@@ -276,8 +276,25 @@ shift  FF     154                       47                 -11.8
 The budget is 2,975 changes (3% of 99,168 instances without fill and taps), half of it
 1,487.
 
+The ECO's repair sessions
+-------------------------
+
+``make eco-repair`` ran on the routed database while sign-off ran (8 threads). Its
+figures are the flow's, with the changed nets estimated from placement; none of its
+changes is routed yet:
+
+================ ========== ===============================================================
+session          time       result
+================ ========== ===============================================================
+``11_eco_slow``  337 s      setup at SS -43.5 ps (TNS -2,093.7 ps) before, +0.1 ps after;
+                            292 cells changed, 680 nets; no global-route overflow
+``11_eco_shift`` 108 s      hold at FF in shift -6.8 ps before, +5.0 ps after; 62 cells
+                            changed; hold buffers 2.61%
+``11_eco_hold``  121 s      hold at FF in func +5.0 ps, no change; the 48 nets in router
+                            violations freed for the route
+================ ========== ===============================================================
+
 Not run
 -------
 
-The ECO (``make eco-repair`` was started while sign-off ran; its figures are not part of this
-record), its sign-off, B0 and B0's views.
+The ECO's detailed route (``11_eco``), its fill, GDS and sign-off, B0 and B0's views.
