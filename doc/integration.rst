@@ -294,19 +294,17 @@ Open items
 The README (Closed and open) and the pending list of the sign-off configuration
 (``signoff/pending``) give the figures.
 
-- run N's routed database of the RTL of commit 4d47562 was signed without ECO (SIGNOFF
-  FAIL; runs, route_n), and the figures below are that run's. The current RTL (commit
-  a240e9a) goes onto that route as a functional ECO, which sign-off's equiv and rtl checks
-  pass (runs, eco_n)
-- setup in func at SS (-43.5 ps), hold at FF in func and in shift (-6.8 ps, bank write
-  data into a data-bank macro); hold in shift at the AXI4-Lite inputs passes
-- max slew over 150 ps (46 pins at SS, 23 at TT and FF)
-- the detailed route's leftovers: six rule violations, three of them shorts (one between
-  two clock nets), which LVS fails
-- two tag macros read-clocked 94.5 and 90.3 ps before their latest feeding flops at SS,
-  against 80 ps (own script); register skew passes (70.3 ps)
-- idle power 14.84% against 15% (own script), with little room
-- the A0 ECO's detailed route on the patched database, its sign-off and views, and the
-  router's run time (over four hours from global route to iteration 10; runs, route_m,
-  route_n and eco_n)
-- B0 on a routed database of the current RTL: fill, GDS, views and sign-off
+- the A0 database is run N's route (RTL of commit 4d47562) with the current RTL (commit
+  a240e9a) as a functional ECO and the A0 ECO on it. Its sign-off run was SIGNOFF FAIL
+  (runs, eco_n), and the figures below are that run's. Sign-off's equiv, rtl and gatesim
+  checks pass on it, and hold passes at every corner in both modes (+3.6 ps at FF)
+- setup in func at SS (-53.1 ps, 115 endpoints, at the refetch clock gates' enables)
+- max slew over 150 ps at three clock pins at SS (worst 183.7 ps), two at TT and FF
+- the detailed route's leftovers: three rule violations, one of them a short between a
+  data net and a port group's gated clock, which LVS fails
+- two tag macros read-clocked 98.4 and 91.4 ps before their latest feeding flops at SS,
+  against 80 ps (own script); register skew passes (72.7 ps)
+- idle power 14.93% against 15% (own script), with little room
+- the router's run time: the A0 ECO's route of 1,112 nets took 2 h 3 min on 14 threads,
+  and a route from global route over four hours (runs, route_m and eco_n)
+- B0 on the A0 database: fill, GDS, views and sign-off

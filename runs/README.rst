@@ -213,15 +213,14 @@ tree the clocks are ideal.
      - router: 59 violations after iteration 10; sign-off: 6 rule violations, 3 shorts
      - 99,156, 14,395 um2; hold buffers 2.59%
    * - `eco_n`_ (run N, functional ECO)
-     - a240e9a (RTL), 3008999 (flow)
-     - the allocator's evicted-head fix patched into run N's detailed route (``11_feco``,
-       proved by sign-off's equiv and rtl checks), the A0 ECO's repair sessions, its
-       detailed route started and not finished
-     - +0.1 after ``11_eco_slow`` (changed nets estimated; -132.4 before it)
-     - 0 (same basis)
-     - FF +5.0 in func and shift (same basis)
+     - a240e9a (RTL), 3008999 (functional ECO and repair), 534bf66 (route)
+     - the allocator's evicted-head fix patched into run N's detailed route (``11_feco``),
+       the A0 ECO's repair sessions and detailed route, GDS, views, whole ``signoff`` run
+     - -53.1 (sign-off; +0.1 after ``11_eco_slow`` with changed nets estimated)
+     - -1,720
+     - FF +3.6 in func and shift (sign-off)
      - 0
-     - not routed in detail
+     - router: 29 violations after iteration 10; sign-off: 3 rule violations, 1 short
      - 63 cells added and 29 removed by the patch; 99,388, 14,416 um2; hold buffers 2.61%
    * - `b0_trial`_
      - d4676fd (RTL), 40d163f (flow)
@@ -260,7 +259,7 @@ route tried on run L's first-iteration route, is in `route_m`_. Run N, the alloc
 turn rule with a floorplan that drops narrow row pieces and shift sessions that time the
 gated registers, with its route resumed a pass at a time and its sign-off without ECO, is
 in `route_n`_, and the allocator's evicted-head fix carried onto its route as a functional
-ECO, with the A0 ECO that follows, in `eco_n`_.
+ECO, with the A0 ECO that follows and its sign-off, in `eco_n`_.
 
 Testbench runs that changed the design are recorded too: `bench_bank_priority`_ and
 `bench_credits`_, and the mutant and coverage runs in `bench_mutants`_. The own check that

@@ -6,8 +6,10 @@ record of a port whose head is evicted, in the cycle of the eviction or later, i
 granted nor kept. We did not lay the block out again. The change goes onto run N's
 detailed route (``build/flow/11_drt.odb``) as a functional ECO, and the A0 ECO (slew,
 setup and hold repair, then the detailed route of the changed nets) follows on the patched
-database (flow of commit 9029859, 8 threads, the route on 14). Figures are the stage
-summaries in ``build/flow/reports`` unless a section names another source.
+database (flow of commit 9029859, 8 threads, the route on 14; the route's finished run
+is the flow of commit 534bf66). Figures are the stage summaries in ``build/flow/reports``
+unless a section names another source. The final database, its sign-off run and the own
+checks come from the files of commit eaa310e.
 
 The allocator change
 --------------------
@@ -137,12 +139,9 @@ The detailed route
 
 ``11_eco`` drives the router a pass at a time (``flow/step_route.tcl``, 14 threads): a first
 pass that routes the nets without wires, then the schedule's repair passes. Each start
-ran pin access afresh, since the new cells need access points, and the first three
-stopped on DRT-1231 at pins of flops. The stage frees each such pin's net and starts
-again. The fourth start, with the five nets freed, finished the first pass after 47 min
-with 45,840 violations (run N's resume: 49,769), left 6,179 after the first repair pass
-(iteration 3, 55 min, beside a gate-level simulation on one core; the resume: 2,313 in 45
-min), and was in the second when the session ended, so the stage wrote no database:
+runs pin access afresh, since the new cells need access points. In the stage's first run
+(flow of commit 3008999) three starts stopped on DRT-1231 at pins of flops, and the stage
+freed each such pin's net and started again:
 
 ======= ================= ================================================================
 start   stopped after     pins without an access point (flop, pin)
@@ -155,17 +154,123 @@ start   stopped after     pins without an access point (flop, pin)
 ======= ================= ================================================================
 
 A pin met in one start did not come back in the next. The route of the first patch, stopped
-by hand once its patch had failed sign-off, had stopped on the same first pin. A separate session that ran the
-router's pin access alone on ``11_eco_hold.odb`` (4 threads) found every signal pin with
-a preferred access point, so a check ahead of the route would not have named these pins.
-The stage now keeps its list of such pins, with the hash of its input database, for a
-later run on the same database, and takes up to six starts. The list of this run was
-written by the stage's earlier script, without the hash, so its hash file
+by hand once its patch had failed sign-off, had stopped on the same first pin. A separate
+session that ran the router's pin access alone on ``11_eco_hold.odb`` (4 threads) found
+every signal pin with a preferred access point, so a check ahead of the route would not
+have named these pins. The fourth start, with the five nets freed, left 6,179 violations
+after its first repair pass and was in the second when that session ended, so it wrote no
+database.
+
+The stage now keeps its list of such pins, with the hash of its input database, for a later
+run on the same database, and takes up to six starts (commit 534bf66). The list of the
+first run was written by the stage's earlier script, without the hash, so its hash file
 (``build/flow/reports/11_eco_no_access.txt.key``) was written by hand from
-``11_eco_hold.odb``, and the next run starts with the five nets freed.
+``11_eco_hold.odb``. The next run (``make final``, the machine to itself) started with the
+five nets freed, met no other pin without an access point, and finished in its first start:
+1,112 nets routed in detail, 7,405 s for the stage.
+
+========================== =========== ===================
+router pass (iteration)    time        violations after it
+========================== =========== ===================
+nets without wires (0)     34 min 48 s 45,840
+repair (3)                 44 min 51 s 6,179
+repair (4)                 22 min 18 s 410
+repair (5)                 4 min 26 s  113
+repair (6)                 3 min 12 s  72
+repair (7)                 6 min 29 s  40
+repair (8)                 1 min 45 s  29
+repair (9)                 1 min 6 s   29
+repair (10)                58 s        29
+========================== =========== ===================
+
+The first pass and its violations match the fourth start of the first run to the figure
+(45,840, and 6,179 after iteration 3), as a route at a fixed thread count should. No
+antenna violation. The flow's timing after fill (``final``, its own extraction): setup at
+SS -53.1 ps (TNS -1,715.4 ps), hold at SS +20.9 ps, hold at FF -1.7 ps, setup at FF
++173.8 ps; 99,388 cells, 14,416.3 um2; hold buffers 3,823, 2.61% of the cell area; clock
+insertion at the 15,328 flops 399.7 to 464.8 ps at SS.
+
+Two probe sessions on ``11_eco_hold.odb`` with the five nets freed (not committed; the
+router driven by hand, 14 threads) looked at the first pass. A pass with rip-up around
+violations only (mode 0) took 104 s with pin access and routed none of the 1,112 nets, so the first pass
+needs the mode that routes nets without wires.
+
+Sign-off of the A0 ECO
+----------------------
+
+``signoff run signoff/sylvanite_sb.toml -j 10 --record`` on ``build/flow/final.odb``, its
+GDS and the views of ``make views`` (signoff 1.6d, 1,191 s for the checks):
+SIGNOFF FAIL, 25 checks passed; failed: slack; open: routing, lvs, electrical.
+
+=================== ========================================================================
+check               result
+=================== ========================================================================
+equiv, rtl          PASS, 6 of 6 each, against the RTL of a240e9a and its netlist
+                    (compared with scan_en and test_mode at 0)
+gatesim             PASS, 24 of 24: every bench run on the netlist and on the layout
+bench, coverage,    PASS: 15 of 15, 3 of 3 and 2 of 2; the mutants' notes name the control
+mutants             survivors 101 and 102
+slack               FAIL: setup at SS in func -53.1 ps, 115 of 33,066 endpoints, TNS
+                    -1.72 ns, from ``u_tags/hit_slot[25]`` to the enables of refetch clock
+                    gates (``_142411__split2`` first). Hold passes: +3.6 ps at FF in func and
+                    in shift, +13.8 ps at TT, +20.9 ps at SS. The pending rows of hold at FF
+                    named nothing that fails, which the check counts as a failure too; they
+                    are removed.
+electrical          OPEN: 3 pins over 150 ps at SS, all on the clock network
+                    (``clkpad_205033325/A`` 183.7 ps, the read gate of tag macro 1 at
+                    166.3 ps, ``clkpad_205133326/A`` 152.4 ps), 2 at TT and FF, in both
+                    modes
+routing             OPEN: three rule violations, two M3 spacings between VSS and a signal
+                    net (``net21574``, ``net31986``) and one M2 short, ``_056694_`` to
+                    ``gen_port[1].u_port/gen_group[0].u_gate/gated_clk`` at (119.808,
+                    35.793) um
+lvs                 OPEN: the same short
+drc, ir, power,     PASS
+grid, macros,
+crossings, clocks,
+sdc, corners
+=================== ========================================================================
+
+The figures it recorded (``runs/signoff.csv``): wire length 856,798 um (run N: 852,412),
+power 58.43 mW, cell area 14,416 um2.
+
+Setup at SS. Sign-off's worst path is the one the flow reports. The same path on run N's
+route with its extraction (a session that reads ``11_drt.odb`` and ``11_drt.spef``, not
+committed) read -31.9 ps. The ECO's SS session changed three of its cells, so their nets
+were routed again: ``place20838`` and ``_082595_`` went from LVT to SLVT, and
+``place21632`` from BUFx2 to BUFx3. That buffer now drives 14.0 fF where it drove 8.2 fF, and the wire delay to ``_082218_/A`` rose from 4.3 to 20.3
+ps with its slew from 49.6 to 80.5 ps. The path lost 23.5 ps of arrival against run N in
+all, though the ECO's session had read +0.1 ps with its changed nets estimated from
+placement. On the final database with every net estimated from placement, the same path
+reads +32.7 ps. The estimates of the ECO's changed nets were shorter than their routed
+wires, and the session had no margin for that.
+
+Own checks and B0 room
+----------------------
+
+``make checks CHECK_DB=build/flow/final.odb`` (with ``final.spef``):
+
+==================== =====================================================================
+check                result
+==================== =====================================================================
+scan-shift           PASS: 16 chains of 958 flops shift, 15,328 flops covered
+four-state           PASS: no control output X or Z after reset
+idle-gates           PASS: 39 unit gates closed on all 4,097 edges of the idle window
+clock-skew           FAIL: tag macros 0 and 1 read-clocked 98.4 and 91.4 ps before their
+                     latest feeding flops at SS, against 80 ps; register spread 72.7 ps at
+                     SS and 60.7 ps at FF, and every other macro, pass
+slvt-share           PASS: 1.8%
+hold-buffers         PASS: 2.61% of the cell area
+outline              PASS: die 224.046 x 149.310 um, 54.01% at synthesis
+idle-power           PASS: 14.93% of the workload's standard-cell power, against 15%
+==================== =====================================================================
+
+``make b0-room`` on the final database: 5,650 pins over B0's 100 ps at SS and 40 at FF; no
+hold endpoint misses under B0's constraints at SS, and 4 at FF in func and in shift (WNS
+-1.4 ps). The budget is 2,982 changes (3% of 99,400 instances), half of it 1,491.
 
 Not run
 -------
 
-The end of the A0 ECO's detailed route, its fill, GDS, views, sign-off and own checks,
-``make b0-room`` on its result, and B0 with its views and sign-off.
+B0 on this database, with its views and sign-off. A second A0 ECO round for the setup
+misses, the clock pins' slew and the router's leftovers.

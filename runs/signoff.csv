@@ -15,16 +15,16 @@ sylvanite_sb,bench_stream_elements_per_cycle_shared_sets,3.9092
 sylvanite_sb,bench_workload_end_ns,20086.3
 sylvanite_sb,bench_workload_start_ns,1883.7
 sylvanite_sb,bench_workload_worst_latency_cycles,20
-sylvanite_sb,cell_area_um2,14394.5
+sylvanite_sb,cell_area_um2,14416.3
 sylvanite_sb,core_area_um2,32491.6
 sylvanite_sb,die_area_um2,33452.3
 sylvanite_sb,excepted_endpoints,8
 sylvanite_sb,exceptions,8
-sylvanite_sb,hold_slack_ns,-0.006753
+sylvanite_sb,hold_slack_ns,0.003647
 sylvanite_sb,max_delays_ns,1.111
 sylvanite_sb,period_ns,1.111
-sylvanite_sb,power_mw,58.3662
-sylvanite_sb,setup_slack_ns,-0.043461
-sylvanite_sb,synth_cells,81030
+sylvanite_sb,power_mw,58.4291
+sylvanite_sb,setup_slack_ns,-0.053071
+sylvanite_sb,synth_cells,80472
 sylvanite_sb,timed_endpoints,67422
-sylvanite_sb,wire_length_um,852412
+sylvanite_sb,wire_length_um,856798
