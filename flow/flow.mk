@@ -78,7 +78,7 @@ define corner_report
 	fi
 endef
 
-.PHONY: base-rtl synth feco-synth feco floorplan place place-reports cts route-global route eco-repair eco final views b0 b0-views ci-flow check-floorplan \
+.PHONY: base-rtl synth feco-synth feco floorplan place place-reports cts route-global route eco-repair eco eco2-repair eco2 final views b0 b0-views ci-flow check-floorplan \
   check-floorplan-demo layout-image route-probe b0-room
 
 # SYNTHESIS
@@ -232,6 +232,35 @@ final: $(if $(filter 0,$(ECO)),route,eco)
 	  > $(FLOW_DIR)/logs/route_image.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/route_image.log; echo "final: image failed"; exit 1; }
 	@cat $(FLOW_DIR)/reports/final.txt $(FLOW_DIR)/reports/final_fast.txt
+
+# SECOND ROUND OF THE A0 ECO
+# The A0 ECO once more, on the first round's detailed route (11_eco) with that route's
+# extraction, in $(ECO2_DIR). Its sessions are the first round's scripts, which read
+# their inputs by the first round's names: the routed database before them as 11_drt,
+# its SPEF as 11_drt.spef and the route's leftover violations as
+# reports/11_drt_violations.rpt, here links to 11_eco.odb, 11_eco.spef and
+# 11_eco_violations.rpt of $(ECO1_DIR). Only the SS session is its own, to repair setup
+# to a margin (flow/eco2_slow.tcl). Like B0, it needs the first round's results and does
+# not build them.
+ECO1_DIR := $(FLOW_DIR)
+ECO2_DIR := $(FLOW_DIR)/eco2
+eco2-repair eco2: FLOW_DIR := $(ECO2_DIR)
+eco2-repair eco2: ECO_INPUT := 11_drt
+
+eco2-repair:
+	@test -f $(ECO1_DIR)/11_eco.odb -a -f $(ECO1_DIR)/11_eco.spef -a -f $(ECO1_DIR)/reports/11_eco_violations.rpt \
+	  || { echo "eco2-repair: needs the first round's 11_eco.odb, its SPEF and violations in $(ECO1_DIR)"; exit 1; }
+	@mkdir -p $(ECO2_DIR)/reports
+	@ln -sfn ../11_eco.odb $(ECO2_DIR)/11_drt.odb
+	@ln -sfn ../11_eco.spef $(ECO2_DIR)/11_drt.spef
+	@ln -sfn ../../reports/11_eco_violations.rpt $(ECO2_DIR)/reports/11_drt_violations.rpt
+	$(call stage,11_eco_slow,flow/eco2_slow.tcl,flow/eco_repair.tcl flow/load_routed.tcl flow/route_layers.tcl flow/corners.tcl $(FLOW_DIR)/11_drt.odb $(FLOW_DIR)/11_drt.spef)
+	$(call stage,11_eco_shift,flow/eco_shift.tcl,flow/eco_repair.tcl flow/shift_views.tcl flow/load_routed.tcl flow/route_layers.tcl flow/corners.tcl $(FLOW_DIR)/11_eco_slow.odb)
+	$(call stage,11_eco_hold,flow/eco_fast.tcl,flow/eco_repair.tcl flow/load_routed.tcl flow/route_layers.tcl flow/corners.tcl $(FLOW_DIR)/11_eco_shift.odb $(FLOW_DIR)/reports/11_drt_violations.rpt)
+
+eco2: eco2-repair
+	$(call stage,11_eco,flow/eco_route.tcl,flow/step_route.tcl flow/corners.tcl $(FLOW_DIR)/11_eco_hold.odb,6)
+	$(call corner_report,11_eco,fast)
 
 # HAND-OFF VIEWS
 # Abstract, netlists, parasitics, GDS, the SDC of each mode and a timing view of each

@@ -190,10 +190,21 @@ SS -53.1 ps (TNS -1,715.4 ps), hold at SS +20.9 ps, hold at FF -1.7 ps, setup at
 +173.8 ps; 99,388 cells, 14,416.3 um2; hold buffers 3,823, 2.61% of the cell area; clock
 insertion at the 15,328 flops 399.7 to 464.8 ps at SS.
 
-Two probe sessions on ``11_eco_hold.odb`` with the five nets freed (not committed; the
-router driven by hand, 14 threads) looked at the first pass. A pass with rip-up around
-violations only (mode 0) took 104 s with pin access and routed none of the 1,112 nets, so the first pass
-needs the mode that routes nets without wires.
+Probe sessions on ``11_eco_hold.odb`` with the five nets freed (not committed; the router
+driven by hand, 14 threads) looked at the first pass:
+
+- A pass with rip-up around violations only (mode 0) took 104 s with pin access and
+  routed none of the 1,112 nets, so the first pass needs the mode that routes the nets
+  without wires.
+- A first pass with the repair passes' costs (marker cost 32, fixed-shape cost 16) in
+  place of the schedule's first-iteration costs took 33 min 23 s and left 47,057
+  violations, 30,157 of them M1 spacing, against 30,158 in the stage's first pass. So
+  the costs of the new nets' routes do not make those markers.
+- ``drt::check_drc`` on a 30 x 30 um box, (20, 100) to (50, 130) um, of the routed
+  database found 88 markers on ``11_eco.odb`` and 89 on run N's ``11_drt.odb``, none of
+  them on M1 (on the whole die the command ran out of memory). The M1 spacing markers of
+  the first pass are not in the wires that it reads, as the resume of run N had shown
+  (runs, route_n), yet the repair passes take every net near them apart again.
 
 Sign-off of the A0 ECO
 ----------------------
@@ -269,8 +280,37 @@ idle-power           PASS: 14.93% of the workload's standard-cell power, against
 hold endpoint misses under B0's constraints at SS, and 4 at FF in func and in shift (WNS
 -1.4 ps). The budget is 2,982 changes (3% of 99,400 instances), half of it 1,491.
 
+Second round of the A0 ECO
+--------------------------
+
+``make eco2-repair`` runs the first round's repair sessions once more in
+``build/flow/eco2``, on ``11_eco.odb`` with its extraction (``11_eco.spef``), and frees the
+nets of the 29 router violations that the first round's route left. The SS session
+repairs setup to a margin of 25 ps (``flow/eco2_slow.tcl``), for the first round's
+estimates of its changed nets fell short of their routed wires. Flow of this commit, 8
+threads; changed nets estimated from placement:
+
+================ ========== ===============================================================
+session          time       result
+================ ========== ===============================================================
+``11_eco_slow``  337 s      setup at SS -53.1 ps (TNS -1,720.2 ps) before, +25.2 ps after;
+                            475 endpoints under the margin at the start; 417 cells changed
+                            (setup repair: 366 resized, 97 of them up and 269 to a faster
+                            threshold, 53 buffers added, 5 gates cloned, pins swapped on
+                            54; slew repair: 14 buffers; hold: 1), 984 nets; no
+                            global-route overflow
+``11_eco_shift`` 89 s       hold at FF in shift +2.6 ps before, +5.1 ps after; 5 cells
+                            changed
+``11_eco_hold``  110 s      hold at FF in func +5.1 ps, no change; the 29 nets in router
+                            violations freed for the route
+================ ========== ===============================================================
+
+The slew of the three clock pins is not repaired by these sessions, which leave clock nets
+alone. The sessions take the wires off every net of a changed cell, those of the 269
+threshold swaps too, although a swap keeps the cell's footprint and pins.
+
 Not run
 -------
 
-B0 on this database, with its views and sign-off. A second A0 ECO round for the setup
-misses, the clock pins' slew and the router's leftovers.
+The second round's detailed route (``make eco2``) to its end, its fill, GDS, views and
+sign-off; B0 on the A0 database, with its views and sign-off.
