@@ -309,8 +309,17 @@ The slew of the three clock pins is not repaired by these sessions, which leave 
 alone. The sessions take the wires off every net of a changed cell, those of the 269
 threshold swaps too, although a swap keeps the cell's footprint and pins.
 
+``make eco2`` then started the round's detailed route (``11_eco``, 14 threads, beside a CI
+run for its first 15 minutes). The first start stopped after about 25 minutes in its
+first pass on DRT-1231 at ``u_banks/gen_bank[3].u_bank/entry_fill[3]`` D, a pin of a net
+that the round had not changed, with 26,456 violations counted at 70% of the pass. The
+stage kept the pin with the hash of its input database
+(``build/flow/eco2/reports/11_eco_no_access.txt``) and started again, and the second start
+was stopped 10 minutes into its first pass, since the route could not end before the
+session did.
+
 Not run
 -------
 
-The second round's detailed route (``make eco2``) to its end, its fill, GDS, views and
-sign-off; B0 on the A0 database, with its views and sign-off.
+The second round's detailed route to its end, its fill, GDS, views and sign-off; B0 on the
+A0 database, with its views and sign-off.
