@@ -14,7 +14,7 @@ help:
 	@echo "make synth floorplan place   flow stages (build/flow)"
 	@echo "make ci-flow    synthesis to detailed placement, signoff --early and the floorplan check"
 	@echo "make ci         what CI runs: bench, coverage and mutants through signoff, then ci-flow"
-	@echo "make views      final database, GDS, LEF, netlists, SPEF, SDC and Liberty (build/flow/views)"
+	@echo "make views      A0 final database, GDS, LEF, netlists, SPEF, SDC and Liberty (build/flow/eco2/views)"
 	@echo "make signoff    rebuild A0 and B0 to GDS and their views, then signoff and the own checks on both (hours)"
 
 # FUNCTION
@@ -47,7 +47,7 @@ signoff: views
 	@status=0; \
 	$(MAKE) --no-print-directory b0-views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/sylvanite_sb || status=1; \
-	$(MAKE) --no-print-directory checks CHECK_DB=build/flow/final.odb || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
 	signoff run $(B0_SIGNOFF_CONFIG) --out build/signoff/sylvanite_sb_b0 || status=1; \
 	$(MAKE) --no-print-directory checks-b0 || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: A0 or B0 failed a step above"; fi; \

@@ -2,7 +2,7 @@
 # Targets of the specification that signoff does not measure. CHECK_DB is the database
 # under test, and the clock-skew check needs one after clock tree synthesis. A SPEF beside
 # it of the same name gives the parasitics for clock skew and idle power.
-CHECK_DB       ?= build/flow/final.odb
+CHECK_DB       ?= $(A0_DIR)/final.odb
 CHECK_SPEF     ?= $(wildcard $(basename $(CHECK_DB)).spef)
 CHECK_STEPPING ?= A0
 CHECKS := scan-shift four-state idle-gates clock-skew slvt-share hold-buffers outline idle-power
@@ -95,7 +95,7 @@ check-demo-idle-power:
 # B0
 # The B0 database against the A0 one that its ECO started from, and the other checks on
 # the B0 database with its own hold-buffer limit.
-B0_START_DB ?= build/flow/final.odb
+B0_START_DB ?= $(A0_DIR)/final.odb
 B0_DB       ?= build/flow/b0/final.odb
 
 check-b0-disturbance:

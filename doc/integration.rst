@@ -134,7 +134,7 @@ than 63 outstanding (interface note, L2 request and fill).
 Timing views
 ------------
 
-``make views`` writes the hand-off views into ``build/flow/views`` from the routed
+``make views`` writes the hand-off views into ``build/flow/eco2/views`` from the routed
 database of the release run, after its ECO, fill and GDS, and from that database's SPEF,
 each view in an OpenROAD session of its own. They are the GDS (the macros as empty cells),
 the LEF abstract, the netlist without and with supply pins (``sylvanite_sb.v`` and

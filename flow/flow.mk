@@ -1,6 +1,7 @@
 # SETTINGS
 FLOW_DIR       := build/flow
-A0_DIR         := $(FLOW_DIR)
+# The A0 database is the second round of the A0 ECO, finished in its own folder.
+A0_DIR         := $(FLOW_DIR)/eco2
 B0_SDC_FILES   := $(wildcard constraints/sylvanite_sb_b0_*.sdc)
 NUM_DESC       ?= 12
 FLOW_RTL       ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -78,7 +79,7 @@ define corner_report
 	fi
 endef
 
-.PHONY: base-rtl synth feco-synth feco floorplan place place-reports cts route-global route eco-repair eco eco2-repair eco2 final views b0 b0-views ci-flow check-floorplan \
+.PHONY: base-rtl synth feco-synth feco floorplan place place-reports cts route-global route eco-repair eco eco2-repair eco2 final a0-final a0 views b0 b0-views ci-flow check-floorplan \
   check-floorplan-demo layout-image route-probe b0-room
 
 # SYNTHESIS
@@ -223,15 +224,21 @@ eco: eco-repair
 ECO        ?= 1
 FILL_INPUT := $(if $(filter 0,$(ECO)),11_drt,11_eco)
 
-final: $(if $(filter 0,$(ECO)),route,eco)
+# Fill, final database, GDS and routed picture of $(FLOW_DIR)/$(FILL_INPUT).odb.
+define finish
 	$(call stage,12_fill,flow/fill.tcl,flow/corners.tcl $(FLOW_DIR)/$(FILL_INPUT).odb)
 	$(call stage,final,flow/final.tcl,flow/corners.tcl $(FLOW_DIR)/12_fill.odb)
 	$(call corner_report,final,fast)
 	$(stream_gds)
 	@QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit flow/route_image.tcl \
 	  > $(FLOW_DIR)/logs/route_image.log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/logs/route_image.log; echo "final: image failed"; exit 1; }
+	  || { tail -20 $(FLOW_DIR)/logs/route_image.log; echo "$@: image failed"; exit 1; }
 	@cat $(FLOW_DIR)/reports/final.txt $(FLOW_DIR)/reports/final_fast.txt
+endef
+
+# The first round's own finish, in $(FLOW_DIR). The A0 database is a0's.
+final: $(if $(filter 0,$(ECO)),route,eco)
+	$(finish)
 
 # SECOND ROUND OF THE A0 ECO
 # The A0 ECO once more, on the first round's detailed route (11_eco) with that route's
@@ -243,7 +250,7 @@ final: $(if $(filter 0,$(ECO)),route,eco)
 # to a margin (flow/eco2_slow.tcl). Like B0, it needs the first round's results and does
 # not build them.
 ECO1_DIR := $(FLOW_DIR)
-ECO2_DIR := $(FLOW_DIR)/eco2
+ECO2_DIR := $(A0_DIR)
 eco2-repair eco2: FLOW_DIR := $(ECO2_DIR)
 eco2-repair eco2: ECO_INPUT := 11_drt
 
@@ -262,9 +269,22 @@ eco2: eco2-repair
 	$(call stage,11_eco,flow/eco_route.tcl,flow/step_route.tcl flow/corners.tcl $(FLOW_DIR)/11_eco_hold.odb,6)
 	$(call corner_report,11_eco,fast)
 
+# A0
+# The second round's route, finished in $(A0_DIR) (a0-final). a0 builds it from
+# synthesis: the first round to its detailed route in $(ECO1_DIR), then the second round,
+# each in a make of its own, since a target's folder would pass to what it depends on.
+a0-final: FLOW_DIR := $(A0_DIR)
+a0-final: FILL_INPUT := 11_eco
+a0-final: eco2
+	$(finish)
+
+a0:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) a0-final
+
 # HAND-OFF VIEWS
 # Abstract, netlists, parasitics, GDS, the SDC of each mode and a timing view of each
-# corner, in build/flow/views.
+# corner of the A0 database, in $(A0_DIR)/views.
 define write_views
 	@for step in lib-slow lib-typ lib-fast sdc-func sdc-shift; do \
 	  echo "views: $$step, log in $(FLOW_DIR)/logs/views_$$step.log"; \
@@ -274,7 +294,8 @@ define write_views
 	@ls $(FLOW_DIR)/views
 endef
 
-views: final
+views: FLOW_DIR := $(A0_DIR)
+views: a0
 	$(write_views)
 
 # B0
@@ -315,6 +336,7 @@ b0-views: b0
 # FF, one session each, against the 3% budget (flow/b0_room.tcl). ROOM_STAGE names the
 # A0 stage whose database and SPEF are read.
 ROOM_STAGE ?= final
+b0-room: FLOW_DIR := $(A0_DIR)
 b0-room:
 	@test -f $(A0_DIR)/$(ROOM_STAGE).odb -a -f $(A0_DIR)/$(ROOM_STAGE).spef \
 	  || { echo "b0-room: needs $(A0_DIR)/$(ROOM_STAGE).odb and its SPEF"; exit 1; }
@@ -329,9 +351,11 @@ b0-room:
 	@cat $(FLOW_DIR)/reports/b0_room_$(ROOM_STAGE).txt
 
 # PICTURES AND PROBES
-# The layout picture of the README, from the final database unless LAYOUT_STAGE names
-# another stage.
+# The layout picture of the README, from the A0 database unless LAYOUT_DIR and
+# LAYOUT_STAGE name another (LAYOUT_DIR=build/flow for the stages before the ECO).
+LAYOUT_DIR   ?= $(A0_DIR)
 LAYOUT_STAGE ?= final
+layout-image: FLOW_DIR := $(LAYOUT_DIR)
 layout-image:
 	@LAYOUT_STAGE=$(LAYOUT_STAGE) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit flow/layout_image.tcl \
 	  > $(FLOW_DIR)/logs/layout_image.log 2>&1 \

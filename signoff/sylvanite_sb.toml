@@ -6,8 +6,8 @@ patience = 3
 
 [files]
 synth = "build/flow/feco/1_synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+odb = "build/flow/eco2/final.odb"
+gds = "build/flow/eco2/final.gds"
 
 # Power is taken over the workload run's steady window, between the two figures that the
 # run prints.

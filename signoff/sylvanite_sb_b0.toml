@@ -15,7 +15,7 @@ gds = "build/flow/b0/final.gds"
 # taps are held by checks/b0_disturbance.tcl, since freezing placement here would hold
 # every standard cell too.
 [frozen]
-start = "build/flow/final.odb"
+start = "build/flow/eco2/final.odb"
 keep = ["clock_tree", "pins", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 
