@@ -215,7 +215,8 @@ tree the clocks are ideal.
    * - `eco_n`_ (run N, functional ECO)
      - a240e9a (RTL), 3008999 (functional ECO and repair), 534bf66 (route)
      - the allocator's evicted-head fix patched into run N's detailed route (``11_feco``),
-       the A0 ECO's repair sessions and detailed route, GDS, views, whole ``signoff`` run
+       the A0 ECO's repair sessions and detailed route, GDS, views, whole ``signoff`` run;
+       a second round's repair sessions, its detailed route stopped in iteration 8
      - -53.1 (sign-off; +0.1 after ``11_eco_slow`` with changed nets estimated)
      - -1,720
      - FF +3.6 in func and shift (sign-off)

@@ -318,8 +318,43 @@ stage kept the pin with the hash of its input database
 was stopped 10 minutes into its first pass, since the route could not end before the
 session did.
 
+In the next session ``make eco2`` (flow of 612bbf2, 14 threads) ran the stage again on
+the same input, with the kept pin's net freed:
+
+- Its first start stopped 31 minutes into the first pass on DRT-1231 at
+  ``gen_port[4].u_port/slot_first[72]`` D, another pin of an unchanged net (36,506
+  violations at 90% of the pass), and the stage kept that pin too.
+- The second start, with both nets freed, ran the passes below. Iteration 7 changed no
+  wire, so the router ran iteration 8 as its stubborn-tiles flow, which rips up whole
+  clips around each standing marker. Its memory rose from 35 GB to 44.3 GB by 40% of the
+  pass (18 min 42 s), where the two passes before had taken under 3 minutes each, and the
+  kernel stopped the session at 49 GB resident on the machine's 47 GB, which had no swap.
+  The round-1 route had passed iterations 8 to 10 with 29 violations as guide-tile
+  passes, at 37.4 GB peak.
+
+========= ==================== ============ ===========
+iteration pass                 violations   time
+========= ==================== ============ ===========
+0         nets without wires   42,208       34 min 55 s
+3         repair               4,126        41 min 54 s
+4         repair               236          24 min 6 s
+5         repair               46           4 min 30 s
+6         repair (guide tiles) 37           2 min 27 s
+7         repair (guide tiles) 37           about 2 min
+8         stubborn tiles       stopped      --
+========= ==================== ============ ===========
+
+A 24 GB swap file was then added to the machine (it is not part of the repository), and
+the stage started once more with the two pins kept: the same passes, beside a CI run
+for the first pass's first 25 minutes, which took that pass to 50 minutes and gave the
+same 42,208 violations. Iterations 3 to 7 repeated the counts above to 37, and
+iteration 8 ran as stubborn tiles again: it reached 40% of the pass after 23 minutes at
+44.3 GB, with 1.3 GB in swap, and was stopped there with the session, so the round still
+has no routed database. The stubborn-tiles pass needs more memory than the machine has,
+and its time is not known.
+
 Not run
 -------
 
-The second round's detailed route to its end, its fill, GDS, views and sign-off; B0 on the
-A0 database, with its views and sign-off.
+The second round's detailed route to its end, its fill (``make a0-final``), GDS, views and
+sign-off; B0 on the A0 database, with its views and sign-off.
