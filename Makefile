@@ -13,7 +13,7 @@ help:
 	@echo "make model      Murphi protocol models (not in CI)"
 	@echo "make synth floorplan place   flow stages (build/flow)"
 	@echo "make ci-flow    synthesis to detailed placement, signoff --early and the floorplan check"
-	@echo "make ci         what CI runs: bench, coverage and mutants through signoff, then ci-flow"
+	@echo "make ci         what CI runs: bench, coverage, mutants and planted faults through signoff, then ci-flow"
 	@echo "make views      A0 final database, GDS, LEF, netlists, SPEF, SDC and Liberty (build/flow/eco2/views)"
 	@echo "make signoff    rebuild A0 and B0 to GDS and their views, then signoff and the own checks on both (hours)"
 
@@ -33,7 +33,7 @@ function:
 # CI
 # Each step stops the run on failure. The last line counts the steps for the CI log.
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci_function
 	$(MAKE) --no-print-directory ci-flow
 	@echo "ci: 2 passed, 0 failed"
 

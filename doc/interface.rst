@@ -161,8 +161,9 @@ port                dir width description
 
 The register block takes one write and one read at a time. It raises ``awready`` and
 ``wready`` together, in the same cycle, once both ``awvalid`` and ``wvalid`` are high and no
-write response is waiting. ``arready`` is raised when no read response is waiting.
-Addresses are word aligned, and bits 1:0 are ignored.
+write response is waiting. ``arready`` is raised when no read response is waiting, and it
+stays low from a read's handshake until its response has been taken. Addresses are word
+aligned, and bits 1:0 are ignored.
 
 A write to a core-domain register (counters and descriptors) reaches it two ``axil_clk``
 edges after its handshake, and ``bvalid`` follows one edge later. A write that the register

@@ -74,3 +74,10 @@ reason = "both resets come from outside and are synchronized for assertion and r
 patch = "tests/faults/idle_gates_l2_open.patch"
 command = "make check-idle-gates"
 says = "FAIL idle_gates: unit gates open in the idle window: L2 unit"
+
+# A register block that raises arready while a read response waits answers every read of a
+# master that waits for each response. The bench's port monitor and its reads shown early
+# in the regs run must catch it.
+[[fault]]
+patch = "tests/faults/axil_read_ready_or.patch"
+fails = "bench:run/test=regs"

@@ -1543,6 +1543,7 @@ module sylvanite_sb_tb;
       reg_expect(desc_reg(d, DESC_BASE_LO), 32'h1234_5600 + 32'(d * 8));
       reg_expect(desc_reg(d, DESC_CTRL), 32'(d % 8));
     end
+    reads_ahead();
 
     // refused writes and reads
     reg_write(desc_reg(0, DESC_BASE_LO), 32'hdead_bee8, RESP_SLVERR, 4'h1);
@@ -1642,6 +1643,54 @@ module sylvanite_sb_tb;
     core_set(2, CORE_HOLD);
     every_descriptor();
     finish_run();
+  endtask
+
+  // The master shows each read's address while the response before it is held back, and
+  // the block must leave the address waiting until that response has been taken.
+  task automatic reads_ahead();
+    localparam int READS = 5;
+    logic [11:0] addr     [READS];
+    logic [31:0] expected [READS];
+    int          ticket   [READS];
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          dropped;
+    int          shown;
+    int          overlapped;
+
+    addr[0] = REG_ID;
+    addr[1] = REG_CONFIG;
+    addr[2] = desc_reg(3, DESC_BASE_LO);
+    addr[3] = desc_reg(6, DESC_CTRL);
+    addr[4] = REG_ID;
+    expected[0] = ID_VALUE;
+    expected[1] = {8'd0, 8'(u_l2.credit_budget), 8'(NUM_PORTS), 8'(NUM_DESC)};
+    expected[2] = 32'h1234_5618;
+    expected[3] = 32'd6;
+    expected[4] = ID_VALUE;
+
+    shown      = u_axil.early_reads;
+    overlapped = u_axil.overlapped_reads;
+    u_axil.early_address = 1;
+    u_axil.response_hold = 4;
+    foreach (addr[i]) ticket[i] = u_axil.issue(0, addr[i], '0, '0);
+    foreach (addr[i]) begin
+      u_axil.read_result(ticket[i], data, resp, dropped);
+      if (dropped)
+        fail($sformatf("axil: read %0d of %h, shown early, was dropped", i, addr[i]));
+      else if (resp !== RESP_OKAY || data !== expected[i])
+        fail($sformatf("axil: read %0d of %h, shown early: expected %h with rresp 0, seen %h with rresp %0d",
+                       i, addr[i], expected[i], data, resp));
+    end
+    u_axil.early_address = 0;
+    u_axil.response_hold = 0;
+
+    if (u_axil.early_reads - shown != READS - 1)
+      fail($sformatf("axil: %0d of %0d read addresses shown while a response waited, expected %0d",
+                     u_axil.early_reads - shown, READS, READS - 1));
+    if (u_axil.overlapped_reads != overlapped)
+      fail($sformatf("axil: %0d read addresses taken before the response of the read ahead of them",
+                     u_axil.overlapped_reads - overlapped));
   endtask
 
   // Every descriptor active at once, the last four queued behind the first four ports'
