@@ -263,7 +263,8 @@ in `route_n`_, and the allocator's evicted-head fix carried onto its route as a 
 ECO, with the A0 ECO that follows and its sign-off, in `eco_n`_.
 
 Testbench runs that changed the design are recorded too: `bench_bank_priority`_ and
-`bench_credits`_, and the mutant and coverage runs in `bench_mutants`_. The own check that
+`bench_credits`_, and the mutant and coverage runs, with the AXI4-Lite read-channel tests
+and their planted fault, in `bench_mutants`_. The own check that
 holds the unit gates closed in idle, which shows the two gate mutants that survive the
 bench, is in `bench_idle_gates`_. The RTL change for
 design review row 11, the eviction of an idle head, is in `rtl_eviction`_, and the one that

@@ -136,3 +136,68 @@ Two control mutants survive, and we found no input that shows them:
   port is idle. The banks grant only a port that asks, so M is never loaded from an empty
   Q, and the slot-group gates keep their own enables. The mutant costs clock power and
   changes no output. The tool left it undecided.
+
+AXI4-Lite read channel
+----------------------
+
+A register block whose ``arready`` rises in every second bus cycle, whether or not
+``arvalid`` is high, passed all twelve runs (``read_ready`` in ``rtl/sb_axil_regs.sv`` with
+``||`` in place of its first ``&&``). Such a block also raises ``arready`` in the cycle
+after a handshake and while a read response waits. The bench's master showed one address
+at a time and waited for each response, so the block never had a second address to take,
+and every read still got its own data.
+
+Commit e1a6962 adds two tests and no RTL change:
+
+- A monitor on the master's pins, in every run. ``arready`` must stay low from a read's
+  handshake until its response is taken (interface note, AXI4-Lite), and a response must
+  stay valid and unchanged until ``rready`` or ``bready`` takes it. A register-block reset
+  may cut a response.
+- In the ``regs`` run, five reads (ID, CONFIG, BASE_LO of descriptor 3, CTRL of
+  descriptor 6, ID) whose addresses are shown while the response ahead of them is held
+  back for four bus cycles. Each must get its own data with OKAY, and no address may be
+  taken before the response ahead of it.
+
+The fault is ``tests/faults/axil_read_ready_or.patch``, and ``signoff``'s faults check
+plants it and must see the ``regs`` run fail. ``make ci`` now runs that check. On the
+files of e1a6962, ``signoff run signoff/sylvanite_sb.toml --only faults -j 4`` took 165 s::
+
+  caught by bench:run/test=regs: BENCH FAIL cycle 77 axil: arready high while the read of
+  000, taken in cycle 75, has no response taken yet
+
+The monitor fails all twelve runs on the fault, at each run's first read. Scratch copies
+with parts of the monitor switched off showed what each test sees alone, in the ``regs``
+run only:
+
+================================= ==================================================
+bench                             first failure on the fault
+================================= ==================================================
+monitor and early reads           ``arready high while the read of 000, taken in
+                                  cycle 75, has no response taken yet``, every run
+without the ``arready`` rule      ``read response changed from rdata 53420100 rresp
+                                  0 to rdata 0030080c rresp 0 before rready took it``
+without either monitor rule       ``read 0 of 000, shown early: expected 53420100
+                                  with rresp 0, seen 0030080c``, then a time-out of
+                                  the last read
+================================= ==================================================
+
+``signoff run signoff/sylvanite_sb.toml --only lock,design,bench,coverage,mutants -j 4``
+on the files of 71ded0e and of e1a6962 (RTL of a240e9a in both):
+
+=================================== ============== ==============
+figure                              71ded0e        e1a6962
+=================================== ============== ==============
+mutants caught, all (bar 85%)       30 of 30       30 of 30
+mutants caught, control (bar 70%)   17 of 20       17 of 20
+line coverage (bar 90%)             942 of 942     942 of 942
+branch coverage (bar 90%)           407 of 407     407 of 407
+``regs`` run, end of simulation     5,188 ns       5,295 ns
+twelve runs, simulation wall time   5.3 s          6.1 s
+mutants check                       353 s          347 s
+=================================== ============== ==============
+
+Every bench figure is the same in both runs (shared-set workload 3.9092), and the ``regs``
+run grows by 96 cycles. The control
+survivors are 90, 101 and 102 in both runs: the counter clear at offset 0x14 and two held
+unit gates, as described above and in the idle-gate record. The drawn mutants include no
+change of ``read_ready``, so neither run tells how the drawn set fares against this fault.
